@@ -114,44 +114,11 @@ repair_design -match_cell_footprint
 repair_timing -setup -setup_margin $SETUP_MARGIN -match_cell_footprint
 repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
 
-# Hold again in the other modes, each with its own clocks and budgets
-foreach mode [lrange $FLOW_MODES 1 end] {
-  read_flow_sdc $mode
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
-  write_report $REPORT_DIR/cts_${mode}_slack.rpt {
-    report_slack_lines
-  }
-}
-read_flow_sdc $main_mode
-
 detailed_placement
 check_placement -verbose
 global_connect
 check_supply_pins
 check_macros
 check_constrained cts $main_mode
-
-# ---- Reports ----------------------------------------------------------------
-
-# as sign-off reads the main mode
-read_mode_sdc $main_mode
-estimate_parasitics -placement
-
-write_report $REPORT_DIR/cts_summary.rpt {
-  report_slack_lines
-  report_clock_skew -setup
-  report_design_area
-  report_cell_usage
-}
-foreach {role path_type} {slow max fast min} {
-  sta::redirect_file_begin $REPORT_DIR/cts_${role}_${path_type}.rpt
-  report_checks -path_delay $path_type -corner $role -group_path_count 30 -endpoint_path_count 1 \
-    -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3
-  sta::redirect_file_end
-}
-sta::redirect_file_begin $REPORT_DIR/cts_electrical.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-sta::redirect_file_end
 
 write_stage $FLOW_DIR/5_1_cts.odb

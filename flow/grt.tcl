@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/reroute.tcl
 
 read_corners {slow fast}
 read_db $FLOW_DIR/5_1_cts.odb
@@ -18,14 +19,6 @@ read_flow_sdc $main_mode
 # ahead of routing) and grt_after_repair.
 if {[file exists flow/$LEVEL/grt.tcl]} {
   source flow/$LEVEL/grt.tcl
-}
-
-# Global route with the placed changes of a repair, then legal again
-proc reroute_changes {tag} {
-  global REPORT_DIR
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $REPORT_DIR/grt_congestion_$tag.rpt
 }
 
 # ---- Global routing ---------------------------------------------------------
@@ -56,47 +49,12 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $SETUP_MARGIN -match_cell_footprint
 repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
 
-# Hold again in the other modes, each with its own clocks and budgets
-foreach mode [lrange $FLOW_MODES 1 end] {
-  read_flow_sdc $mode
-  estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
-}
-read_flow_sdc $main_mode
 reroute_changes timing
 
 level_hook grt_after_repair
 
-# ---- Antennas ---------------------------------------------------------------
-
-repair_antennas $ANTENNA_DIODE -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_MARGIN
-check_placement -verbose
-check_antennas -report_file $REPORT_DIR/grt_antennas.rpt
-
 global_connect
 check_supply_pins
 check_constrained grt $main_mode
-
-# ---- Reports ----------------------------------------------------------------
-
-# as sign-off reads the main mode
-read_mode_sdc $main_mode
-estimate_parasitics -global_routing
-
-write_report $REPORT_DIR/grt_summary.rpt {
-  report_slack_lines
-  report_wire_length -global_route -summary
-  report_design_area
-  report_cell_usage
-}
-foreach {role path_type} {slow max fast min} {
-  sta::redirect_file_begin $REPORT_DIR/grt_${role}_${path_type}.rpt
-  report_checks -path_delay $path_type -corner $role -group_path_count 30 -endpoint_path_count 1 \
-    -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3
-  sta::redirect_file_end
-}
-sta::redirect_file_begin $REPORT_DIR/grt_electrical.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-sta::redirect_file_end
 
 write_stage $FLOW_DIR/5_2_grt.odb

@@ -134,14 +134,25 @@ $(LEVEL_BUILD)/4_place.odb: $(STAMPS)/place.hash
 	done
 	$(call check_modes,$@,4_place)
 
+# hold repair of the other modes and every mode's reports, as after placement
+define stage_modes
+	@for mode in $(wordlist 2,$(words $(MODES)),$(MODES)) $(firstword $(MODES)); do \
+	  STAGE=$(2) MODE=$$mode $(OPENROAD_RUN) -log $(LOGS)/$(3)_$$mode.log flow/stage_mode.tcl >/dev/null \
+	    && $(LOG_CHECK) $(LOGS)/$(3)_$$mode.log \
+	    || { grep -A20 "FLOW ERROR" $(LOGS)/$(3)_$$mode.log; rm -f $(1); exit 1; }; \
+	done
+endef
+
 $(LEVEL_BUILD)/5_1_cts.odb: $(STAMPS)/cts.hash
 	$(OPENROAD_RUN) -log $(LOGS)/5_1_cts.log flow/cts.tcl
 	$(LOG_CHECK) $(LOGS)/5_1_cts.log
+	$(call stage_modes,$@,cts,5_1_cts)
 	$(call check_modes,$@,5_1_cts)
 
 $(LEVEL_BUILD)/5_2_grt.odb: $(STAMPS)/grt.hash
 	$(OPENROAD_RUN) -log $(LOGS)/5_2_grt.log flow/grt.tcl
 	$(LOG_CHECK) $(LOGS)/5_2_grt.log
+	$(call stage_modes,$@,grt,5_2_grt)
 	$(call check_modes,$@,5_2_grt)
 
 $(LEVEL_BUILD)/5_3_route.odb: $(STAMPS)/route.hash

@@ -47,13 +47,13 @@ STAGES = {
         "own":      ["PLACE_", "SETUP_", "HOLD_"],
     },
     "cts": {
-        "scripts":  ["flow/common.tcl", "flow/cts.tcl", "flow/check_sdc.tcl"],
+        "scripts":  ["flow/common.tcl", "flow/cts.tcl", "flow/stage_mode.tcl", "flow/reroute.tcl", "flow/check_sdc.tcl"],
         "config":   ["SDC", "EXTRA_LIBS"],
         "previous": "4_place.odb",
         "own":      ["CTS_"],
     },
     "grt": {
-        "scripts":  ["flow/common.tcl", "flow/grt.tcl", "flow/check_sdc.tcl"],
+        "scripts":  ["flow/common.tcl", "flow/grt.tcl", "flow/stage_mode.tcl", "flow/reroute.tcl", "flow/check_sdc.tcl"],
         "config":   ["SDC", "EXTRA_LIBS"],
         "previous": "5_1_cts.odb",
         "own":      ["GRT_", "ANTENNA_"],

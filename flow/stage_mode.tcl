@@ -1,0 +1,75 @@
+# -----------------------------------------------------------------------------
+# stage_mode.tcl
+# Hold repair and reports of one mode after the tree or global route
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/reroute.tcl
+
+set stage     $::env(STAGE)
+set mode      $::env(MODE)
+set main_mode [lindex $FLOW_MODES 0]
+array set STAGE_DB   {cts 5_1_cts.odb grt 5_2_grt.odb}
+array set ESTIMATE   {cts -placement grt -global_routing}
+
+read_corners {slow fast}
+read_db $FLOW_DIR/$STAGE_DB($stage)
+set_parasitic_estimates
+set_dont_use [concat $DONT_USE $HOLD_DONT_USE]
+set ::clock_tree_built 1
+
+# ---- Hold repair ------------------------------------------------------------
+
+# Each mode gets a session of its own, since one SDC read after another
+# keeps the first one's exceptions. The main mode was repaired in the stage.
+if {$mode ne $main_mode} {
+  read_flow_sdc $mode
+  estimate_parasitics $ESTIMATE($stage)
+  repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+  if {$stage eq "grt"} {
+    reroute_changes $mode
+  } else {
+    detailed_placement
+  }
+  check_placement -verbose
+  global_connect
+  check_supply_pins
+  check_constrained $stage $mode
+  write_stage $FLOW_DIR/$STAGE_DB($stage)
+}
+
+# ---- Antennas ---------------------------------------------------------------
+
+# after every mode's repair, in the main mode's session, which runs last
+if {$stage eq "grt" && $mode eq $main_mode} {
+  repair_antennas $ANTENNA_DIODE -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_MARGIN
+  check_placement -verbose
+  check_antennas -report_file $REPORT_DIR/grt_antennas.rpt
+  global_connect
+  check_supply_pins
+  write_stage $FLOW_DIR/$STAGE_DB($stage)
+}
+
+# ---- Reports ----------------------------------------------------------------
+
+# as sign-off reads the mode, with the test controls under case analysis
+read_mode_sdc $mode
+estimate_parasitics $ESTIMATE($stage)
+
+write_report $REPORT_DIR/${stage}_${mode}_summary.rpt {
+  report_slack_lines
+  report_clock_skew -setup
+  if {$mode eq $main_mode} {
+    report_design_area
+    report_cell_usage
+  }
+}
+foreach {role path_type} {slow max fast min} {
+  sta::redirect_file_begin $REPORT_DIR/${stage}_${mode}_${role}_${path_type}.rpt
+  report_checks -path_delay $path_type -corner $role -group_path_count 30 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3
+  sta::redirect_file_end
+}
+sta::redirect_file_begin $REPORT_DIR/${stage}_${mode}_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
