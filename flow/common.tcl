@@ -54,6 +54,12 @@ array set UNTIMED_ENDPOINTS {}
 set PLACE_DENSITY     0.60
 set SETUP_MARGIN      0.0
 set HOLD_MARGIN       0.0
+set KEEP_CELLS        {}
+set PLACE_HOLD_REPAIR 1
+
+# Corners loaded together in each session of hold repair and reports after
+# the tree, joined by '+'
+set SESSION_CORNERS   {slow+fast}
 
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
 # most eight sinks. With buffers 100 um apart, the root of a gated branch
@@ -63,6 +69,7 @@ set CTS_ROOT_BUFFER            sg13g2_buf_8
 set CTS_CLUSTER_SIZE           8
 set CTS_CLUSTER_DIAMETER       60
 set CTS_BUF_DISTANCE           50
+set CTS_BALANCE_LEVELS         0
 
 # global routing capacity held back on each layer for the detailed router
 set GRT_ADJUSTMENTS            {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
@@ -87,6 +94,7 @@ set_thread_count $THREADS
 # Liberty for the given corner roles: one corner each, slow first
 proc read_corners {roles} {
   global CORNER_NAME PLATFORM_DIR EXTRA_LIBS
+  set ::LOADED_CORNERS $roles
   if {[llength $roles] > 1} {
     define_corners {*}$roles
   }
@@ -136,6 +144,30 @@ proc set_global_routing_layers {} {
   }
 }
 
+# ---- Repair -----------------------------------------------------------------
+
+# Setup repair may clone a driver. The level's KEEP_CELLS are held for it
+# alone, since a dont_touch cell also stops buffering of every net that it
+# reads.
+proc keep_cells {hold} {
+  global KEEP_CELLS
+  if {[llength $KEEP_CELLS] == 0} {
+    return
+  }
+  if {$hold} {
+    set_dont_touch [get_cells $KEEP_CELLS]
+  } else {
+    unset_dont_touch [get_cells $KEEP_CELLS]
+  }
+}
+
+proc repair_setup {} {
+  global SETUP_MARGIN
+  keep_cells 1
+  repair_timing -setup -setup_margin $SETUP_MARGIN -match_cell_footprint
+  keep_cells 0
+}
+
 # ---- Constraints ------------------------------------------------------------
 
 # A mode's SDC with the test controls freed: a port under case analysis gets
@@ -152,6 +184,7 @@ proc read_flow_sdc {mode} {
 # worst and total negative slack by corner
 proc report_slack_lines {} {
   foreach {role min_max} {slow max slow min fast max fast min} {
+    if {$role ni $::LOADED_CORNERS} continue
     puts [format "%-5s %-4s worst slack %8.3f  total negative %9.3f" $role $min_max \
       [sta::worst_slack -corner $role -$min_max] [sta::total_negative_slack -corner $role -$min_max]]
   }

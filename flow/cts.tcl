@@ -75,10 +75,47 @@ split_tie_nets sg13g2_tielo L_LO 8
 
 # ---- Clock tree -------------------------------------------------------------
 
+# The tree builder clones a clock gater whose loads lie apart, and takes a
+# clock mux for one; it stops on a dont_touch cell. A clone of one of the
+# level's KEEP_CELLS is merged back into it after the tree.
+proc merge_kept_clones {} {
+  global KEEP_CELLS
+  set block [ord::get_db_block]
+  foreach name $KEEP_CELLS {
+    set keep [$block findInst $name]
+    set keep_net ""
+    foreach iterm [$keep getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set keep_net [$iterm getNet]
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![string match "clone_*_$name" [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        foreach load [$net getITerms] {
+          if {$load eq $iterm} continue
+          $load disconnect
+          $load connect $keep_net
+        }
+        foreach bterm [$net getBTerms] {
+          $bterm disconnect
+          $bterm connect $keep_net
+        }
+      }
+      puts "clone [$inst getName] merged into $name"
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 level_hook cts_before_tree
 
+set balance [expr {$CTS_BALANCE_LEVELS ? "-balance_levels" : ""}]
 repair_clock_inverters
-clock_tree_synthesis \
+clock_tree_synthesis {*}$balance \
   -buf_list $CTS_BUFFERS \
   -root_buf $CTS_ROOT_BUFFER \
   -sink_clustering_enable \
@@ -86,6 +123,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   -distance_between_buffers $CTS_BUF_DISTANCE \
   -repair_clock_nets
+merge_kept_clones
 
 level_hook cts_after_tree
 
@@ -111,7 +149,7 @@ write_report $REPORT_DIR/cts_tree.rpt {
 # ---- Timing repair ----------------------------------------------------------
 
 repair_design -match_cell_footprint
-repair_timing -setup -setup_margin $SETUP_MARGIN -match_cell_footprint
+repair_setup
 repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
 
 detailed_placement

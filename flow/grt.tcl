@@ -46,7 +46,7 @@ repair_design -match_cell_footprint
 reroute_changes design
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $SETUP_MARGIN -match_cell_footprint
+repair_setup
 repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
 
 reroute_changes timing

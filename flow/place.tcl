@@ -47,8 +47,10 @@ check_constrained place $main_mode
 # ---- Timing repair ----------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $SETUP_MARGIN -match_cell_footprint
-repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+repair_setup
+if {$PLACE_HOLD_REPAIR} {
+  repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+}
 
 detailed_placement
 optimize_mirroring

@@ -20,7 +20,7 @@ if {[file exists flow/$LEVEL/place.tcl]} {
 
 # The main mode was repaired with placement; the others add hold buffers
 # with their own clocks and budgets.
-if {$mode ne $main_mode} {
+if {$mode ne $main_mode && $PLACE_HOLD_REPAIR} {
   read_flow_sdc $mode
   estimate_parasitics -placement
   repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint

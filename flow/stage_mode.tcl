@@ -8,11 +8,13 @@ source flow/reroute.tcl
 
 set stage     $::env(STAGE)
 set mode      $::env(MODE)
+set session   $::env(CORNERS)
+set corners   [split $session +]
 set main_mode [lindex $FLOW_MODES 0]
 array set STAGE_DB   {cts 5_1_cts.odb grt 5_2_grt.odb}
 array set ESTIMATE   {cts -placement grt -global_routing}
 
-read_corners {slow fast}
+read_corners $corners
 read_db $FLOW_DIR/$STAGE_DB($stage)
 set_parasitic_estimates
 set_dont_use [concat $DONT_USE $HOLD_DONT_USE]
@@ -21,8 +23,11 @@ set ::clock_tree_built 1
 # ---- Hold repair ------------------------------------------------------------
 
 # Each mode gets a session of its own, since one SDC read after another
-# keeps the first one's exceptions. The main mode was repaired in the stage.
-if {$mode ne $main_mode} {
+# keeps the first one's exceptions. The main mode was repaired in the stage
+# with both corners loaded. Where a level takes each corner alone, since a
+# generated clock's latency then mixes the corners, every mode is repaired
+# again in each corner's session.
+if {$mode ne $main_mode || $corners ne {slow fast}} {
   read_flow_sdc $mode
   estimate_parasitics $ESTIMATE($stage)
   repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
@@ -41,7 +46,7 @@ if {$mode ne $main_mode} {
 # ---- Antennas ---------------------------------------------------------------
 
 # after every mode's repair, in the main mode's session, which runs last
-if {$stage eq "grt" && $mode eq $main_mode} {
+if {$stage eq "grt" && $mode eq $main_mode && $session eq [lindex $SESSION_CORNERS end]} {
   repair_antennas $ANTENNA_DIODE -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_MARGIN
   check_placement -verbose
   check_antennas -report_file $REPORT_DIR/grt_antennas.rpt
@@ -56,7 +61,8 @@ if {$stage eq "grt" && $mode eq $main_mode} {
 read_mode_sdc $mode
 estimate_parasitics $ESTIMATE($stage)
 
-write_report $REPORT_DIR/${stage}_${mode}_summary.rpt {
+set tag [expr {$corners eq {slow fast} ? "${stage}_${mode}" : "${stage}_${mode}_${session}"}]
+write_report $REPORT_DIR/${tag}_summary.rpt {
   report_slack_lines
   report_clock_skew -setup
   if {$mode eq $main_mode} {
@@ -64,12 +70,13 @@ write_report $REPORT_DIR/${stage}_${mode}_summary.rpt {
     report_cell_usage
   }
 }
-foreach {role path_type} {slow max fast min} {
+foreach {role path_type} {slow max slow min fast max fast min} {
+  if {$role ni $corners || ($corners eq {slow fast} && "$role $path_type" in {{slow min} {fast max}})} continue
   sta::redirect_file_begin $REPORT_DIR/${stage}_${mode}_${role}_${path_type}.rpt
   report_checks -path_delay $path_type -corner $role -group_path_count 30 -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3
   sta::redirect_file_end
 }
-sta::redirect_file_begin $REPORT_DIR/${stage}_${mode}_electrical.rpt
+sta::redirect_file_begin $REPORT_DIR/${tag}_electrical.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 sta::redirect_file_end

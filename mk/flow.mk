@@ -134,12 +134,16 @@ $(LEVEL_BUILD)/4_place.odb: $(STAMPS)/place.hash
 	done
 	$(call check_modes,$@,4_place)
 
-# hold repair of the other modes and every mode's reports, as after placement
+# hold repair of the other modes and every mode's reports, as after
+# placement, in a session for each group of corners
+SESSION_CORNERS = $(shell $(STAMP) --print SESSION_CORNERS)
 define stage_modes
 	@for mode in $(wordlist 2,$(words $(MODES)),$(MODES)) $(firstword $(MODES)); do \
-	  STAGE=$(2) MODE=$$mode $(OPENROAD_RUN) -log $(LOGS)/$(3)_$$mode.log flow/stage_mode.tcl >/dev/null \
-	    && $(LOG_CHECK) $(LOGS)/$(3)_$$mode.log \
-	    || { grep -A20 "FLOW ERROR" $(LOGS)/$(3)_$$mode.log; rm -f $(1); exit 1; }; \
+	  for corners in $(SESSION_CORNERS); do \
+	    STAGE=$(2) MODE=$$mode CORNERS=$$corners $(OPENROAD_RUN) -log $(LOGS)/$(3)_$${mode}_$$corners.log flow/stage_mode.tcl >/dev/null \
+	      && $(LOG_CHECK) $(LOGS)/$(3)_$${mode}_$$corners.log \
+	      || { grep -A20 "FLOW ERROR" $(LOGS)/$(3)_$${mode}_$$corners.log; rm -f $(1); exit 1; }; \
+	  done; \
 	done
 endef
 
@@ -172,18 +176,46 @@ $(LEVEL_BUILD)/6_final.def $(LEVEL_BUILD)/6_final.v: $(LEVEL_BUILD)/6_final.odb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 GDS_LEFS      = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                 $(abspath $(shell $(STAMP) --print EXTRA_LEFS))
-GDS_CELLS     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-                $(abspath $(shell $(STAMP) --print EXTRA_GDS))
+GDS_ROW_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+GDS_CELLS     = $(GDS_ROW_CELLS) $(abspath $(shell $(STAMP) --print EXTRA_GDS))
+GDS_KLAYOUT   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_TOP       = $(shell $(STAMP) --print TOP)
+GDS_DIE       = $(shell $(STAMP) --print DIE_AREA)
+GDS_SEAL_RING = $(filter 1,$(shell $(STAMP) --print GDS_SEAL_RING))
+GDS_FILL      = $(filter 1,$(shell $(STAMP) --print GDS_FILL))
+GDS_ABSTRACTS = $(shell $(STAMP) --print GDS_ABSTRACTS)
+GDS_KEEPOUTS  = $(shell $(STAMP) --print GDS_KEEPOUTS)
+GDS_SEAL      = $(LEVEL_BUILD)/6_seal.gds
+GDS_UNFILLED  = $(LEVEL_BUILD)/6_final_unfilled.gds
 
+# Seal ring, the DEF with every cell's layout, then fill, each switched on
+# by the level's GDS_SEAL_RING and GDS_FILL. The kit's seal ring script
+# takes the die's height as its width.
 $(LEVEL_BUILD)/6_final.gds: $(STAMPS)/gds.hash
+	@rm -f $(GDS_SEAL) $(GDS_UNFILLED) $(LOGS)/6_gds.log
+	$(if $(GDS_SEAL_RING),PDK=ihp-sg13g2 KLAYOUT_PATH=$(GDS_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(GDS_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(shell echo $(GDS_DIE) | awk '{print $$4 - $$2}') \
+	  -rd height=$(shell echo $(GDS_DIE) | awk '{print $$3 - $$1}') \
+	  -rd offset_x=$(word 1,$(GDS_DIE)) -rd offset_y=$(word 2,$(GDS_DIE)) \
+	  -rd output=$(abspath $(GDS_SEAL)) > $(LOGS)/6_gds_seal.log 2>&1 \
+	  && test -f $(GDS_SEAL) || { tail -20 $(LOGS)/6_gds_seal.log; exit 1; })
 	$(KLAYOUT) -b -r scripts/flow_gds.py \
 	  -rd def_file=$(LEVEL_BUILD)/6_final.def \
 	  -rd lefs="$(GDS_LEFS)" \
 	  -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd gds="$(GDS_CELLS)" \
-	  -rd top=$(shell $(STAMP) --print TOP) \
-	  -rd out=$@.tmp > $(LOGS)/6_gds.log 2>&1 \
-	  || { tail -20 $(LOGS)/6_gds.log; rm -f $@.tmp; exit 1; }
+	  -rd top=$(GDS_TOP) \
+	  -rd abstracts="$(GDS_ABSTRACTS)" \
+	  -rd keepouts="$(GDS_KEEPOUTS)" \
+	  -rd seal=$(if $(GDS_SEAL_RING),$(GDS_SEAL)) \
+	  -rd out=$(GDS_UNFILLED) > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_gds.log; rm -f $(GDS_UNFILLED); exit 1; }
+	$(if $(GDS_FILL),$(PYTHON) scripts/gds_fill.py $(GDS_UNFILLED) $@.tmp \
+	  --top $(GDS_TOP) --row-cells $(GDS_ROW_CELLS) --lefs "$(GDS_LEFS)" --map $(PLATFORM_DIR)/sg13g2.map \
+	  --threads $(THREADS) >> $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_gds.log; rm -f $@.tmp; exit 1; },mv $(GDS_UNFILLED) $@.tmp)
+	rm -f $(GDS_UNFILLED)
 	mv $@.tmp $@
 
 # Each timing view is written in a session with one corner loaded.

@@ -234,4 +234,19 @@ set PLACE_TIMING_DRIVEN 0
 
 set SETUP_MARGIN      0.05
 set HOLD_MARGIN       0.05
+
+# Hold repair waits for the tree. With ideal clocks it met the SRAMs' hold
+# with delay cells on nets that also feed registers, and those cost up to
+# 1.2 ns of setup once the clocks were propagated.
+set PLACE_HOLD_REPAIR 0
 set MAX_UTILIZATION   70
+
+# A clone of the bus clock mux, made by the tree builder, drove the hs_clk
+# pad in one run, and the forwarded clocks then lost their master clock.
+set KEEP_CELLS        {u_core.u_clkrst.u_mux_bus.u_cell u_core.u_clkrst.u_mux_sens.u_cell}
+
+# With both corners loaded, the divided and forwarded clocks take the slow
+# corner's latency at the fast one too, and hold repair chased misses of
+# 6 ns on the egress outputs that neither corner has alone. After the tree
+# each corner gets its own session.
+set SESSION_CORNERS   {fast slow}

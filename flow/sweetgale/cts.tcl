@@ -14,7 +14,6 @@ set ::ROOT_GATES {
   u_core.u_gate_egress.u_cell
 }
 set ::SRAM_CLOCK_PINS {A_CLK B_CLK}
-set ::SRAM_LEAF_LOADS 6
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -80,6 +79,15 @@ proc cts_before_tree {} {
     incr index
   }
 
+  # The tree builder moves a clock gate to the middle of its loads unless
+  # the gate is fixed, so the gates are legalized here and held FIRM until
+  # the tree is built.
+  detailed_placement
+  set ::root_gates $gates
+  foreach gate $gates {
+    $gate setPlacementStatus FIRM
+  }
+
   set ::sram_clock_pins {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::SRAM_MASTER} continue
@@ -96,62 +104,168 @@ proc cts_before_tree {} {
 
 # ---- After the tree ---------------------------------------------------------
 
-# Leaf nets of the tree below a clock net: nets that drive registers, found
-# through the tree's buffers and inverters but not through other gates
-proc leaf_nets {net} {
-  set leaves {}
+set ::CLOCK_BUFFER   sg13g2_buf_8
+set ::CLOCK_SPAN_UM  250.0
+set ::CLOCK_FANOUT   8
+
+# Nets of the tree below a clock net, through the tree's buffers and
+# inverters but never through a clock gate, each with its depth in stages
+proc tree_nets {net} {
+  set result {}
   set front [list $net]
+  set depth 0
   while {[llength $front] > 0} {
     set next {}
     foreach current $front {
-      set has_register 0
+      lappend result [list $current $depth]
       foreach iterm [$current getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isSequential]} {
-          set has_register 1
-        } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
-          foreach out [[$iterm getInst] getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-              lappend next [$out getNet]
-            }
+        set name [[[$iterm getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $name] && ![string match sg13g2_inv_* $name]} continue
+        if {[string match *_clkbuf_* [[$iterm getInst] getName]]} continue
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
           }
         }
       }
-      if {$has_register} {
-        lappend leaves $current
-      }
     }
     set front $next
+    incr depth
   }
-  return $leaves
+  return $result
 }
 
-# Each SRAM clock pin joins the nearest leaf net of its own clock's tree that
-# has room for it, so the SRAM is clocked with the registers beside it.
-proc cts_after_tree {} {
+proc register_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc net_origin {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    set bterm [lindex [$net getBTerms] 0]
+    lassign [$bterm getFirstPinLocation] found x y
+    return [list $x $y]
+  }
+  lassign [$driver getAvgXY] found x y
+  return [list $x $y]
+}
+
+# A chain of clock buffers from a tree net to the given pins, one buffer
+# every CLOCK_SPAN_UM at most, the last beside the pins
+proc clock_chain {net iterms name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::CLOCK_BUFFER]
+  lassign [net_origin $net] x0 y0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x1 [expr {$sum_x / [llength $iterms]}]
+  set y1 [expr {$sum_y / [llength $iterms]}]
+  set span   [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages [expr {max(1, int(ceil($span / double([dbu $::CLOCK_SPAN_UM]))))}]
+  set from $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set buffer [odb::dbInst_create $block $master ${name}_$stage]
+    set out    [odb::dbNet_create $block ${name}_${stage}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set from $out
+  }
+  foreach iterm $iterms {
+    $iterm connect $from
+  }
+  return [list $stages [expr {$span / 1000.0}]]
+}
+
+# Each SRAM's clock pins hang on its own clock's tree, one stage above the
+# leaf nearest to the SRAM, through a chain of buffers to the SRAM's edge.
+# The SRAM is then clocked about with the registers beside it.
+proc hang_srams {} {
   set block [ord::get_db_block]
+  set groups [dict create]
   foreach entry $::sram_clock_pins {
     lassign $entry iterm net_name
+    dict lappend groups [list [[$iterm getInst] getName] $net_name] $iterm
+  }
+  set index 0
+  dict for {key iterms} $groups {
+    lassign $key inst_name net_name
     set root [$block findNet $net_name]
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+    set tree [tree_nets $root]
+
+    set leaf_depth -1
+    set leaf_distance 0
+    foreach entry $tree {
+      lassign $entry net depth
+      if {[register_loads $net] == 0} continue
+      lassign [net_origin $net] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$leaf_depth < 0 || $distance < $leaf_distance} {
+        set leaf_depth $depth
+        set leaf_distance $distance
+      }
+    }
+
     set best ""
     set best_distance 0
-    foreach leaf [leaf_nets $root] {
-      if {[llength [$leaf getITerms]] > $::SRAM_LEAF_LOADS + 1} continue
-      set driver [net_driver $leaf]
-      lassign [$driver getAvgXY] found x y
+    foreach entry $tree {
+      lassign $entry net depth
+      if {$depth != max(0, $leaf_depth - 1)} continue
+      if {[llength [$net getITerms]] > $::CLOCK_FANOUT} continue
+      lassign [net_origin $net] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
+        set best $net
         set best_distance $distance
       }
     }
     if {$best eq ""} {
       set best $root
     }
-    $iterm connect $best
-    puts [format "  %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    lassign [clock_chain $best $iterms sram_clkbuf_$index] stages span
+    puts [format "  %s %s: %d pins from %s (depth %d), %d buffers over %.0f um" \
+      $inst_name $net_name [llength $iterms] [$best getName] [expr {max(0, $leaf_depth - 1)}] $stages $span]
+    incr index
   }
+}
+
+# A copy unit's clock pin is the only load of its clock gate, so the tree
+# builder leaves the net alone. It gets a chain of buffers like an SRAM.
+proc buffer_copy_clocks {} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lzs_copy"} continue
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    $iterm disconnect
+    lassign [clock_chain $net [list $iterm] copy_clkbuf_$index] stages span
+    puts [format "  %s/clk: %d buffers over %.0f um from %s" [$inst getName] $stages $span [$net getName]]
+    incr index
+  }
+}
+
+proc cts_after_tree {} {
+  foreach gate $::root_gates {
+    $gate setPlacementStatus PLACED
+  }
+  hang_srams
+  buffer_copy_clocks
 }
