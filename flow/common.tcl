@@ -57,8 +57,10 @@ set HOLD_MARGIN       0.0
 set KEEP_CELLS        {}
 set PLACE_HOLD_REPAIR 1
 
-# Corners loaded together in each session of hold repair and reports after
-# the tree, joined by '+'
+# Corners of the main session after the tree, and those loaded together in
+# each further session of hold repair and reports, joined by '+'. The main
+# session repairs hold only with both corners loaded.
+set MAIN_CORNERS      {slow fast}
 set SESSION_CORNERS   {slow+fast}
 
 # Liberty's fanout limit of 8 binds the tree too, so leaf clusters hold at
@@ -69,7 +71,6 @@ set CTS_ROOT_BUFFER            sg13g2_buf_8
 set CTS_CLUSTER_SIZE           8
 set CTS_CLUSTER_DIAMETER       60
 set CTS_BUF_DISTANCE           50
-set CTS_BALANCE_LEVELS         0
 
 # global routing capacity held back on each layer for the detailed router
 set GRT_ADJUSTMENTS            {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
@@ -105,6 +106,11 @@ proc read_corners {roles} {
       read_liberty {*}$corner_option $lib
     }
   }
+}
+
+# A single corner is loaded as the default one, without a name.
+proc corner_option {role} {
+  return [expr {[llength $::LOADED_CORNERS] > 1 ? [list -corner $role] : {}}]
 }
 
 proc read_lefs {} {
@@ -185,8 +191,9 @@ proc read_flow_sdc {mode} {
 proc report_slack_lines {} {
   foreach {role min_max} {slow max slow min fast max fast min} {
     if {$role ni $::LOADED_CORNERS} continue
+    set corner [corner_option $role]
     puts [format "%-5s %-4s worst slack %8.3f  total negative %9.3f" $role $min_max \
-      [sta::worst_slack -corner $role -$min_max] [sta::total_negative_slack -corner $role -$min_max]]
+      [sta::worst_slack {*}$corner -$min_max] [sta::total_negative_slack {*}$corner -$min_max]]
   }
 }
 

@@ -5,7 +5,7 @@
 
 source flow/common.tcl
 
-read_corners {slow fast}
+read_corners $MAIN_CORNERS
 read_db $FLOW_DIR/4_place.odb
 set_parasitic_estimates
 set_dont_use [concat $DONT_USE $HOLD_DONT_USE]
@@ -113,9 +113,8 @@ proc merge_kept_clones {} {
 
 level_hook cts_before_tree
 
-set balance [expr {$CTS_BALANCE_LEVELS ? "-balance_levels" : ""}]
 repair_clock_inverters
-clock_tree_synthesis {*}$balance \
+clock_tree_synthesis \
   -buf_list $CTS_BUFFERS \
   -root_buf $CTS_ROOT_BUFFER \
   -sink_clustering_enable \
@@ -150,7 +149,9 @@ write_report $REPORT_DIR/cts_tree.rpt {
 
 repair_design -match_cell_footprint
 repair_setup
-repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+if {$MAIN_CORNERS eq {slow fast}} {
+  repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+}
 
 detailed_placement
 check_placement -verbose

@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/reroute.tcl
 
-read_corners {slow fast}
+read_corners $MAIN_CORNERS
 read_db $FLOW_DIR/5_1_cts.odb
 set_parasitic_estimates
 set_dont_use [concat $DONT_USE $HOLD_DONT_USE]
@@ -47,7 +47,9 @@ reroute_changes design
 
 estimate_parasitics -global_routing
 repair_setup
-repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+if {$MAIN_CORNERS eq {slow fast}} {
+  repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+}
 
 reroute_changes timing
 

@@ -73,7 +73,7 @@ write_report $REPORT_DIR/${tag}_summary.rpt {
 foreach {role path_type} {slow max slow min fast max fast min} {
   if {$role ni $corners || ($corners eq {slow fast} && "$role $path_type" in {{slow min} {fast max}})} continue
   sta::redirect_file_begin $REPORT_DIR/${stage}_${mode}_${role}_${path_type}.rpt
-  report_checks -path_delay $path_type -corner $role -group_path_count 30 -endpoint_path_count 1 \
+  report_checks -path_delay $path_type {*}[corner_option $role] -group_path_count 30 -endpoint_path_count 1 \
     -fields {slew cap input_pins fanout} -format full_clock_expanded -digits 3
   sta::redirect_file_end
 }

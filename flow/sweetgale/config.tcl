@@ -248,5 +248,7 @@ set KEEP_CELLS        {u_core.u_clkrst.u_mux_bus.u_cell u_core.u_clkrst.u_mux_se
 # With both corners loaded, the divided and forwarded clocks take the slow
 # corner's latency at the fast one too, and hold repair chased misses of
 # 6 ns on the egress outputs that neither corner has alone. After the tree
-# each corner gets its own session.
+# the main session loads the slow corner for setup, and hold is repaired
+# in a session for each corner.
+set MAIN_CORNERS      {slow}
 set SESSION_CORNERS   {fast slow}

@@ -15,6 +15,11 @@ set ::ROOT_GATES {
 }
 set ::SRAM_CLOCK_PINS {A_CLK B_CLK}
 
+# The bus divider's output is the forwarded clocks' source, which the hs_data
+# read budget counts from, so the divider takes its clock from the root.
+set ::EARLY_CLOCK_PINS {u_core.u_clkrst.bus_phase_reg/CLK}
+set ::FORWARD_MUX      u_core.u_clkrst.u_mux_bus.u_cell
+
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -86,6 +91,14 @@ proc cts_before_tree {} {
   set ::root_gates $gates
   foreach gate $gates {
     $gate setPlacementStatus FIRM
+  }
+
+  set ::early_clock_pins {}
+  foreach name $::EARLY_CLOCK_PINS {
+    lassign [split $name /] inst_name pin
+    set iterm [[$block findInst $inst_name] findITerm $pin]
+    lappend ::early_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
   }
 
   set ::sram_clock_pins {}
@@ -262,10 +275,147 @@ proc buffer_copy_clocks {} {
   }
 }
 
+# The divider hangs on the root net by a chain of its own, and each
+# forwarded clock pad gets a chain from the clock mux.
+proc buffer_forwarded_clocks {} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach entry $::early_clock_pins {
+    lassign $entry iterm net_name
+    lassign [clock_chain [$block findNet $net_name] [list $iterm] early_clkbuf_$index] stages span
+    puts [format "  %s/%s: %d buffers over %.0f um from %s" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $stages $span $net_name]
+    incr index
+  }
+  set mux [$block findInst $::FORWARD_MUX]
+  set net [[$mux findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isPad]} continue
+    $iterm disconnect
+    lassign [clock_chain $net [list $iterm] forward_clkbuf_$index] stages span
+    puts [format "  %s: %d buffers over %.0f um from the clock mux" [[$iterm getInst] getName] $stages $span]
+    incr index
+  }
+}
+
+# A chain of cells from one net to the given pins, placed at the pins' mean
+# position; returns the last net
+proc cell_chain {net iterms masters name} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set from $net
+  set index 0
+  foreach master_name $masters {
+    set master [[ord::get_db] findMaster $master_name]
+    set cell [odb::dbInst_create $block $master ${name}_$index]
+    set out  [odb::dbNet_create $block ${name}_${index}_net]
+    set input ""
+    set output ""
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getIoType] eq "INPUT"} {
+        set input [$mterm getName]
+      } else {
+        set output [$mterm getName]
+      }
+    }
+    [$cell findITerm $input] connect $from
+    [$cell findITerm $output] connect $out
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $cell setSourceType TIMING
+    set from $out
+    incr index
+  }
+  foreach iterm $iterms {
+    $iterm connect $from
+  }
+  return $from
+}
+
+# Outputs on the forwarded clocks must hold past the clock at the pad:
+# egress data 1 ns past eg_clk, which leaves on their own clk_bus edge, and
+# the history bus 0 ns past hs_clk, which leaves the pad about 9 ns after
+# clk_core at slow. Hold repair left the nets into the pads alone in every
+# session, so each pad pin gets a chain of delay cells (0.27 ns each at
+# fast, 0.6 ns at slow) against setup slack of 5.5 ns or more at slow.
+# The misses before were 1.13 ns (eg_sof), 0.76 ns (hs_data, hs_addr) and
+# 1.09 ns (the hs_data output enables, one register over a strong buffer
+# tree), all at fast. Where a scan mux feeds the pad, the chain goes on its
+# functional input, since the SPI chain's tail leaves on a falling edge
+# with half a shift period to the pad.
+set ::HOLD_CELL     sg13g2_dlygate4sd3_1
+set ::OUTPUT_DELAYS {
+  {u_pad_eg_data* u_pad_eg_valid u_pad_eg_sof u_pad_eg_eof}          c2p    5
+  {u_pad_hs_addr* u_pad_hs_data* u_pad_hs_ce_n u_pad_hs_we_n u_pad_hs_oe_n} c2p  4
+  {u_pad_hs_data*}                                                   c2p_en 5
+}
+
+proc delay_outputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach {patterns pin cells} $::OUTPUT_DELAYS {
+    set masters [lrepeat $cells $::HOLD_CELL]
+    set pads 0
+    foreach inst [$block getInsts] {
+      set match 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          set match 1
+        }
+      }
+      if {!$match} continue
+      set iterm [$inst findITerm $pin]
+      set driver [[net_driver [$iterm getNet]] getInst]
+      if {[string match scan_mux_* [$driver getName]]} {
+        set iterm [$driver findITerm A0]
+      }
+      cell_chain [$iterm getNet] [list $iterm] $masters output_hold_$count
+      incr count
+      incr pads
+    }
+    puts "outputs: $pads pins $pin delayed by $cells cells"
+  }
+}
+
+# hs_data is launched by the external SRAM on hs_clk, which leaves the pad
+# about 9 ns after clk_core at slow, and is captured on the next clk_bus
+# edge, which reaches the capture registers after about 4 ns. Their clock
+# is taken 1.5 ns later (0.6 ns at fast) through two delay cells; hold on
+# hs_data has over 3 ns to spare, and the registers feed the spill engine
+# at the bus clock's full period.
+set ::CAPTURE_REGISTERS {u_core.u_spill.bus_rdata*_reg}
+set ::CAPTURE_DELAY     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_8}
+
+proc delay_capture_clocks {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match $::CAPTURE_REGISTERS [$inst getName]]} {
+      lappend pins [$inst findITerm CLK]
+    }
+  }
+  set net [[lindex $pins 0] getNet]
+  cell_chain $net $pins $::CAPTURE_DELAY capture_clkdly
+  puts "capture registers: [llength $pins] clocked through [llength $::CAPTURE_DELAY] cells from [$net getName]"
+}
+
 proc cts_after_tree {} {
   foreach gate $::root_gates {
     $gate setPlacementStatus PLACED
   }
   hang_srams
   buffer_copy_clocks
+  buffer_forwarded_clocks
+  delay_outputs
+  delay_capture_clocks
 }
