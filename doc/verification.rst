@@ -444,7 +444,7 @@ in ``signoff/pending``.
      - Bar
      - Result
    * - all mutants
-     - 24 of 30
+     - 25 of 30
      - 26
      - open
    * - control logic
@@ -474,28 +474,25 @@ of them are in control logic.
    * - ``lzs_clkgate.sv:13``
      - test enable of the spill gate inverted
      - the spill clock keeps running, which costs power only
-   * - ``lzs_sched.sv:350``
+   * - ``lzs_sched.sv:360``
      - dispatch choice between two eligible frames
      - only the order in which the two start changes, and egress is
        identical
-   * - ``lzs_sched.sv:301``
-     - slot_idle[2] stuck at 0 in victim_valid
-     - it acts only when slot 2 is the one idle slot as a frame misses,
-       that is with each of the seven other slots held by a queued frame.
-       No run builds that state.
-   * - ``lzs_sched.sv:777`` (control)
+   * - ``lzs_sched.sv:827`` (control)
      - first context byte after idle
      - the byte leaves one eg_clk cycle later, and no latency is specified
-   * - ``lzs_sched.sv:825`` (control)
+   * - ``lzs_sched.sv:875`` (control)
      - hold counter of a copy unit's clock gate
      - it only keeps the gate open longer
-   * - ``lzs_sched.sv:835`` (control)
+   * - ``lzs_sched.sv:885`` (control)
      - hold counter of the spill clock gate
      - it only keeps the gate open longer
 
-The victim search of the unchanged design never fails. A miss is taken only
-while no spill or fill runs, and with a queue of 8 and 8 slots at most seven
-slots are then held by other queued frames, so an idle slot always exists.
+The figures are from the RTL with the idle clock enables of the scheduler,
+crossbar and register file. The victim search of the unchanged design never
+fails. A miss is taken only while no spill or fill runs, and with a queue
+of 8 and 8 slots at most seven slots are then held by other queued frames,
+so an idle slot always exists.
 
 6.2 Copy unit
 -------------

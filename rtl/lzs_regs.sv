@@ -153,10 +153,18 @@ module lzs_regs (
       misses     <= '0;
       errors     <= '0;
     end else begin
-      frames_in  <= frames_in + 16'(count_frame_in);
-      frames_out <= frames_out + 16'(count_frame_out);
-      misses     <= misses + 16'(count_miss);
-      errors     <= errors + 16'(count_error_frame);
+      if (count_frame_in) begin
+        frames_in <= frames_in + 1'b1;
+      end
+      if (count_frame_out) begin
+        frames_out <= frames_out + 1'b1;
+      end
+      if (count_miss) begin
+        misses <= misses + 1'b1;
+      end
+      if (count_error_frame) begin
+        errors <= errors + 1'b1;
+      end
     end
   end
 

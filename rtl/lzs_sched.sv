@@ -180,7 +180,9 @@ module lzs_sched
       if (ev_header) begin
         q_tail <= q_tail + 1'b1;
       end
-      q_count <= q_count_next;
+      if (ev_header || retire) begin
+        q_count <= q_count_next;
+      end
     end
   end
 
@@ -221,6 +223,9 @@ module lzs_sched
   logic [SLOT_BITS-1:0]         victim_slot;
   logic                         look_commit;
   logic [SLOT_BITS-1:0]         touch_slot;
+  logic                         look_start;
+
+  assign look_start = (look_state == LOOK_READ) & fq_valid[look_seq] & ~fq_bound[look_seq];
 
   always_comb begin
     hit_slot = '0;
@@ -241,7 +246,7 @@ module lzs_sched
     end else begin
       unique case (look_state)
         LOOK_READ: begin
-          if (fq_valid[look_seq] & ~fq_bound[look_seq]) begin
+          if (look_start) begin
             look_state <= LOOK_MATCH;
           end
         end
@@ -265,19 +270,22 @@ module lzs_sched
 
   // context compare and map read, one register stage each
   always_ff @(posedge clk) begin
-    if (look_state == LOOK_READ) begin
+    if (look_start) begin
       look_context <= fq_context[look_seq];
       look_reset   <= fq_reset[look_seq];
     end
-    for (int s = 0; s < S; s++) begin
-      look_hit[s] <= sl_used[s] & (sl_context[s] == look_context);
+    if (look_state == LOOK_MATCH) begin
+      for (int s = 0; s < S; s++) begin
+        look_hit[s] <= sl_used[s] & (sl_context[s] == look_context);
+      end
+      look_written <= written[look_context];
     end
-    look_written <= written[look_context];
   end
 
-  // LRU victim among idle slots, registered every cycle
+  // LRU victim among idle slots, registered with the compare
   logic [S-1:0]                 slot_idle;
   logic [S-1:0]                 slot_oldest;
+  logic [SLOT_BITS-1:0]         oldest_slot;
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
@@ -291,19 +299,21 @@ module lzs_sched
         end
       end
     end
+    oldest_slot = '0;
+    for (int s = 0; s < S; s++) begin
+      if (slot_oldest[s]) begin
+        oldest_slot = SLOT_BITS'(s);
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       victim_valid <= 1'b0;
       victim_slot  <= '0;
-    end else begin
+    end else if (look_state == LOOK_MATCH) begin
       victim_valid <= slot_idle != '0;
-      for (int s = 0; s < S; s++) begin
-        if (slot_oldest[s]) begin
-          victim_slot <= SLOT_BITS'(s);
-        end
-      end
+      victim_slot  <= oldest_slot;
     end
   end
 
@@ -364,14 +374,32 @@ module lzs_sched
   logic                         settle;
   logic                         dispatch;
   logic [UNIT_BITS:0]           free_count;
+  logic [SEQ_BITS-1:0]          first_seq;
+  logic [UNIT_BITS-1:0]         first_unit;
+  logic                         pick_update;
 
   always_comb begin
     free_count = '0;
+    first_unit = '0;
     for (int u = 0; u < U; u++) begin
       unit_free[u] = ~un_busy[u] & disp_ready[u];
       free_count   = free_count + {{UNIT_BITS{1'b0}}, unit_free[u]};
     end
+    for (int u = U - 1; u >= 0; u--) begin
+      if (unit_free[u]) begin
+        first_unit = UNIT_BITS'(u);
+      end
+    end
+    first_seq = '0;
+    for (int f = 0; f < Q; f++) begin
+      if (first_eligible[f]) begin
+        first_seq = SEQ_BITS'(f);
+      end
+    end
   end
+
+  // the choice holds while no frame is eligible, and is not read then
+  assign pick_update = (eligible != '0) | pick_valid | settle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -381,21 +409,13 @@ module lzs_sched
       free_any    <= 1'b0;
       free_two    <= 1'b0;
       free_unit   <= '0;
-    end else begin
+    end else if (pick_update) begin
       pick_valid  <= eligible != '0;
       pick_oldest <= (first_eligible & first_waiting) != '0;
-      for (int f = 0; f < Q; f++) begin
-        if (first_eligible[f]) begin
-          pick_seq <= SEQ_BITS'(f);
-        end
-      end
-      free_any <= free_count != '0;
-      free_two <= free_count > (UNIT_BITS+1)'(1);
-      for (int u = U - 1; u >= 0; u--) begin
-        if (unit_free[u]) begin
-          free_unit <= UNIT_BITS'(u);
-        end
-      end
+      pick_seq    <= first_seq;
+      free_any    <= free_count != '0;
+      free_two    <= free_count > (UNIT_BITS+1)'(1);
+      free_unit   <= first_unit;
     end
   end
 
@@ -405,7 +425,7 @@ module lzs_sched
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle <= 1'b0;
-    end else begin
+    end else if (pick_update) begin
       settle <= dispatch;
     end
   end
@@ -550,6 +570,28 @@ module lzs_sched
   // ---------------------------------------------------------------------------
 
   logic                         release_step;
+  logic                         queue_event;
+  logic [Q-1:0]                 header_mask;
+  logic [Q-1:0]                 close_mask;
+  logic [Q-1:0]                 commit_mask;
+  logic [Q-1:0]                 dispatch_mask;
+  logic [Q-1:0]                 finish_mask;
+  logic [Q-1:0]                 deliver_mask;
+  logic [Q-1:0]                 retire_mask;
+
+  always_comb begin
+    for (int f = 0; f < Q; f++) begin
+      header_mask[f]   = ev_header && q_tail == SEQ_BITS'(f);
+      close_mask[f]    = ev_close && open_seq == SEQ_BITS'(f);
+      commit_mask[f]   = look_commit && look_seq == SEQ_BITS'(f);
+      dispatch_mask[f] = dispatch && pick_seq == SEQ_BITS'(f);
+      finish_mask[f]   = finish && finish_seq == SEQ_BITS'(f);
+      deliver_mask[f]  = delivered && deliver_seq == SEQ_BITS'(f);
+      retire_mask[f]   = retire && q_head == SEQ_BITS'(f);
+    end
+  end
+
+  assign queue_event = ev_header | ev_close | look_commit | dispatch | finish | delivered | retire;
 
   assign release_step = (release_count != '0) & fq_decoded[release_seq];
   assign retire       = fq_valid[q_head] & fq_decoded[q_head] & fq_delivered[q_head]
@@ -566,40 +608,30 @@ module lzs_sched
       q_head        <= '0;
       deliver_seq   <= '0;
     end else begin
-      if (ev_header) begin
-        fq_valid[q_tail]      <= 1'b1;
-        fq_ended[q_tail]      <= 1'b0;
-        fq_bound[q_tail]      <= 1'b0;
-        fq_dispatched[q_tail] <= 1'b0;
-        fq_decoded[q_tail]    <= 1'b0;
-        fq_delivered[q_tail]  <= 1'b0;
-      end
-      if (ev_close) begin
-        fq_ended[open_seq] <= 1'b1;
-      end
-      if (look_commit) begin
-        fq_bound[look_seq] <= 1'b1;
-      end
-      if (dispatch) begin
-        fq_dispatched[pick_seq] <= 1'b1;
-      end
-      if (finish) begin
-        fq_decoded[finish_seq] <= 1'b1;
+      if (queue_event) begin
+        fq_valid      <= (fq_valid | header_mask) & ~retire_mask;
+        fq_ended      <= (fq_ended & ~header_mask) | close_mask;
+        fq_bound      <= (fq_bound & ~header_mask) | commit_mask;
+        fq_dispatched <= (fq_dispatched & ~header_mask) | dispatch_mask;
+        fq_decoded    <= (fq_decoded & ~header_mask) | finish_mask;
+        fq_delivered  <= (fq_delivered & ~header_mask) | deliver_mask;
       end
       if (delivered) begin
-        fq_delivered[deliver_seq] <= 1'b1;
-        deliver_seq               <= deliver_seq + 1'b1;
+        deliver_seq <= deliver_seq + 1'b1;
       end
       if (retire) begin
-        fq_valid[q_head] <= 1'b0;
-        q_head           <= q_head + 1'b1;
+        q_head <= q_head + 1'b1;
       end
     end
   end
 
+  // Written as a masked merge so that synthesis sees the single enable of
+  // the whole field. A per-entry select would give eight ungated 3-bit banks.
   always_ff @(posedge clk) begin
     if (look_commit) begin
-      fq_slot[look_seq] <= touch_slot;
+      for (int f = 0; f < Q; f++) begin
+        fq_slot[f] <= (fq_slot[f] & ~{SLOT_BITS{commit_mask[f]}}) | (touch_slot & {SLOT_BITS{commit_mask[f]}});
+      end
     end
   end
 
@@ -618,7 +650,9 @@ module lzs_sched
       release_seq   <= '0;
       release_count <= '0;
     end else begin
-      release_count <= release_count + {{SEQ_BITS{1'b0}}, ev_header} - {{SEQ_BITS{1'b0}}, release_step};
+      if (ev_header || release_step) begin
+        release_count <= release_count + {{SEQ_BITS{1'b0}}, ev_header} - {{SEQ_BITS{1'b0}}, release_step};
+      end
       if (release_step) begin
         rel_word    <= rel_word + {1'b0, release_span};
         release_seq <= release_seq + 1'b1;
@@ -633,6 +667,26 @@ module lzs_sched
   // Slot table
   // ---------------------------------------------------------------------------
 
+  logic                         slot_event;
+  logic [S-1:0]                 touch_mask;
+  logic [S-1:0]                 victim_mask;
+  logic [S-1:0]                 filled_mask;
+  logic [S-1:0]                 running_mask;
+  logic [S-1:0]                 finish_mask_slot;
+
+  always_comb begin
+    for (int s = 0; s < S; s++) begin
+      touch_mask[s]       = look_commit && touch_slot == SLOT_BITS'(s);
+      victim_mask[s]      = look_commit_miss && victim_slot == SLOT_BITS'(s);
+      filled_mask[s]      = sp_done && sp_target == SLOT_BITS'(s);
+      running_mask[s]     = dispatch && pick_slot == SLOT_BITS'(s);
+      finish_mask_slot[s] = finish && finish_slot == SLOT_BITS'(s);
+    end
+  end
+
+  assign slot_event = look_commit | finish | sp_done | dispatch;
+
+  // Ages step by an added bit, not a select, for the same reason as fq_slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sl_used    <= '0;
@@ -643,46 +697,42 @@ module lzs_sched
         sl_age[s] <= SLOT_BITS'(s);
       end
     end else begin
-      for (int s = 0; s < S; s++) begin
-        sl_refs[s] <= sl_refs[s]
-                      + {{SEQ_BITS{1'b0}}, look_commit && touch_slot == SLOT_BITS'(s)}
-                      - {{SEQ_BITS{1'b0}}, finish && finish_slot == SLOT_BITS'(s)};
-
-        if (look_commit_miss && victim_slot == SLOT_BITS'(s)) begin
-          sl_used[s]  <= 1'b1;
-          sl_ready[s] <= 1'b0;
-        end else if (sp_done && sp_target == SLOT_BITS'(s)) begin
-          sl_ready[s] <= 1'b1;
+      if (slot_event) begin
+        for (int s = 0; s < S; s++) begin
+          sl_refs[s] <= sl_refs[s]
+                        + {{SEQ_BITS{1'b0}}, touch_mask[s]}
+                        - {{SEQ_BITS{1'b0}}, finish_mask_slot[s]};
         end
+        sl_ready   <= (sl_ready | filled_mask) & ~victim_mask;
+        sl_running <= (sl_running & ~finish_mask_slot) | running_mask;
+      end
 
-        if (dispatch && pick_slot == SLOT_BITS'(s)) begin
-          sl_running[s] <= 1'b1;
-        end else if (finish && finish_slot == SLOT_BITS'(s)) begin
-          sl_running[s] <= 1'b0;
-        end
+      if (look_commit_miss) begin
+        sl_used <= sl_used | victim_mask;
+      end
 
-        if (look_commit) begin
-          if (touch_slot == SLOT_BITS'(s)) begin
+      if (look_commit) begin
+        for (int s = 0; s < S; s++) begin
+          if (touch_mask[s]) begin
             sl_age[s] <= '0;
-          end else if (sl_age[s] < sl_age[touch_slot]) begin
-            sl_age[s] <= sl_age[s] + 1'b1;
+          end else begin
+            sl_age[s] <= sl_age[s] + SLOT_BITS'(sl_age[s] < sl_age[touch_slot]);
           end
         end
       end
     end
   end
 
+  // the fill's zero position sits under the write enable, so the field keeps
+  // its clock gate
   always_ff @(posedge clk) begin
     for (int s = 0; s < S; s++) begin
-      if (look_commit_miss && victim_slot == SLOT_BITS'(s)) begin
+      if (victim_mask[s]) begin
         sl_context[s] <= look_context;
       end
-      if (sp_done && sp_target == SLOT_BITS'(s)) begin
-        sl_position[s] <= '0;
-        sl_depth[s]    <= sp_done_depth;
-      end else if (finish && finish_slot == SLOT_BITS'(s)) begin
-        sl_position[s] <= finish_position;
-        sl_depth[s]    <= finish_depth;
+      if (filled_mask[s] || finish_mask_slot[s]) begin
+        sl_position[s] <= filled_mask[s] ? 11'd0 : finish_position;
+        sl_depth[s]    <= filled_mask[s] ? sp_done_depth : finish_depth;
       end
     end
   end

@@ -44,12 +44,16 @@ module lzs_xbar
 
   logic [SLOTS-1:0][CLIENTS-1:0]   owner;
   logic [CLIENTS-1:0][SLOT_BITS-1:0] client_slot;
+  logic                              bind_change;
+
+  // with no client bound the next table equals the held one
+  assign bind_change = (bind_valid != '0) | (owner != '0) | (bind_slot != client_slot);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner       <= '0;
       client_slot <= '0;
-    end else begin
+    end else if (bind_change) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         logic [CLIENTS-1:0] row;
         for (int client = 0; client < CLIENTS; client++) begin
@@ -153,20 +157,23 @@ module lzs_xbar
     if (!rst_n) begin
       read_d1 <= '0;
       read_d2 <= '0;
-    end else begin
+    end else if ((hr_valid != '0) || (read_d1 != '0) || (read_d2 != '0)) begin
       read_d1 <= hr_valid;
       read_d2 <= read_d1;
     end
   end
 
+  // Slot numbers load for every client on any read, so that the stage has
+  // one clock gate. A client's stale entry is never selected, because its
+  // read_d1 or read_d2 bit is low.
   always_ff @(posedge clk) begin
+    if (hr_valid != '0) begin
+      read_slot_d1 <= client_slot;
+    end
+    if (read_d1 != '0) begin
+      read_slot_d2 <= read_slot_d1;
+    end
     for (int client = 0; client < CLIENTS; client++) begin
-      if (hr_valid[client]) begin
-        read_slot_d1[client] <= client_slot[client];
-      end
-      if (read_d1[client]) begin
-        read_slot_d2[client] <= read_slot_d1[client];
-      end
       if (read_d2[client]) begin
         hr_data[client] <= slot_read_word[read_slot_d2[client]];
       end
