@@ -83,6 +83,22 @@ proc clock_port {inst} {
   return ""
 }
 
+# A flop on the falling edge has its clock through an inverter. Such flops
+# lead their chain: behind a rising-edge flop, one would take that flop's
+# next bit in the same cycle, and the captured bit would be lost.
+proc falling_edge {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SCAN_CHAINS holds one {head tail ?selection? ?select?} entry per chain.
 # Head and tail are ports, nets or (tail only) an instance pin, which with
 # a select net gets a mux in front. A selection that
@@ -202,10 +218,11 @@ foreach chain $SCAN_CHAINS {
   foreach inst [dict get $members $index] {
     lassign [$inst getLocation] x y
     set row [expr {$y / $row_band}]
-    lappend ordered [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+    lappend ordered [list $inst $row [expr {$row % 2 ? -$x : $x}] [expr {[falling_edge $inst] ? 0 : 1}]]
   }
   set ordered [lsort -integer -index 2 $ordered]
   set ordered [lsort -integer -index 1 $ordered]
+  set ordered [lsort -integer -index 3 $ordered]
 
   # head to the first flop, each Q to the next SCD
   set head_term [$block findBTerm $head]
