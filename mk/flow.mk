@@ -41,7 +41,7 @@ VIEW_ROLES  := slow typ fast
 BLOCKS_sweetgale := lzs_copy
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route finish gds views early block-views FORCE
+.PHONY: synth floorplan pdn place cts grt route finish gds views early block-views block-gds FORCE
 
 synth:     $(LEVEL_BUILD)/1_synth.v
 floorplan: $(LEVEL_BUILD)/2_floorplan.odb
@@ -59,6 +59,11 @@ views:     $(LEVEL_BUILD)/views/stamp
 block-views:
 	@for block in $(BLOCKS_$(LEVEL)); do \
 	  $(MAKE) --no-print-directory views LEVEL=$$block || exit 1; \
+	done
+
+block-gds:
+	@for block in $(BLOCKS_$(LEVEL)); do \
+	  $(MAKE) --no-print-directory gds LEVEL=$$block || exit 1; \
 	done
 
 # ---- Stamps -----------------------------------------------------------------
@@ -90,7 +95,7 @@ $(STAMPS)/route.hash: $(LEVEL_BUILD)/5_2_grt.odb FORCE
 $(STAMPS)/finish.hash: $(LEVEL_BUILD)/5_3_route.odb FORCE
 	@$(STAMP) finish
 
-$(STAMPS)/gds.hash: $(LEVEL_BUILD)/6_final.def FORCE
+$(STAMPS)/gds.hash: $(LEVEL_BUILD)/6_final.def block-gds FORCE
 	@$(STAMP) gds
 
 $(STAMPS)/views.hash: $(LEVEL_BUILD)/6_final.odb FORCE

@@ -71,10 +71,10 @@ STAGES = {
         "own":      ["FILL_", "RCX_"],
     },
     "gds": {
-        "scripts":  ["scripts/flow_gds.py"],
+        "scripts":  ["scripts/flow_gds.py", "scripts/gds_fill.py"],
         "config":   ["EXTRA_LEFS", "EXTRA_GDS"],
         "previous": "6_final.def",
-        "own":      ["EXTRA_GDS"],
+        "own":      ["EXTRA_GDS", "GDS_"],
     },
     "views": {
         "scripts":  ["flow/common.tcl", "flow/views.tcl"],

@@ -252,3 +252,17 @@ set KEEP_CELLS        {u_core.u_clkrst.u_mux_bus.u_cell u_core.u_clkrst.u_mux_se
 # in a session for each corner.
 set MAIN_CORNERS      {slow}
 set SESSION_CORNERS   {fast slow}
+
+# ---- GDS --------------------------------------------------------------------
+
+# The sensor is drawn from its LEF as a black box, and fill keeps out of it
+# and its ring on every layer.
+set EXTRA_GDS [list \
+  $IO_DIR/gds/sg13g2_io.gds \
+  $::env(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+  $SRAM_DIR/gds/$SRAM_MASTER.gds \
+  build/lzs_copy/6_final.gds]
+set GDS_ABSTRACTS     {lzs_sensor}
+set GDS_SEAL_RING     1
+set GDS_FILL          1
+set GDS_KEEPOUTS      [list lzs_sensor $SENSOR_RING]

@@ -1,0 +1,267 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# gds_fill.py
+# Active, poly and metal fill of a chip GDS
+# -----------------------------------------------------------------------------
+
+import argparse
+import multiprocessing
+import os
+import resource
+import sys
+import tempfile
+import time
+
+import klayout.db as pya
+
+# ---- Fill patterns ----------------------------------------------------------
+
+# Each layer is filled in stages, each a cell of boxes stepped on a lattice
+# from the die origin, so that every box lies on the 5 nm grid. A later
+# stage of smaller boxes fills what the earlier one left, at the spacing
+# from its boxes. No lattice leaves more than twice the spacing between its
+# boxes, since thin leftovers there make the next stage slow.
+# The margin keeps fill off drawn shapes of its own layer, or off the
+# outlines of placed cells for the device layers.
+#
+# Kit rules met by the patterns (um):
+#   Activ:filler    width 1 to 5, space 0.42 (AFil.a, a1, b)
+#   GatPoly:filler  width 0.7 to 5, space 0.8 (GFil.a, b, c)
+#   Metal1-5:filler width 1 to 5, space 0.42, to metal 0.42 (MnFil.a1, a2, b, c)
+#   TopMetal:filler width 5 to 10, space 3, to metal 3 (TMnFil.a, a1, b, c)
+# Activ and GatPoly fill never overlap, so the filler forms no gate. GatPoly
+# fill of its own goes only where Activ fill may not, near pad openings.
+
+ACTIV_TILE = [(1, 22, 0.0, 0.0, 4.4, 4.8), (5, 22, 4.8, 0.0, 6.8, 4.4)]
+
+#   layer        stages: (boxes, step x, step y)                       margin  spacing
+PATTERNS = {
+    "Activ":     ([(ACTIV_TILE, 7.2, 5.25), ((1.6, 1.6), 2.1, 2.1)],   1.1,    0.8),
+    "GatPoly":   ([((2.0, 4.4), 2.8, 5.2)],                            1.1,    0.8),
+    "Metal1":    ([((4.0, 2.4), 4.6, 3.0), ((1.2, 1.2), 1.8, 1.8)],    0.42,   0.6),
+    "Metal2":    ([((3.2, 3.2), 4.0, 4.0), ((1.2, 1.2), 1.8, 1.8)],    0.6,    0.6),
+    "Metal3":    ([((2.6, 2.6), 3.8, 3.8), ((1.2, 1.2), 1.8, 1.8)],    0.6,    0.6),
+    "Metal4":    ([((2.6, 2.6), 3.8, 3.8), ((1.2, 1.2), 1.8, 1.8)],    0.6,    0.6),
+    "Metal5":    ([((2.4, 2.4), 3.6, 3.6), ((1.2, 1.2), 1.8, 1.8)],    0.6,    0.6),
+    "TopMetal1": ([((7.0, 7.0), 10.5, 10.5)],                          3.5,    3.5),
+    "TopMetal2": ([((7.0, 7.0), 10.5, 10.5)],                          3.5,    3.5),
+}
+
+LAYER = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50,
+         "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+
+GRID = 0.005
+
+# Metal1 fill between the rails of the filler cells fits each gap, so its
+# lattice starts at each gap's corner rather than at the die origin.
+FIT_TO_GAPS = {"Metal1"}
+
+FILLER = 22
+NOFILL = 23
+SLIT = 24
+EDGE_SEAL = (39, 0)
+OUTLINE = (189, 4)
+DFPAD = (41, 0)
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+
+# um: fill inside the seal ring (Seal.b asks 4.9 for Activ), away from pad
+# openings (Pad.d1R asks 11.2 for Activ), and from TRANS (AFil.e, GFil.f,
+# MnFil.d, TMnFil.d)
+SEAL_MARGIN = 5.0
+PAD_MARGIN = {"Activ": 12.0}
+TRANS_MARGIN = {"Activ": 1.1, "GatPoly": 1.1, "TopMetal1": 4.9, "TopMetal2": 4.9}
+DEVICE_FILL = ["Activ", "GatPoly"]
+POLY_SPACE = 0.8
+
+
+def micron(layout, value):
+    return int(round(value / layout.dbu))
+
+
+def flat(layout, cell, layer, skip=()):
+    index = layout.find_layer(*layer)
+    if index is None:
+        return pya.Region()
+    iterator = pya.RecursiveShapeIterator(layout, cell, index)
+    if skip:
+        iterator.unselect_cells(list(skip))
+    return pya.Region(iterator)
+
+
+# Per macro and layer, the box of its LEF pins and obstructions in its own
+# coordinates. The first LEF is the technology.
+def obstructions(lefs, layer_map, row_cells):
+    options = pya.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.dbu = 0.001
+    config.map_file = layer_map
+    config.lef_files = lefs[:1]
+    config.macro_resolution_mode = 1
+    options.lefdef_config = config
+    result = {}
+    for path in lefs[1:]:
+        layout = pya.Layout()
+        layout.read(path, options)
+        for cell in layout.each_cell():
+            if cell.name in row_cells:
+                continue
+            for index in layout.layer_indexes():
+                number = layout.get_info(index).layer
+                if number in LAYER.values() and not cell.shapes(index).is_empty():
+                    box = pya.Box.from_s(result.setdefault(cell.name, {}).get(number, "()"))
+                    result[cell.name][number] = str(box + cell.bbox_per_layer(index))
+    return result
+
+
+# ---- Fill area of one layer -------------------------------------------------
+
+# Fill stays inside the seal ring (or the die), out of no-fill and slit
+# marks, and away from pad openings. On the device layers it keeps off
+# every placed cell, since the decks allow no device shape of the fill over
+# a cell. On a metal layer it keeps its margin to that layer's shapes, and
+# off the box of every macro or pad whose LEF has pins or obstructions on
+# the layer, so that no fill enters an SRAM, a hardened block, a pad or an
+# abstract where the router could not go either.
+def fill_area(layout, top, name, blockages):
+    margin = micron(layout, PATTERNS[name][1])
+    number = LAYER[name]
+    seal = flat(layout, top, EDGE_SEAL).merged()
+    if seal.is_empty():
+        boundary = pya.Region(top.shapes(layout.find_layer(*OUTLINE))).merged()
+    else:
+        boundary = seal.holes()
+    boundary = boundary.sized(-micron(layout, SEAL_MARGIN))
+
+    components = [instance for instance in top.each_inst()
+                  if not layout.cell(instance.cell_index).name.startswith("VIA_")]
+
+    blocked = pya.Region()
+    nofill_layers = [(number, NOFILL), (number, SLIT)]
+    if name in DEVICE_FILL:
+        nofill_layers = [(LAYER[layer], NOFILL) for layer in DEVICE_FILL]
+        blocked.insert([instance.bbox() for instance in components])
+        blocked = blocked.merged().sized(margin)
+    else:
+        nofill_layers += [NO_METAL_FILL]
+        # Pads reach past their LEF box, so the box grows to the layout.
+        macros = set()
+        for instance in components:
+            cell = layout.cell(instance.cell_index)
+            box = blockages.get(cell.name, {}).get(number)
+            if box is not None:
+                box = pya.Box.from_s(box)
+                for datatype in (0, 2):
+                    index = layout.find_layer(number, datatype)
+                    if index is not None:
+                        box += cell.bbox_per_layer(index)
+                blocked.insert(box.transformed(instance.trans))
+                macros.add(instance.cell_index)
+        for layer in [(number, 0), (number, 2)]:
+            blocked += flat(layout, top, layer, macros)
+        blocked = blocked.merged().sized(margin)
+
+    for layer in nofill_layers:
+        blocked += flat(layout, top, layer)
+    blocked += flat(layout, top, DFPAD).sized(micron(layout, PAD_MARGIN.get(name, 3.0)))
+    blocked += flat(layout, top, TRANS).sized(micron(layout, TRANS_MARGIN.get(name, 1.0)))
+    return boundary - blocked
+
+
+# ---- Fill of one layer ------------------------------------------------------
+
+# Runs in a worker of its own: reads the GDS, fills one layer and writes the
+# fill alone, as instances in a cell named as the top cell.
+def fill_layer(job):
+    name, source, top_name, blockages, folder = job
+    start = time.time()
+    layout = pya.Layout()
+    layout.read(source)
+    top = layout.cell(top_name)
+    area = fill_area(layout, top, name, blockages)
+    if name == "GatPoly":
+        area -= fill_area(layout, top, "Activ", blockages).sized(micron(layout, POLY_SPACE))
+
+    output = pya.Layout()
+    output.dbu = layout.dbu
+    target = output.create_cell(top_name)
+    stages, _, spacing = PATTERNS[name]
+    spacing = micron(output, spacing)
+    left = area
+    origin = None if name in FIT_TO_GAPS else pya.Point(0, 0)
+    for stage, (boxes, step_x, step_y) in enumerate(stages):
+        if not isinstance(boxes, list):
+            boxes = [(LAYER[name], FILLER, 0.0, 0.0, *boxes)]
+        cell = output.create_cell(f"{top_name}_fill_{name}_{stage}")
+        footprint = pya.Box()
+        for number, datatype, x0, y0, x1, y1 in boxes:
+            box = pya.DBox(x0, y0, x1, y1).to_itype(output.dbu)
+            cell.shapes(output.layer(number, datatype)).insert(box)
+            footprint += box
+        parts = pya.Region()
+        untouched = pya.Region()
+        target.fill_region(left, cell.cell_index(), footprint,
+                           pya.Vector(micron(output, step_x), 0), pya.Vector(0, micron(output, step_y)),
+                           origin, parts, pya.Vector(spacing, spacing), untouched)
+        left = parts + untouched
+
+    grid = micron(output, GRID)
+    count = 0
+    for instance in target.each_inst():
+        count += instance.size()
+        array = instance.cell_inst
+        vectors = [array.trans.disp, array.a, array.b] if array.is_regular_array() else [array.trans.disp]
+        if any(vector.x % grid or vector.y % grid for vector in vectors):
+            raise RuntimeError(f"{name}: fill off the {GRID} um grid at {array}")
+
+    path = os.path.join(folder, f"{name}.gds")
+    output.write(path)
+    memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
+    print(f"fill: {name:<10} {count:>9} boxes  {area.area() * layout.dbu ** 2 / 1e6:8.3f} mm2 open"
+          f"  {time.time() - start:6.1f} s  {memory:6.0f} MB", flush=True)
+    return path
+
+
+# ---- Main -------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("result")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--row-cells", required=True, help="GDS of the row cell library")
+    parser.add_argument("--lefs", required=True, help="technology LEF first, then the cell LEFs")
+    parser.add_argument("--map", required=True, help="the kit's LEF/DEF layer map")
+    parser.add_argument("--threads", type=int, default=1)
+    args = parser.parse_args()
+
+    library = pya.Layout()
+    library.read(args.row_cells)
+    row_cells = {cell.name for cell in library.each_cell()}
+    blockages = obstructions(args.lefs.split(), args.map, row_cells)
+
+    layout = pya.Layout()
+    layout.read(args.source)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"no top cell {args.top} in {args.source}")
+    for name in PATTERNS:
+        if any(cell.name.startswith(f"{args.top}_fill_{name}_") for cell in layout.each_cell()):
+            sys.exit(f"{args.source} is filled already ({name})")
+
+    # Each worker reads the whole GDS, so memory grows with the threads.
+    with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(args.result))) as folder:
+        jobs = [(name, args.source, args.top, blockages, folder) for name in PATTERNS]
+        with multiprocessing.Pool(args.threads) as pool:
+            paths = pool.map(fill_layer, jobs, chunksize=1)
+        for path in paths:
+            layout.read(path)
+
+    save = pya.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(args.result, save)
+    print(f"gds: {args.result}")
+
+
+if __name__ == "__main__":
+    main()
