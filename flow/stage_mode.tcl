@@ -27,9 +27,22 @@ set ::clock_tree_built 1
 # with both corners loaded. Where a level takes each corner alone, since a
 # generated clock's latency then mixes the corners, every mode is repaired
 # again in each corner's session.
+#
+# Hold is repaired as sign-off reads the mode, with the test controls under
+# case analysis. With scan_en free in mode func, hold repair met 0.84 ns of
+# fast-corner hold on scan enable pins after global routing, which func
+# never sees and shift times with its own budgets, and its cells overflowed
+# the reroute.
 if {$mode ne $main_mode || $corners ne {slow fast}} {
-  read_flow_sdc $mode
-  estimate_parasitics $ESTIMATE($stage)
+  read_mode_sdc $mode
+  # Repair on global-route parasitics reroutes each change at once, and on
+  # the chip that reroute stopped on congestion (GRT-0232). A level that
+  # leaves overflow to the detailed router repairs on placement estimates.
+  set estimate $ESTIMATE($stage)
+  if {$stage eq "grt" && [info exists ::GRT_ALLOW_CONGESTION] && $::GRT_ALLOW_CONGESTION} {
+    set estimate -placement
+  }
+  estimate_parasitics $estimate
   repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
   if {$stage eq "grt"} {
     reroute_changes $mode

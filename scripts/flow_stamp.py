@@ -16,7 +16,8 @@ import sys
 
 # Scripts of each stage and its part for the level (flow/LEVEL/STAGE.tcl)
 # always count. Config variables count by value: those with a stage's own
-# prefix only there, the rest in every OpenROAD stage. The named variables
+# prefix there and in the stages that name them under "uses", the rest in
+# every OpenROAD stage. The named variables
 # add the files they list, and the previous stage's output counts by
 # content.
 STAGES = {
@@ -51,12 +52,14 @@ STAGES = {
         "config":   ["SDC", "EXTRA_LIBS"],
         "previous": "4_place.odb",
         "own":      ["CTS_"],
+        "uses":     ["SETUP_MARGIN", "HOLD_MARGIN", "HOLD_DONT_USE"],
     },
     "grt": {
         "scripts":  ["flow/common.tcl", "flow/grt.tcl", "flow/stage_mode.tcl", "flow/reroute.tcl", "flow/check_sdc.tcl"],
         "config":   ["SDC", "EXTRA_LIBS"],
         "previous": "5_1_cts.odb",
         "own":      ["GRT_", "ANTENNA_"],
+        "uses":     ["SETUP_MARGIN", "HOLD_MARGIN", "HOLD_DONT_USE"],
     },
     "route": {
         "scripts":  ["flow/common.tcl", "flow/route.tcl"],
@@ -150,10 +153,13 @@ def owner(name):
     return None
 
 
+# A variable counts in the stage that owns it, in every stage that names
+# it under "uses", and in every stage after synthesis if no stage owns it.
 def stage_values(stage, config):
     lines = []
     for name in sorted(config):
-        if owner(name) == stage or (owner(name) is None and stage != "synth"):
+        if owner(name) == stage or name in STAGES[stage].get("uses", []) \
+                or (owner(name) is None and stage != "synth"):
             lines.append(f"{name}={' '.join(config[name])}")
     return lines
 

@@ -183,12 +183,21 @@ set MAX_ROUTING_LAYER Metal5
 set PIN_LAYERS        {}
 
 # Crowded Metal2 slows detailed routing most, so it keeps the largest
-# margin; the slot channels carry their buses on Metal3 and Metal5.
-set GRT_ADJUSTMENTS   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# margin; the slot channels carry their buses on Metal3 and Metal5. After
+# the tree, 0.65, 0.5, 0.15 and 0.15 left 1,562 of overflow after five
+# congestion rounds in the channels that the copy units' pins face, and
+# these left 859.
+set GRT_ADJUSTMENTS   {Metal2 0.45 Metal3 0.40 Metal4 0.10 Metal5 0.10}
 
 # TopMetal1 carries no signal. As the global router's top layer, with no
 # capacity, it keeps Metal5 open over the copy units.
 set GRT_CEILING_LAYER TopMetal1
+
+# The chip's global route reaches no overflow only after about 30 rounds,
+# and the incremental route after each hold repair stopped on congestion
+# with 95 endpoints changed (GRT-0232). Its overflow goes to the detailed
+# router and stands in grt_congestion_*.rpt.
+set GRT_ALLOW_CONGESTION 1
 
 # ---- Scan -------------------------------------------------------------------
 
@@ -234,6 +243,12 @@ set PLACE_TIMING_DRIVEN 0
 
 set SETUP_MARGIN      0.05
 set HOLD_MARGIN       0.05
+
+# After the tree, hold repair may take every delay cell. With the shortest
+# alone it needed 2,587 cells, a third of them at the copy units' inputs
+# (0.3 ns of hold in their view at fast), and global routing overflowed in
+# the channels those inputs face; with all three it needed 1,266.
+set HOLD_DONT_USE     {}
 
 # Hold repair waits for the tree. With ideal clocks it met the SRAMs' hold
 # with delay cells on nets that also feed registers, and those cost up to

@@ -350,12 +350,13 @@ proc cell_chain {net iterms masters name} {
 # fast, 0.6 ns at slow) against setup slack of 5.5 ns or more at slow.
 # The misses before were 1.13 ns (eg_sof), 0.76 ns (hs_data, hs_addr) and
 # 1.09 ns (the hs_data output enables, one register over a strong buffer
-# tree), all at fast. Where a scan mux feeds the pad, the chain goes on its
+# tree), all at fast. With the channels between the copy units kept free,
+# five cells left eg_valid 0.19 ns short, so the egress pins get six. Where a scan mux feeds the pad, the chain goes on its
 # functional input, since the SPI chain's tail leaves on a falling edge
 # with half a shift period to the pad.
 set ::HOLD_CELL     sg13g2_dlygate4sd3_1
 set ::OUTPUT_DELAYS {
-  {u_pad_eg_data* u_pad_eg_valid u_pad_eg_sof u_pad_eg_eof}          c2p    5
+  {u_pad_eg_data* u_pad_eg_valid u_pad_eg_sof u_pad_eg_eof}          c2p    6
   {u_pad_hs_addr* u_pad_hs_data* u_pad_hs_ce_n u_pad_hs_we_n u_pad_hs_oe_n} c2p  4
   {u_pad_hs_data*}                                                   c2p_en 5
 }

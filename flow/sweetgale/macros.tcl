@@ -251,6 +251,18 @@ foreach a $boxes {
 }
 puts "blockages: $soft soft in the gaps between macros"
 
+# The channels between copy units face the 222 pins on each unit's south
+# edge. With the scheduler placed there, global routing overflowed in them,
+# so they are kept free of logic; repair and hold cells still go beside the
+# pins.
+set copy_boxes [lsort -real -index 1 [lmap inst $copies {um_box [$inst getBBox]}]]
+for {set index 1} {$index < [llength $copy_boxes]} {incr index} {
+  lassign [lindex $copy_boxes [expr {$index - 1}]] ax0 ay0 ax1 ay1
+  lassign [lindex $copy_boxes $index] bx0 by0 bx1 by1
+  [blockage [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]] setSoft
+}
+puts "blockages: [expr {[llength $copy_boxes] - 1}] soft between the copy units"
+
 # ---- Sensor keep-out --------------------------------------------------------
 
 # No cells in the sensor's ring. Its rows go too, so that no supply rail
