@@ -783,17 +783,38 @@ flip-flops without a reset, which made 6,166 tie cells in run chip-place-2,
 and repair adds about 5,300 buffers. Ties and buffers are small, so the top
 level's placed cells average 17.7 um2.
 
-With three copy units the same outline gives a placed utilization of 51.0%
-in run chip-place-2 as scripts/check_floorplan.py counts it, with each copy
-unit counted by its own cells. Counted with the copy units' whole footprint
-of 400.32 x 400.68 um it is 54.9%. The check holds the placed design to
-53% +/- 3%. The outline is not fixed until RTL freeze, when it is sized
-once more from the cell area of that netlist (section 15). The north and
-south sides need far less than 3,560 um for their 24 and 22 pads, so their
-pads are spread at 121 and 132 um, and the 22 east pads at 89 um. The top
-level's cells fill about 19% of the area left between the macros, which
-leaves room for the buffers of the long crossbar wires and for the clock
-tree.
+With three copy units the outline gave a placed utilization of 51.0% in
+run chip-place-2 as scripts/check_floorplan.py counts it, with each copy
+unit counted by its own cells. The netlist at RTL freeze (section 15)
+places at 50.7%: 0.537 mm2 of top-level cells, 0.272 mm2 of cells inside
+the three copy units and 1.891 mm2 of SRAMs and sensor, 2.700 mm2 in all.
+At 53% that needs a core of 5.094 mm2, which at the fixed height of
+1,874.88 um is 2,716.80 um wide on the site grid, so the outline that 53%
+gives is listed below. The layout of the first full pass keeps the
+3,560 x 2,600 um die and its 2,839.68 um core, which holds the design at
+50.7% (54.6% counting the copy units' whole footprint) and leaves room for
+the clock tree and the hold cells that placement does not yet count. The
+check holds the placed design to 53% +/- 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Core
+     - Die
+   * - at 53% from the placed figures at RTL freeze
+     - 2,716.80 x 1,874.88 um
+     - 3,436.80 x 2,600 um
+   * - layout of the first full pass
+     - 2,839.68 x 1,874.88 um
+     - 3,560 x 2,600 um
+
+The north and south sides need far less than the die's width for their 24
+and 22 pads, so their pads are spread at 121 and 132 um, and the 22 east
+pads at 89 um. The top level's cells fill about 19% of the area left
+between the macros, which leaves room for the buffers of the long crossbar
+wires and for the clock tree.
 
 10.2 Regions
 ------------
@@ -1137,21 +1158,18 @@ the fast one.
      - not run
    * - die outline at RTL freeze
      - 3.30 x 2.56 mm (section 10.1)
-     - to be measured. The layout is 3,560 x 2,600 um until then.
-     - chip-place-2
+     - 3,436.80 x 2,600 um at 53% from the placed figures (section 10.1);
+       the first full pass keeps 3,560 x 2,600 um
+     - chip-cts-1
    * - core outline at RTL freeze
      - 2.62 x 1.88 mm (section 10.1)
-     - to be measured. The layout's core is 2,839.68 x 1,874.88 um until
-       then.
-     - chip-place-2
+     - 2,716.80 x 1,874.88 um at 53%; the first full pass keeps
+       2,839.68 x 1,874.88 um (50.7% placed)
+     - chip-cts-1
 
-"To be measured" stands only where nothing has been measured yet. No idle
-power run of the chip exists, so the registers that stay clocked in idle
-are not counted, and RTL freeze is not declared, so the outline is not
-fixed. The chip's placed timing has no clock tree yet. On the global routes
-before repair, setup at the slow corner reads -0.825 ns (run chip-place-2),
-and 42 slew and 4 capacitance violations on the SRAMs' byte-mask pins are
-open.
+"To be measured" stands only where nothing has been measured yet. RTL
+freeze is declared in the README with its commit. The chip's clock tree,
+routing and sign-off figures are in runs/runs.rst and the README.
 
 A synthesis of the chip with its hierarchy kept, also with four copy units,
 gave the counts per module listed below. They come from a separate run and

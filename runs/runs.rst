@@ -72,7 +72,6 @@ record of its own in this folder.
      - 13,862
      - not run
      - 53.1%
-
    * - chip-place-2
      - sweetgale
      - c172390
@@ -83,6 +82,16 @@ record of its own in this folder.
      - 0
      - not run
      - 51.0%
+   * - chip-cts-1
+     - sweetgale
+     - bd469bd (trials), 69d33ba (stage)
+     - clock tree, trials on copies of the placement
+     - +0.072
+     - 0
+     - +0.044
+     - 1,421 to 2,206 after 5 rounds
+     - not run
+     - 50.7%
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

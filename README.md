@@ -80,8 +80,12 @@ sign-off and the floorplan check. Other targets:
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` with `LEVEL=lzs_copy` or `LEVEL=sweetgale` | flow stages, each with a checkpoint in build/LEVEL/ |
-| `make cts`, `grt`, `route`, `finish`, `gds`, `views` with `LEVEL=lzs_copy` | back end of the copy unit and its timing views |
-| `make signoff-lzs_copy` | the copy unit to GDS, then its sign-off |
+| `make cts`, `grt`, `route`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views |
+| `make signoff` | both levels to GDS, `signoff run` on signoff/lzs_copy.toml and signoff/sweetgale.toml, then the own checks below; build/signoff/steps.txt lists each step |
+| `make signoff-lzs_copy`, `make signoff-sweetgale` | one level to GDS, then its sign-off |
+| `make scan-flush`, `scan-flush-bad` | shift of a pattern through all 8 chains of the final netlists in Icarus, and two broken netlists that must fail |
+| `make own-flat`, `own-utilization`, `own-power`, `own-skew` and each `-bad` | flat timing in sta across both levels' netlists and SPEF (each mode and corner alone), core utilization against 53%, idle against full-load standard-cell power, clock arrivals at SRAMs and copy units |
+| `make gate-workload` | the workload bench on the final netlists in Verilator, with VCDs of the load and idle windows |
 | `make model` | the Murphi models (outside CI, needs the Debian package rumur) |
 | `make bench`, `make copytb`, `make xcheck` | the benches and the four-state check |
 | `make picture LEVEL=... PICTURE_STAGE=...` | a layout picture |
