@@ -58,8 +58,12 @@ if {$mode ne $main_mode || $corners ne {slow fast}} {
 
 # ---- Antennas ---------------------------------------------------------------
 
-# after every mode's repair, in the main mode's session, which runs last
-if {$stage eq "grt" && $mode eq $main_mode && $session eq [lindex $SESSION_CORNERS end]} {
+# after every mode's repair, in the main mode's session, which runs last.
+# Where overflow is left to the detailed router, the global routes after
+# the reroutes do not serve (GRT-0045), and the diodes come after detailed
+# routing alone.
+set reroute_only [expr {[info exists ::GRT_ALLOW_CONGESTION] && $::GRT_ALLOW_CONGESTION}]
+if {$stage eq "grt" && $mode eq $main_mode && $session eq [lindex $SESSION_CORNERS end] && !$reroute_only} {
   repair_antennas $ANTENNA_DIODE -iterations $ANTENNA_ITERATIONS -ratio_margin $ANTENNA_MARGIN
   check_placement -verbose
   check_antennas -report_file $REPORT_DIR/grt_antennas.rpt
@@ -72,7 +76,12 @@ if {$stage eq "grt" && $mode eq $main_mode && $session eq [lindex $SESSION_CORNE
 
 # as sign-off reads the mode, with the test controls under case analysis
 read_mode_sdc $mode
-estimate_parasitics $ESTIMATE($stage)
+if {$stage eq "grt" && ![grt::have_routes]} {
+  puts "no global routes after the reroute: reports on placement estimates"
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics $ESTIMATE($stage)
+}
 
 set tag [expr {$corners eq {slow fast} ? "${stage}_${mode}" : "${stage}_${mode}_${session}"}]
 write_report $REPORT_DIR/${tag}_summary.rpt {
