@@ -13,3 +13,12 @@ read_db $::env(PICTURE_DB)
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 save_image -area [ord::get_die_area] -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+
+# A second picture with the global router's congestion map, where the
+# database holds global routes
+if {[info exists ::env(PICTURE_CONGESTION)]} {
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  save_image -area [ord::get_die_area] -width $::env(PICTURE_WIDTH) $::env(PICTURE_CONGESTION)
+}

@@ -13,39 +13,42 @@ units, about 36,400 standard cells at synthesis (21,933 at the top level and
 southeast corner. The specification is doc/spec.rst, the ports
 and registers are in doc/interface.rst.
 
-![Placed chip (run chip-place-2)](runs/chip-place-2.png)
+![Chip after global route (run chip-grt-1)](runs/chip-grt-1.png)
 
-The picture shows the placed chip from run chip-place-2 (commit c172390):
-3,560 x 2,600 um, the two slot columns west and east, the ingress buffer in
+The picture shows the chip after its clock tree and global route, run
+chip-grt-1 (commit 9739a63): 3,560 x 2,600 um, the two slot columns west and east, the ingress buffer in
 the northwest, the three copy units in the centre column, the reorder SRAMs
 along the south and the sensor in the southeast corner. The routed copy unit
 is in runs/copy-route-1.png.
 
 ## Status
 
-The design is not signed off. The copy unit's sign-off run on commit
-f89f433 passes every check but gatesim, whose one failing run comes from the
-sensor's simulation model. Later flow changes rebuilt its layout (setup
-+0.100 ns, hold +0.051 ns at the finish stage, no DRC marker), which has not
-been signed off again. The chip is placed at the specification's clock with no
-global-route overflow and has not yet been taken through its clock tree,
-routing and GDS, so no sign-off run of the chip exists. RTL freeze is not
-declared. Open items stand in signoff/pending with their figures; the
-chip's layout and timing checks are not listed there because they have not
-run.
+The design is not signed off. RTL freeze is declared at commit fe4b3c6,
+which put the scheduler's, crossbar's and register file's banks behind
+clock enables that are closed in idle. After freeze, an RTL change needs a
+reason from a report, a review or a failing test. The first full pass
+is under way: the copy unit's sign-off run on commit 69d33ba
+ends SIGNOFF OPEN (gatesim only, listed in signoff/pending); the chip is
+through its clock tree and global route with no overflow (run chip-grt-1)
+and its detailed routing ran at the time of this commit. `make signoff`
+has not yet completed a run, so the chip's sign-off checks are not listed
+in signoff/pending; the figures below say which runs they come from.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
-| RTL, all units, chip top with 92 pads | written; bench passes |
-| Chip bench (12 runs) and copy unit bench (12 runs) | pass |
-| Four-state reset simulation | passes (`make xcheck`) |
+| RTL, all units, chip top with 92 pads | frozen at fe4b3c6; bench passes |
+| Chip bench (12 runs) and copy unit bench (12 runs) | pass; coverage 99.03% of lines, 98.04% of branches, in CI |
+| Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
 | Copy unit to GDS and sign-off | SIGNOFF OPEN: gatesim (one run, sensor model) |
-| Chip synthesis, floorplan, grid, placement, scan stitching | done; figures below |
-| Chip clock tree, routing, GDS, sign-off | not done |
-| Scan shift simulation through every chain | not done |
-| Flat timing, idle power, IR drop of the chip | not done |
+| Chip clock tree | done (chip-cts-1): setup +0.072 ns at slow, hold +0.044 ns at fast |
+| Chip global route | done (chip-grt-1): no overflow; hold misses of up to 0.633 ns at SRAM inputs open |
+| Chip detailed route, fill, GDS with seal ring | running; see runs/chip-grt-1.rst |
+| Chip sign-off (`make signoff`) | not completed |
+| Scan shift through every chain | passes on the netlists after global route (all 8 chains); not yet on the final netlist |
+| Utilization | 52.9% after the tree (target 53%) |
+| Flat timing, idle power, clock skew, IR drop of the chip | not run on final results |
 
 ## Targets and results
 
@@ -54,20 +57,19 @@ lists every run.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy routed: +0.045 ns | copy-route-1, signoff of f89f433 |
-| Hold at slow and fast, 50 ps uncertainty | lzs_copy routed: +0.065 ns (fast) | copy-route-1 |
-| Chip setup at placement, within 5% of the period (-0.43 ns) | +0.064 ns slow, func; +2.312 ns shift; hold +0.050 ns fast; -0.825 ns on the global routes before repair | chip-place-2, c172390 |
-| Egress at least 90% busy on the sustained workload | 98.21% | bench workload, a338315 |
-| One miss in four | 25.00% | bench workload, a338315 |
-| At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, a338315 |
-| About 31,000 cells, COPY_UNITS 3 to 5 | first synthesis 24,013 (top, 4 units) + 4,820 per unit, so COPY_UNITS = 3; placed 31,102 at the top level and 5,715 per copy unit | chip-synth-1, chip-place-2, copy-route-1 |
-| Twelve SRAMs | 12 | chip-place-2 |
-| 53% core utilization, rectangular die | 51.0% placed (54.9% counting the copy units' footprint), die 3,560 x 2,600 um; outline not yet fixed | chip-place-2 |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | copy unit routed on Metal2 to Metal4 with its grid to TopMetal1; chip global route 0 overflow on Metal2 to Metal5 | copy-route-1, chip-place-2 |
-| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.015% | copy-route-1 |
-| Idle power at most 15% of full load | not measured | |
-| Coverage 90% of lines and branches | 99.02%, 98.01% | bench, a338315 |
-| Mutants: 26 of 30, 14 of 20 in control | chip 24 of 30 (open), 17 of 20; copy unit 30 of 30, 19 of 20 | a338315 |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy signed off: +0.121 ns; chip after global route: +0.087 ns (func), +4.650 ns (shift) | signoff of lzs_copy on 69d33ba; chip-grt-1, 9739a63 |
+| Hold at slow and fast, 50 ps uncertainty | lzs_copy: +0.053 ns; chip after global route: func -0.283 ns at fast, shift -0.633 ns at slow (SRAM inputs), open | same |
+| Egress at least 90% busy on the sustained workload | 98.21% | bench workload, fe4b3c6 |
+| One miss in four | 25.00% | bench workload, fe4b3c6 |
+| At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, fe4b3c6 |
+| About 31,000 cells, COPY_UNITS 3 to 5 | COPY_UNITS = 3; 4,820 cells per copy unit at synthesis | chip-synth-1, copy-route-1 |
+| Twelve SRAMs | 12 | chip-grt-1 |
+| 53% core utilization, rectangular die | 52.9% after the tree on 3,560 x 2,600 um; 50.7% placed, which at 53% gives a 3,436.80 x 2,600 um die (doc/spec.rst 10.1) | chip-grt-1, chip-cts-1 |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | copy unit on Metal2 to Metal4, grid to TopMetal1; chip global route on Metal2 to Metal5, no overflow | copy sign-off, chip-grt-1 |
+| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.016% in its sign-off run; chip not run | signoff of lzs_copy on 69d33ba |
+| Idle power at most 15% of full load | not measured on the final netlist; a pre-layout estimate of 41.5% led to the idle clock enables at freeze | fe4b3c6 |
+| Coverage 90% of lines and branches | 99.03%, 98.04% | bench, fe4b3c6 |
+| Mutants: 26 of 30, 14 of 20 in control | chip 25 of 30 (open, listed), 17 of 20; copy unit 30 of 30, 19 of 20 | fe4b3c6 |
 
 ## Building and testing
 
