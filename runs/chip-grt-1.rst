@@ -94,11 +94,21 @@ ECO on the routed database, which has not been written. Core utilization
 after the tree is 52.9% by scripts/check_utilization.py (cells 0.628 mm2,
 copy unit cells 0.298 mm2, SRAMs and sensor 1.891 mm2).
 
-4 Not finished
-==============
+4 Detailed routing
+==================
 
-Detailed routing started at about 20:47 with 15,012 violations after its
-first pass and stood at 4,028 after the second optimization round, at
-about 4 minutes a round. Its result, the fill, the final database, the
-GDS and the chip's sign-off run are reported in the README only where they
-finished.
+make gds then ran detailed routing on the result (flow/route.tcl, 8
+threads). The first pass left 15,012 violations, the fourth optimization
+round 250 and the sixth 48, and the router stopped at 4 after 64 rounds.
+Three rounds of antenna repair followed (233, 18 and 2 antenna violations
+found), each with a detailed route of its own, and each ended with 4 or 5
+violations that 64 rounds did not clear. The stage then stopped with
+"nets left unrouted", after about 60 minutes, so no routed database, fill,
+GDS or sign-off run of the chip exists from this run.
+
+build/sweetgale/reports/route_drc.rpt lists the last 5 violations, all
+shorts on Metal5 at y = 1,573 to 1,577 um, at x = 854, 879, 911, 913 and
+2,589 um. That is the top edge of slot SRAMs 1 and 5 (y = 1,576 um), where
+the macro grid's Metal5 stripes cross the SRAMs' supply pins, so the
+router's signal wires on Metal5 there meet the grid. The cause in the grid
+or in the router's access to that edge has not been read further.

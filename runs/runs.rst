@@ -92,6 +92,16 @@ record of its own in this folder.
      - 1,421 to 2,206 after 5 rounds
      - not run
      - 50.7%
+   * - chip-grt-1
+     - sweetgale
+     - 9739a63
+     - global route; detailed route stopped with 5 shorts
+     - +0.087
+     - 0
+     - -0.283 (shift, slow -0.633)
+     - 0
+     - 5 router shorts on Metal5
+     - 52.9%
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

@@ -29,10 +29,12 @@ clock enables that are closed in idle. After freeze, an RTL change needs a
 reason from a report, a review or a failing test. The first full pass
 is under way: the copy unit's sign-off run on commit 69d33ba
 ends SIGNOFF OPEN (gatesim only, listed in signoff/pending); the chip is
-through its clock tree and global route with no overflow (run chip-grt-1)
-and its detailed routing ran at the time of this commit. `make signoff`
-has not yet completed a run, so the chip's sign-off checks are not listed
-in signoff/pending; the figures below say which runs they come from.
+through its clock tree and global route with no overflow (run chip-grt-1).
+Its detailed routing stopped after three antenna rounds with 5 shorts on
+Metal5 at the top edge of two slot SRAMs, so no routed chip, GDS or chip
+sign-off run exists yet, and `make signoff` has not completed a run. The
+chip's sign-off checks are therefore not listed in signoff/pending beyond
+the rows there; the figures below say which runs they come from.
 
 | Item | State |
 |---|---|
@@ -44,7 +46,7 @@ in signoff/pending; the figures below say which runs they come from.
 | Copy unit to GDS and sign-off | SIGNOFF OPEN: gatesim (one run, sensor model) |
 | Chip clock tree | done (chip-cts-1): setup +0.072 ns at slow, hold +0.044 ns at fast |
 | Chip global route | done (chip-grt-1): no overflow; hold misses of up to 0.633 ns at SRAM inputs open |
-| Chip detailed route, fill, GDS with seal ring | running; see runs/chip-grt-1.rst |
+| Chip detailed route, fill, GDS with seal ring | detailed route stopped with 5 Metal5 shorts (runs/chip-grt-1.rst); fill and GDS not reached on the chip (the GDS stage with seal ring and fill ran only on a placed chip) |
 | Chip sign-off (`make signoff`) | not completed |
 | Scan shift through every chain | passes on the netlists after global route (all 8 chains); not yet on the final netlist |
 | Utilization | 52.9% after the tree (target 53%) |
