@@ -108,7 +108,9 @@ GDS or sign-off run of the chip exists from this run.
 
 build/sweetgale/reports/route_drc.rpt lists the last 5 violations, all
 shorts on Metal5 at y = 1,573 to 1,577 um, at x = 854, 879, 911, 913 and
-2,589 um. That is the top edge of slot SRAMs 1 and 5 (y = 1,576 um), where
-the macro grid's Metal5 stripes cross the SRAMs' supply pins, so the
-router's signal wires on Metal5 there meet the grid. The cause in the grid
-or in the router's access to that edge has not been read further.
+2,589 um, between VSS and two read data nets, u_core.g_slot[1].u_sram.a_rdata[24]
+(four places) and u_core.g_slot[5].u_sram.a_rdata[23]. That is the pin
+edge of slot SRAMs 1 and 5 (y = 1,576 um), where the macro grid's Metal5
+stripes cross the SRAMs' supply pins, so the router's Metal5 wires of
+those nets meet a VSS stripe. Whether the stripes should stop short of the
+pin edge or the nets need a route guide has not been worked out.
