@@ -422,16 +422,28 @@ module lzs_ingress (
   // ---------------------------------------------------------------------------
 
   // The synchronizer carries "running" so that it reads as in reset while
-  // the core side itself is held.
+  // the core side itself is held. The activity flag is an OR of several
+  // ingress registers, so it is registered on ig_clk first: a single flop
+  // drives the synchronizer, and the OR's glitches at a frame's start or
+  // end never reach clk_core.
   logic running;
   logic active;
+  logic active_ig;
+
+  always_ff @(posedge ig_clk or negedge rst_ig_n) begin
+    if (!rst_ig_n) begin
+      active_ig <= 1'b0;
+    end else begin
+      active_ig <= frame_open | head_valid | pend_header | pend_end;
+    end
+  end
 
   lzs_sync #(
     .WIDTH (2)
   ) u_sync_status (
     .clk   (clk_core),
     .rst_n (rst_core_n),
-    .d     ({~held, frame_open | head_valid | pend_header | pend_end}),
+    .d     ({~held, active_ig}),
     .q     ({running, active})
   );
 
