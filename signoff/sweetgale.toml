@@ -102,9 +102,9 @@ reason = "Ingress running status into clk_core through u_sync_status"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_ingress.frame_open_reg", "u_core.u_ingress.pend_header_reg", "u_core.u_ingress.pend_end_reg", "u_core.u_ingress.byte_write_pointer[*]_reg", "u_core.u_ingress.byte_read_pointer[*]_reg"]
+from   = ["u_core.u_ingress.active_ig_reg"]
 to     = ["u_core.u_ingress.u_sync_status.stage[*]_reg"]
-reason = "Ingress activity flag for STATUS bit 3 into clk_core through u_sync_status"
+reason = "Ingress activity flag for STATUS bit 3, registered on ig_clk, into clk_core through u_sync_status"
 
 # scan
 [[inserted]]
@@ -152,6 +152,10 @@ name   = [
   "u_pad_spi_miso/pad"
 ]
 reason = "Output pads drive the board's 10 pF, above their Liberty limit of 0.7 to 2.6 pF; their delay tables reach that load"
+
+[[timing.offset]]
+name   = ["u_core.u_spill.bus_rdata*_reg"]
+reason = "History bus read data is launched by the external SRAM on the forwarded hs_clk, so its capture registers take their clk_bus through two delay cells (1.5 ns at slow, 0.6 ns at fast) for hold on hs_data; the registers feed the spill engine with the bus clock's full period (flow/sweetgale/cts.tcl)"
 
 # power
 [power]
