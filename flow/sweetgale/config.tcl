@@ -163,7 +163,9 @@ set SLOT_CHANNEL      120
 set SLOT_PAIR_GAP     40
 set INGRESS_CHANNEL   100
 set REORDER_CHANNEL   80
-set REORDER_GAP       0
+# Abutted reorder SRAMs broke NBL.c (3.2 um) and NW.b1 across their
+# 0.43 um gaps, so they stand 5 um apart.
+set REORDER_GAP       5
 set REORDER_TO_SENSOR 60
 set EGRESS_STRIP      30
 set NORTH_STRIP       96
