@@ -218,6 +218,8 @@ GDS_TOP       = $(shell $(STAMP) --print TOP)
 GDS_DIE       = $(shell $(STAMP) --print DIE_AREA)
 GDS_SEAL_RING = $(filter 1,$(shell $(STAMP) --print GDS_SEAL_RING))
 GDS_FILL      = $(filter 1,$(shell $(STAMP) --print GDS_FILL))
+GDS_FILL_LAYERS = $(shell $(STAMP) --print GDS_FILL_LAYERS)
+GDS_FILL_OVER   = $(shell $(STAMP) --print GDS_FILL_OVER)
 GDS_ABSTRACTS = $(shell $(STAMP) --print GDS_ABSTRACTS)
 GDS_KEEPOUTS  = $(shell $(STAMP) --print GDS_KEEPOUTS)
 GDS_SEAL      = $(LEVEL_BUILD)/6_seal.gds
@@ -248,7 +250,7 @@ $(LEVEL_BUILD)/6_final.gds: $(STAMPS)/gds.hash
 	  || { tail -20 $(LOGS)/6_gds.log; rm -f $(GDS_UNFILLED); exit 1; }
 	$(if $(GDS_FILL),$(PYTHON) scripts/gds_fill.py $(GDS_UNFILLED) $@.tmp \
 	  --top $(GDS_TOP) --row-cells $(GDS_ROW_CELLS) --lefs "$(GDS_LEFS)" --map $(PLATFORM_DIR)/sg13g2.map \
-	  --threads $(THREADS) >> $(LOGS)/6_gds.log 2>&1 \
+	  --threads $(THREADS) $(if $(GDS_FILL_LAYERS),--layers "$(GDS_FILL_LAYERS)") $(if $(GDS_FILL_OVER),--fill-over "$(GDS_FILL_OVER)") >> $(LOGS)/6_gds.log 2>&1 \
 	  || { tail -20 $(LOGS)/6_gds.log; rm -f $@.tmp; exit 1; },mv $(GDS_UNFILLED) $@.tmp)
 	rm -f $(GDS_UNFILLED)
 	mv $@.tmp $@

@@ -233,12 +233,27 @@ def main():
     parser.add_argument("--lefs", required=True, help="technology LEF first, then the cell LEFs")
     parser.add_argument("--map", required=True, help="the kit's LEF/DEF layer map")
     parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--layers", default="", help="fill only these layers (default: every layer)")
+    parser.add_argument("--fill-over", default="",
+                        help="CELL:LAYER pairs: fill over such a block on that layer, kept off its drawn shapes")
     args = parser.parse_args()
+    layers = args.layers.split() or list(PATTERNS)
+    unknown = [name for name in layers if name not in PATTERNS]
+    if unknown:
+        sys.exit(f"no fill pattern for {' '.join(unknown)}")
 
     library = pya.Layout()
     library.read(args.row_cells)
     row_cells = {cell.name for cell in library.each_cell()}
     blockages = obstructions(args.lefs.split(), args.map, row_cells)
+    # A block whose whole layout is in the GDS and over which the chip routes
+    # on a layer is filled there like the top: its box is not blocked, and
+    # fill keeps its margin to the block's own shapes on the layer.
+    for pair in args.fill_over.split():
+        cell, _, layer = pair.partition(":")
+        if layer not in LAYER or LAYER[layer] not in blockages.get(cell, {}):
+            sys.exit(f"--fill-over {pair}: no obstruction of {cell} on {layer} in the LEFs")
+        del blockages[cell][LAYER[layer]]
 
     layout = pya.Layout()
     layout.read(args.source)
@@ -251,7 +266,7 @@ def main():
 
     # Each worker reads the whole GDS, so memory grows with the threads.
     with tempfile.TemporaryDirectory(dir=os.path.dirname(os.path.abspath(args.result))) as folder:
-        jobs = [(name, args.source, args.top, blockages, folder) for name in PATTERNS]
+        jobs = [(name, args.source, args.top, blockages, folder) for name in layers]
         with multiprocessing.Pool(args.threads) as pool:
             paths = pool.map(fill_layer, jobs, chunksize=1)
         for path in paths:

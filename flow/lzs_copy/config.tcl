@@ -51,3 +51,11 @@ set FLOW_FREE_PORTS   {scan_en}
 set PLACE_DENSITY     0.76
 set SETUP_MARGIN      0.05
 set HOLD_MARGIN       0.05
+
+# ---- GDS --------------------------------------------------------------------
+
+# The block carries its own fill on the layers that its LEF blocks for the
+# chip. Metal5 stays open: the chip routes over the block there and fills
+# it around its own wires and the block's straps.
+set GDS_FILL          1
+set GDS_FILL_LAYERS   {Activ GatPoly Metal1 Metal2 Metal3 Metal4 TopMetal1}

@@ -286,4 +286,6 @@ set EXTRA_GDS [list \
 set GDS_ABSTRACTS     {lzs_sensor}
 set GDS_SEAL_RING     1
 set GDS_FILL          1
+# Metal5 over the copy units is filled at the chip, off their straps.
+set GDS_FILL_OVER     {lzs_copy:Metal5}
 set GDS_KEEPOUTS      [list lzs_sensor $SENSOR_RING]
