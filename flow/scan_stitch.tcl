@@ -150,25 +150,76 @@ foreach inst $flops {
   }
 }
 
-# Flops of a group split into upright bands of equal count, one a chain.
+# Flops that a chain's tail already holds: a hardened block's own chain,
+# counted as the scan flops in the block's netlist beside its LEF.
+proc tail_flops {tail} {
+  global EXTRA_LEFS
+  set cut [string last / $tail]
+  if {$cut <= 0} {
+    return 0
+  }
+  set inst [find_object Inst [string range $tail 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  foreach lef $EXTRA_LEFS {
+    if {[file tail $lef] ne "$master.lef"} continue
+    set netlist "[file rootname $lef].v"
+    if {![file exists $netlist]} {
+      flow_error "scan tail $tail: no netlist $netlist for block $master"
+    }
+    set handle [open $netlist]
+    set count [regexp -all -line {^\s*sg13g2_sdf\S*\s} [read $handle]]
+    close $handle
+    return $count
+  }
+  flow_error "scan tail $tail: no LEF of block $master in EXTRA_LEFS"
+}
+
+# Flops of a group split into upright bands, one a chain, so that every
+# chain comes out as long as the flops allow: a chain whose tail block
+# holds a chain of its own takes that many fewer.
 proc share_bands {flops chains} {
-  global members
+  global members chain_extra
   set located {}
   foreach inst $flops {
     lappend located [list $inst [lindex [$inst getLocation] 0]]
   }
   set located [lsort -integer -index 1 $located]
-  set per_chain [expr {max(1, int(ceil(double([llength $located]) / [llength $chains])))}]
-  set band 0
+  set total [llength $located]
+  # the least length L with sum(max(0, L - extra)) >= total
+  set level 0
   foreach index $chains {
-    foreach entry [lrange $located [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]] {
+    set level [expr {max($level, [dict get $chain_extra $index])}]
+  }
+  set low 0
+  set high [expr {$level + $total}]
+  while {$low < $high} {
+    set mid [expr {($low + $high) / 2}]
+    set room 0
+    foreach index $chains {
+      incr room [expr {max(0, $mid - [dict get $chain_extra $index])}]
+    }
+    if {$room >= $total} { set high $mid } else { set low [expr {$mid + 1}] }
+  }
+  set start 0
+  foreach index $chains {
+    set share [expr {min($total - $start, max(0, $low - [dict get $chain_extra $index]))}]
+    foreach entry [lrange $located $start [expr {$start + $share - 1}]] {
       dict lappend members $index [lindex $entry 0]
     }
-    incr band
+    incr start $share
   }
 }
 
 set members [dict create]
+set chain_extra [dict create]
+set index 0
+foreach chain $SCAN_CHAINS {
+  dict set chain_extra $index [tail_flops [lindex $chain 1]]
+  incr index
+}
 set index 0
 set sharing {}
 foreach chain $SCAN_CHAINS {
@@ -211,11 +262,15 @@ set row_band [expr {20 * [$block getDbUnitsPerMicron]}]
 set index 0
 foreach chain $SCAN_CHAINS {
   lassign $chain head tail
-  if {![dict exists $members $index]} {
+  if {![dict exists $members $index] && [dict get $chain_extra $index] == 0} {
     flow_error "scan chain $head to $tail has no flops"
   }
   set ordered {}
-  foreach inst [dict get $members $index] {
+  set chain_members {}
+  if {[dict exists $members $index]} {
+    set chain_members [dict get $members $index]
+  }
+  foreach inst $chain_members {
     lassign [$inst getLocation] x y
     set row [expr {$y / $row_band}]
     lappend ordered [list $inst $row [expr {$row % 2 ? -$x : $x}] [expr {[falling_edge $inst] ? 0 : 1}]]
@@ -304,6 +359,7 @@ foreach chain $SCAN_CHAINS {
     }
     [$driver findITerm A] connect $net
   }
-  puts "scan: chain $head to $tail, [llength $ordered] flops"
+  set extra [dict get $chain_extra $index]
+  puts "scan: chain $head to $tail, [llength $ordered] flops[expr {$extra ? " and $extra in the tail block" : ""}]"
   incr index
 }
