@@ -393,9 +393,12 @@ proc delay_outputs {} {
 # edge, which reaches the capture registers after about 4 ns. Their clock
 # is taken 1.5 ns later (0.6 ns at fast) through two delay cells; hold on
 # hs_data has over 3 ns to spare, and the registers feed the spill engine
-# at the bus clock's full period.
+# at the bus clock's full period. The delay cells drive one buffer for
+# each group of up to eight registers, the Liberty fanout limit.
 set ::CAPTURE_REGISTERS {u_core.u_spill.bus_rdata*_reg}
-set ::CAPTURE_DELAY     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_8}
+set ::CAPTURE_DELAY     {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+set ::CAPTURE_BUFFER    sg13g2_buf_8
+set ::CAPTURE_FANOUT    8
 
 proc delay_capture_clocks {} {
   set block [ord::get_db_block]
@@ -406,8 +409,43 @@ proc delay_capture_clocks {} {
     }
   }
   set net [[lindex $pins 0] getNet]
-  cell_chain $net $pins $::CAPTURE_DELAY capture_clkdly
-  puts "capture registers: [llength $pins] clocked through [llength $::CAPTURE_DELAY] cells from [$net getName]"
+  set delayed [cell_chain $net $pins $::CAPTURE_DELAY capture_clkdly]
+
+  set located {}
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    lappend located [list $iterm $x]
+  }
+  set located [lsort -integer -index 1 $located]
+  set groups [expr {int(ceil(double([llength $pins]) / $::CAPTURE_FANOUT))}]
+  set size [expr {int(ceil(double([llength $pins]) / $groups))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap entry [lrange $located [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 0}]
+    cell_chain $delayed $members [list $::CAPTURE_BUFFER] capture_clkbuf_$group
+  }
+  puts "capture registers: [llength $pins] clocked through [llength $::CAPTURE_DELAY] delay cells\
+    and $groups buffers from [$net getName]"
+}
+
+# The ingress root gate's enable register is an ig_clk port register (it
+# samples ig_hold) on the ungated branch, so it was clocked 0.61 ns ahead of
+# the others at slow, outside the port window. One delay cell on its clock
+# brings it to their mean.
+set ::EARLY_PORT_REGISTERS {u_core.ig_enable_reg}
+
+proc delay_early_port_registers {} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach name $::EARLY_PORT_REGISTERS {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      flow_error "no port register $name"
+    }
+    set iterm [$inst findITerm CLK]
+    cell_chain [$iterm getNet] [list $iterm] [list $::HOLD_CELL] port_clkdly_$index
+    incr index
+  }
+  puts "port registers: $index clocks delayed by one cell"
 }
 
 # The tree builder balances the ungated registers of clk_core only among
@@ -466,5 +504,6 @@ proc cts_after_tree {} {
   buffer_forwarded_clocks
   delay_outputs
   delay_capture_clocks
+  delay_early_port_registers
   balance_register_tree
 }
