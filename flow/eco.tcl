@@ -8,6 +8,9 @@ source flow/common.tcl
 if {![info exists ECO_SETUP_MARGIN]} {
   set ECO_SETUP_MARGIN $SETUP_MARGIN
 }
+if {![info exists ECO_SLEW_BUFFER]} {
+  set ECO_SLEW_BUFFER sg13g2_buf_4
+}
 
 set mode    $::env(MODE)
 set role    $::env(CORNER)
@@ -60,12 +63,83 @@ foreach net [$block getNets] {
   lappend unrouted $net
 }
 puts "eco: [llength $unrouted] nets without wires"
+# An instance by name, with the brackets of split buses escaped or not
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+# repair_design sizes a net it edits without wire parasitics (EST-0027),
+# so a weak gate on a long extracted route passes it and still breaks the
+# slew limit. Each such driver gets a buffer beside it that takes over the
+# route. Pads, macros and clock nets are left to their own stages.
+proc buffer_slow_drivers {tag} {
+  global ECO_SLEW_BUFFER
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+/\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line -> name]} continue
+    set cut  [string last / $name]
+    set inst [find_inst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 || $net in $nets} continue
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] getType] ne "CORE"} continue
+    lappend nets $net
+  }
+
+  set master [[ord::get_db] findMaster $ECO_SLEW_BUFFER]
+  set index 0
+  foreach net $nets {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    set buffer [odb::dbInst_create $block $master ${tag}_slew_$index]
+    set output [odb::dbNet_create $block ${tag}_slew_${index}_net]
+    foreach load [$net getITerms] {
+      if {$load ne $driver} {
+        $load disconnect
+        $load connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    incr index
+  }
+  puts "eco: $index slow drivers buffered with $ECO_SLEW_BUFFER"
+}
+
 set_dont_use [concat $DONT_USE $HOLD_DONT_USE]
 if {$role eq "slow"} {
   # Slew and load first, then setup with a margin of its own. After the
   # first eco run sign-off read -0.269 ns where the setup session had left
   # +0.055 ns, on a gate that drives a long net to its register.
   repair_design -match_cell_footprint
+  buffer_slow_drivers $tag
   keep_cells 1
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -match_cell_footprint
   keep_cells 0
