@@ -10,6 +10,12 @@
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# rst_n is held high through scan shift. Test mode bypasses the reset
+# synchronizers, so a timed rst_n would make every reset flop a port
+# register of clk_core, including the root-clocked divider; its assertion
+# and release are timed in func mode.
+set_case_analysis 1 [get_ports rst_n]
+
 # ---- Clocks -----------------------------------------------------------------
 
 # Every clock shifts at 25 MHz.
@@ -90,4 +96,4 @@ shift_budget hs_clk   [get_ports {hs_data[*]}] [get_ports {hs_addr[*] hs_ce_n hs
 shift_budget eg_clk   [get_ports eg_ready] [get_ports {eg_data[*] eg_valid eg_sof eg_eof}]
 shift_budget ig_clk   [get_ports {ig_data[*] ig_valid ig_sof ig_eof}] [get_ports ig_ready]
 shift_budget spi_sck  [get_ports {spi_mosi}] [get_ports spi_miso]
-shift_budget clk_core [get_ports rst_n] [get_ports irq]
+shift_budget clk_core {} [get_ports irq]
