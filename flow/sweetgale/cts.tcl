@@ -506,4 +506,11 @@ proc cts_after_tree {} {
   delay_capture_clocks
   delay_early_port_registers
   balance_register_tree
+
+  # A gate whose few registers lie far apart gets one leaf across them: six
+  # reorder bank registers over 500 um came out at 398 ps of clock slew at
+  # typ, against 150. Clock nets longer than the flow's own span get
+  # buffers.
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::CLOCK_SPAN_UM
 }
