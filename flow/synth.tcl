@@ -84,18 +84,22 @@ yosys flatten
 yosys memory_map
 yosys setundef -undriven -undef
 yosys synth -top $TOP -flatten -nofsm -run :fine
-yosys opt -full
+
+# The later passes keep don't-care start values. Without -keepdc they merge
+# flops of equal next state and tie a flop that only ever loads one value to
+# that constant, which leaves RTL registers with no partner in the netlist.
+yosys opt -full -keepdc
 yosys memory_map
-yosys opt -full
+yosys opt -full -keepdc
 yosys techmap
-yosys opt -fast
+yosys opt -fast -keepdc
 
 # ---- Clock gates ------------------------------------------------------------
 
 # One gate for every enable of at least four flops. Scan insertion joins the
 # gate's test enable to the scan enable; until then it is held low.
 yosys clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size 4
-yosys opt -fast -purge
+yosys opt -fast -purge -keepdc
 
 # ---- Registers --------------------------------------------------------------
 

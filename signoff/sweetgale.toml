@@ -81,8 +81,8 @@ reason = "Ingress soft reset level into ig_clk through u_sync_ig_hold"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_ingress.u_events.u_sync_write_pointer.d[*]_reg", "u_core.u_ingress.u_events.r_gray[*]_reg", "u_core.u_ingress.u_events.r_binary[2]_reg"]
-reason = "Gray pointers of the event FIFO. The top bit of the read pointer is taken from its binary counter, which holds the same value"
+from   = ["u_core.u_ingress.u_events.u_sync_write_pointer.d[*]_reg", "u_core.u_ingress.u_events.r_gray[*]_reg"]
+reason = "Gray pointers of the event FIFO"
 
 [[crossing]]
 scheme = "qualified"
@@ -91,8 +91,8 @@ reason = "Event FIFO words, read only while the synchronized write pointer shows
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core.u_ingress.rel_word_gray_core[*]_reg", "u_core.u_ingress.rel_word_follow[9]_reg", "u_core.u_ingress.rel_frames_gray_core[*]_reg", "u_core.u_ingress.rel_frames_follow[3]_reg"]
-reason = "Released word and frame counts into ig_clk as Gray counters that step once per cycle. Their top bits are taken from the binary followers, which hold the same values"
+from   = ["u_core.u_ingress.rel_word_gray_core[*]_reg", "u_core.u_ingress.rel_frames_gray_core[*]_reg"]
+reason = "Released word and frame counts into ig_clk as Gray counters that step once per cycle"
 
 [[crossing]]
 scheme = "synchroniser"
