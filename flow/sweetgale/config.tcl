@@ -153,6 +153,10 @@ set BOND_PAD          bondpad_70x70
 set MACROS            [list $SRAM_MASTER lzs_copy lzs_sensor]
 set MACRO_ORIENTS     {R0 MX MY R180}
 
+# Rows stop 5 um short of each macro's sides, inside its hard halo, so no
+# sliver of row is left between the reorder SRAMs for the grid to feed.
+set ROW_HALO          {5 0}
+
 # SRAM roles by instance name; the history slots are the rest, taken in
 # name order, the first half to the west column
 set SRAM_INGRESS      *ingress*
