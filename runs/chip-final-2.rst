@@ -100,11 +100,63 @@ final netlists.
 The routed chip after this pass is runs/chip-final-2.png (make picture
 LEVEL=sweetgale PICTURE_STAGE=6_final).
 
-4 Not run
-=========
+4 Full sign-off and own checks
+=============================
 
-DRC, LVS, IR, gatesim, rtl, crossings and the other sign-off checks, and
-the own idle power, clock skew, utilization and floorplan checks, were not
-run on this layout. Their figures in the README and signoff/pending are
-those of run chip-final-1. make stopped at own-flat's failure before
-own-skew.
+Later, signoff run signoff/sweetgale.toml -j 8 --record ran in full on
+this layout (from commit 529c4f7, with the RTL fix of b7d4547 committed
+while it ran), beside gate-workload, own-power, own-skew and
+own-utilization. Its verdict is SIGNOFF FAIL on one item: levels found
+the copy unit's report older than rtl/lzs_ingress.sv, which changed
+during the run. Every other item that fails is listed in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack, corners, parasitics, equiv, gatesim (24 runs), lvs, ir, power
+     - pass; IR drop 0.263% (3.16 mV), 66.3 mW on the workload (45.6 in the pads)
+   * - drc
+     - 38 markers, as in chip-final-1: M2.j global density, M2Fil.h to
+       M5Fil.h windows over the copy units, NBL.c, NBL.d and NW.b1 between
+       the reorder SRAMs
+   * - crossings
+     - 13 of 14: the ingress activity flag (layout older than b7d4547)
+   * - rtl
+     - 964 of 4,714 registers and 48 SRAM inputs differ (the cause was
+       then found in synthesis, e21dfd8)
+   * - clocks, electrical, routing, mutants
+     - as in section 3 and signoff/pending
+   * - own idle power
+     - 3.958 mW idle against 17.378 mW on the workload, 22.8% (limit 15%)
+   * - own clock skew
+     - fails: the ingress buffer's A_CLK at 2.050 ns at slow, 13 ps after
+       the latest ig_clk register
+   * - own utilization
+     - 53.2% of the 5.324 mm2 core (target 53 +/- 3), pass
+
+The idle figure splits by cell group as follows (idle window at typ, on
+the final netlists with extracted parasitics, a scratch script beside the
+own check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Idle power (mW)
+   * - clock buffers
+     - 2.822
+   * - flip-flops
+     - 0.824
+   * - clock gates
+     - 0.159
+   * - combinational cells
+     - 0.101
+   * - delay cells
+     - 0.052
+
+Of the clock buffers, 0.972 mW is the tree of the 129 registers on the
+ungated clk_core branch, which lie across the whole die, and 0.986 mW is
+the clk_core trunk to the root gates and to 81 synthesis clock gates that
+sit beside their registers, also across the die. Both run in idle.

@@ -134,14 +134,14 @@ record of its own in this folder.
      - 52.6%
    * - chip-final-2
      - sweetgale
-     - d5fd918
-     - second eco pass, fill, GDS; sign-off of slack, electrical, clocks, routing only
+     - d5fd918 (layout), 529c4f7 (sign-off)
+     - second eco pass, fill, GDS, full sign-off, own checks
      - +0.008
      - 0
      - +0.005
      - 0
-     - 0 router, deck not run
-     - not run
+     - 38 (deck), 0 router
+     - 53.2%
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

@@ -33,16 +33,16 @@ sweetgale,bench_rate_egress_cycles,3620
 sweetgale,bench_rate_latency_cycles,3664.1
 sweetgale,bench_rate_release_cycles,1865.1
 sweetgale,bench_rate_window_load_cycles,13.2
-sweetgale,cell_area_um2,639828
+sweetgale,cell_area_um2,641347
 sweetgale,core_area_um2,5.32406e+06
 sweetgale,die_area_um2,9.256e+06
 sweetgale,excepted_endpoints,1086
 sweetgale,exceptions,20
-sweetgale,hold_slack_ns,0.005042
+sweetgale,hold_slack_ns,0.0051
 sweetgale,max_delays_ns,8.68
 sweetgale,period_ns,8.68
-sweetgale,power_mw,66.3134
-sweetgale,setup_slack_ns,-0.268895
+sweetgale,power_mw,66.3239
+sweetgale,setup_slack_ns,0.007928
 sweetgale,synth_cells,21526
 sweetgale,timed_endpoints,19744
-sweetgale,wire_length_um,3.56051e+06
+sweetgale,wire_length_um,3.58391e+06

@@ -26,50 +26,45 @@ runs/copy-route-1.png.
 
 ## Status
 
-The design is not signed off. RTL freeze is declared at commit fe4b3c6,
-which put the scheduler's, crossbar's and register file's banks behind
-clock enables that are closed in idle. After freeze, an RTL change needs a
-reason from a report, a review or a failing test.
+The design is not signed off. RTL freeze was declared at commit fe4b3c6.
+Since then the RTL has changed once, with its reason from sign-off's
+crossings check: the ingress activity flag is registered on ig_clk ahead
+of its synchronizer (b7d4547).
 
 Both levels have been taken to GDS and through `signoff run`. The copy
-unit ends SIGNOFF OPEN (gatesim only). The chip's first sign-off run, from
-`make signoff` on commit 7594ff0, ended SIGNOFF FAIL. Its configuration
-then gained crossing entries, the scan declaration and the sensor's supply
-feeds, and the run on commit a507d46 ends SIGNOFF OPEN. Every item
-that fails there stands in signoff/pending with its figure. The main open
-items are:
+unit ends SIGNOFF OPEN (gatesim only). The chip's last full sign-off ran
+on the layout of run chip-final-2 (layout from d5fd918, sign-off from
+529c4f7). It ends SIGNOFF FAIL on one item, levels, because
+rtl/lzs_ingress.sv changed while it ran; every other failing item is in
+signoff/pending. Setup, hold, LVS, IR drop, power and gatesim pass there.
+The open items of that layout are:
 
-- setup at func, slow: -0.269 ns on 16 endpoints in chip-final-1, met in chip-final-2 (+0.008 ns), whose full sign-off has not run;
-- clock port skew (the delayed capture clock of the history bus data, ig_clk, the divider in shift), one clock buffer over the fanout limit and 20 data pins over the slew limit (chip-final-2);
-- DRC: fill density under 25% over the copy units, whose GDS has no fill, and well spacing between the abutted reorder SRAMs;
-- one crossing that can glitch (the ingress activity flag, an RTL fix);
-- the rtl check, which finds differences between the RTL and the netlist that equiv, netlist against synthesis, does not, cause not yet found;
-- mutants 25 of 30 (bar 26), and the copy unit's gatesim from two random starts.
+- DRC, 38 markers: fill density under 25% over the copy units, whose GDS had no fill, global Metal2 density, and well spacing between the abutted reorder SRAMs;
+- clock port skew on ig_clk and in shift, one clock leaf at 398 ps of slew, one clock buffer over the fanout limit, 20 data pins over the slew limit and the inout pads' loads above their tables;
+- the glitching ingress activity flag (crossings) and the rtl check (964 registers), both fixed since in RTL and synthesis;
+- mutants 25 of 30 (bar 26), and the copy unit's gatesim from two random starts;
+- own checks: idle power 22.8% of full load (limit 15%), clock skew (one SRAM 13 ps outside its family), flat timing's parasitics item, scan chain balance.
+
+Commits 07dcef7 to 383a13b carry a fix for each layout item above except
+idle power, the pad loads and the mutants. A rebuild from a clean checkout
+with them (make signoff) is under way; none of their effects is in a
+signed-off layout yet.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
-| RTL, all units, chip top with 92 pads | frozen at fe4b3c6; bench passes |
+| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, one change since (b7d4547); bench passes |
 | Chip bench (12 runs) and copy unit bench (12 runs) | pass; coverage 99.03% of lines, 98.04% of branches, in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
 | Copy unit to GDS and sign-off | SIGNOFF OPEN: gatesim (one run, sensor model) |
-| Chip clock tree, global and detailed route | done (runs chip-route-2, chip-final-1): no overflow, 0 router violations, LVS passes |
-| Chip eco stage on the routed database | done: chip-final-1 repaired 254 cells; chip-final-2, with slew and load repair and a closing setup session, 350 cells and met setup |
-| Chip fill, GDS with seal ring | done; DRC open (fill density over the copy units, wells between reorder SRAMs) |
-| Chip sign-off (`make signoff`) | run on 7594ff0 (SIGNOFF FAIL), chip again on a507d46 (SIGNOFF OPEN, every failing item listed) |
+| Chip clock tree, global and detailed route | done (runs chip-route-2, chip-final-1, chip-final-2): no overflow, 0 router violations, LVS passes |
+| Chip eco stage on the routed database | done: chip-final-2 repaired slew and load ahead of setup and met setup |
+| Chip fill, GDS with seal ring | done; DRC open (38 markers in chip-final-2) |
+| Chip sign-off | full run on the layout of chip-final-2 (SIGNOFF FAIL on levels alone, the rest listed) |
 | Scan shift through every chain | passes on the final netlists of chip-final-1 and chip-final-2 (all 8 chains), bad cases fail |
-| Utilization | 52.6% by the own check on the final database (target 53%) |
-| Flat timing, idle power, clock skew | run by make signoff on the final results of 7594ff0: flat timing equals sign-off (-0.269 ns setup); idle power 22.8% of full load (limit 15%); one SRAM clock 11 ps outside its family's window. Flat timing on chip-final-2 meets setup and hold (+0.008, +0.005 ns) and fails only its parasitics item (95 port nets without SPEF); all listed |
-
-Since then the eco stage (bdc16d6, with a setup margin of 0.1 ns from
-d5fd918) repairs slew and load ahead of setup and ends with a second func,
-slow session. Its run, chip-final-2, meets setup (+0.008 ns at func,
-slow; hold +0.005 ns at fast) and leaves 20 pins over the slew limit
-(49 before). That layout has been through sign-off's slack, electrical,
-clocks and routing checks only. Every other figure below, and the own
-checks, come from the layout of chip-final-1, which a rebuild from this
-commit no longer gives.
+| Utilization | 53.2% by the own check on the final database of chip-final-2 (target 53%) |
+| Flat timing, idle power, clock skew | on chip-final-2: flat timing meets setup and hold (+0.008, +0.005 ns) and fails only its parasitics item (95 port nets without SPEF); idle power 22.8% of full load (limit 15%); one SRAM clock 13 ps outside its family's window; all listed |
 
 ## Targets and results
 
@@ -78,20 +73,20 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.121 ns; chip +0.008 ns (func), +1.658 ns (shift) after the second eco pass; -0.269 ns (func) before it | chip-final-2 on d5fd918 (slack check only); make signoff on 7594ff0 |
-| Hold at every corner, 50 ps uncertainty | lzs_copy +0.053 ns; chip +0.005 ns at fast (func and shift), in both runs | same |
-| Egress at least 90% busy on the sustained workload | 98.21% | bench workload, fe4b3c6 |
-| One miss in four | 25.00% | bench workload, fe4b3c6 |
-| At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, fe4b3c6 |
-| About 31,000 cells, COPY_UNITS 3 to 5 | 32,716 cells over all levels (19,300 top-level logic cells); COPY_UNITS = 3 | sign-off on 7594ff0 |
-| Twelve SRAMs | 12 | chip-final-1 |
-| 53% core utilization, rectangular die | 52.6% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); sign-off's figure with the copy units' footprint is 56.6% | chip-final-1, 7594ff0 |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no signal wire above Metal5 (own check); sign-off counts the 76 signal pads' bond pad ports on TopMetal2, listed | chip-final-1 |
-| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.016%; chip 0.262% (3.14 mV on VDD, map runs/chip-final-1-ir.png) | sign-off on 7594ff0 (copy unit) and a507d46 (chip) |
-| Idle power at most 15% of full load | 22.8%: 3.96 mW idle against 17.37 mW of standard-cell power on the workload at typ, open | own check on the final netlists of 7594ff0 |
-| Total power on the workload | chip 66.3 mW, of it 45.6 mW in the pads (10 pF board load) and 8.3 mW in the macros; copy unit 2.25 mW | sign-off on 7594ff0 |
-| Coverage 90% of lines and branches | 99.03%, 98.04% | bench, fe4b3c6 |
-| Mutants: 26 of 30, 14 of 20 in control | chip 25 of 30 (open, listed), 17 of 20; copy unit 30 of 30, 19 of 20 | sign-off on 7594ff0 |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.121 ns; chip +0.008 ns (func), +1.658 ns (shift) | chip-final-2: layout d5fd918, sign-off 529c4f7 |
+| Hold at every corner, 50 ps uncertainty | lzs_copy +0.053 ns; chip +0.005 ns at fast (func and shift) | same |
+| Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 |
+| One miss in four | 25.00% | bench workload, 529c4f7 |
+| At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, 529c4f7 |
+| About 31,000 cells, COPY_UNITS 3 to 5 | 32,716 cells over all levels (19,300 top-level logic cells); COPY_UNITS = 3 | sign-off of chip-final-2 |
+| Twelve SRAMs | 12 | chip-final-2 |
+| 53% core utilization, rectangular die | 53.2% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); sign-off's figure with the copy units' footprint is 56.6% | chip-final-2 |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no signal wire above Metal5 (own check); sign-off counts the 76 signal pads' bond pad ports on TopMetal2, listed | chip-final-1 (own check), chip-final-2 (sign-off) |
+| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.016%; chip 0.263% (3.16 mV on VDD; map runs/chip-final-1-ir.png is of the earlier layout) | sign-off of chip-final-2 |
+| Idle power at most 15% of full load | 22.8%: 3.958 mW idle against 17.378 mW of standard-cell power on the workload at typ, open | own check on the final netlists of chip-final-2 |
+| Total power on the workload | chip 66.3 mW, of it 45.6 mW in the pads (10 pF board load) and 8.3 mW in the macros; copy unit 2.25 mW | sign-off of chip-final-2 |
+| Coverage 90% of lines and branches | 99.03%, 98.04% | bench, 529c4f7 |
+| Mutants: 26 of 30, 14 of 20 in control | chip 25 of 30 (open, listed), 17 of 20; copy unit 30 of 30, 19 of 20 | sign-off of chip-final-2 |
 
 ## Building and testing
 
