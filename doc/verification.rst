@@ -152,6 +152,12 @@ what it checks beyond section 1 are listed below.
        results <model_check.rst>`_), and two frames of one context that
        wait for its fill six queue entries apart.
 
+A thirteenth run, misses, drives MISSES past bit 12 with 4,100 frames
+(section 6.1). It takes about 10.5 million core cycles, so it is
+registered as a second bench of the same testbench (``[[extra_bench]]`` in
+``signoff/sweetgale.toml``), which counts towards coverage and mutants and
+is not repeated on the netlists.
+
 3 Copy unit testbench
 =====================
 
@@ -431,10 +437,10 @@ for the control logic.
 6.1 Chip
 --------
 
-``signoff run signoff/sweetgale.toml --only mutants -j 4`` on commit
-5f14944 gives the result listed below. The RTL and the testbench are
-unchanged since the RTL freeze (fe4b3c6). The overall figure misses its
-bar and stands in ``signoff/pending``.
+``signoff run signoff/sweetgale.toml --only mutants -j 6`` on the RTL of
+commit 85c1a5d gives the result listed below. Beside the twelve runs it
+uses the misses run, a second bench of the same testbench
+(``[[extra_bench]]`` with ``+test=misses``). Both sets meet their bars.
 
 .. list-table::
    :header-rows: 1
@@ -445,16 +451,42 @@ bar and stands in ``signoff/pending``.
      - Bar
      - Result
    * - all mutants
-     - 25 of 30
+     - 26 of 30
      - 26
-     - open
+     - passes
    * - control logic
      - 17 of 20
      - 14
      - passes
 
-The survivors and the reason each one goes unseen are listed below. Three
-of them are in control logic.
+The misses run applies a core reset and sends 4,100 frames. Each frame
+holds a header with the clear flag and an end marker alone, the contexts
+run through 0 to 255 in turn, and ig_clk runs at 2.5 MHz. Every frame
+misses, the ninth and every later one spills the context of the frame
+eight before it, and no frame fills. MISSES must read 0x0FFF after 4,095
+frames and 0x1004 after 4,100, when FRAMES_IN and FRAMES_OUT read 0x1004
+and ERRORS 0. The mutant that holds bit 12 of MISSES at 0
+(``lzs_regs.sv:149``) fails it with the lost carry::
+
+  ERROR MISSES after 4,100 misses: register 07 reads 0004, expected 1004 under mask ffff, at 91779435.7 ns
+
+No legal traffic reaches 4,096 misses cheaply. Only rst_n and a core reset
+empty the slots, and both clear MISSES, so every miss after the first eight
+spills a slot for 1,024 bus cycles (2,048 core cycles). A frame with the
+clear flag skips the fill and clears its slot in 512 core cycles instead,
+which is the cheapest outcome of a miss. The 4,100 misses took 10,539,655
+core cycles, 2,570 per miss, or 91.5 ms of simulated time, and the run
+takes 45 to 60 s of wall time. That is too long for the twelve runs,
+which gate-level simulation repeats from four starts on two netlists, so
+the run stands in a bench of its own, which counts for coverage and
+mutants only. With it, the mutant check took 597 s at ``-j 6``, since
+the mutants that pass every other run also run it to its end. The run
+slows ig_clk to 2.5 MHz for the misses, and the SRAM model skips its read
+data delay in cycles without read data. Together they save about 29% of
+the simulation's instructions.
+
+The seven survivors and the reason each one goes unseen are listed below.
+Three of them are in control logic.
 
 .. list-table::
    :header-rows: 1
@@ -463,11 +495,6 @@ of them are in control logic.
    * - Line
      - Mutation
      - Reason it survives
-   * - ``lzs_regs.sv:149``
-     - bit 12 of MISSES stuck at 0
-     - the bit needs 4,096 misses. Every miss after the first eight spills
-       a slot for 2,048 core cycles, so a run takes about 73 ms of
-       simulated time, over 50 s.
    * - ``lzs_ibread.sv:87``
      - round-robin pointer after an idle cycle
      - only the grant order changes, and no output pin changes
@@ -505,7 +532,7 @@ frames of 2,048 bytes while entries 5 and 7 become ready. Entry 5 then
 starts about 150 core cycles later, while about 10,000 core cycles of
 egress of the older frames still come before it, so no pin changes. The
 specification gives no latency for the context byte, for a dispatch or
-for a clock gate, so no test was added, and the five survivors stay open.
+for a clock gate, so no test was added for these seven survivors.
 
 The figures are from the RTL with the idle clock enables of the scheduler,
 crossbar and register file. The victim search of the unchanged design never
@@ -575,7 +602,8 @@ and on the final netlist of ``lzs_copy``, each from random register values
 (three seeds) and from all ones. Every run passes on both netlists except
 regs from seeds 1 and 2, where SENSOR reads 8156 instead of 8155. The
 sensor's simulation model counts a conversion begun before rst_n took
-effect. The item stands in ``signoff/pending``.
+effect. The item stands in ``signoff/pending``. The misses run is not
+simulated on a netlist.
 
 In RTL simulation from random values, a reset derived through a register
 can start at 0 and then never fall. This applies to the outputs of the
@@ -609,7 +637,8 @@ The testbenches have the weaknesses listed below.
        on literal runs at once is not. With three units the port does not
        limit them (DR-13).
    * - counters
-     - no counter is driven to wrap, and MISSES bit 12 is never set.
+     - no counter is driven to wrap. MISSES, FRAMES_IN and FRAMES_OUT
+       reach 4,100 in the misses run, so bits 13 to 15 are never set.
    * - copy unit mutants at a release
      - only the design's own bench counts at a release, which for
        ``lzs_copy`` is the chip bench. It catches 25 of 30, below the bar

@@ -106,6 +106,13 @@ from   = ["u_core.u_ingress.active_ig_reg"]
 to     = ["u_core.u_ingress.u_sync_status.stage[*]_reg"]
 reason = "Ingress activity flag for STATUS bit 3, registered on ig_clk, into clk_core through u_sync_status"
 
+# MISSES past bit 12: 4,100 misses take about 10.5 million core cycles,
+# too long for the twelve runs that gate-level simulation repeats
+[[extra_bench]]
+top      = "sweetgale_tb"
+files    = ["tb/history_sram.sv", "tb/sweetgale_tb.sv"]
+plusargs = ["+test=misses"]
+
 # scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0, "lzs_copy/scan_in" = 0 }

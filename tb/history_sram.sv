@@ -64,7 +64,7 @@ module history_sram (
   int unsigned errors      = 0;
 
   // context of each spill, in bus order
-  logic [7:0]  spilled [0:4095];
+  logic [7:0]  spilled [0:8191];
 
   assign hs_data = drive_on ? drive_value : 16'hzzzz;
 
@@ -95,7 +95,7 @@ module history_sram (
       memory[addr_seen]  = data_seen;
       written[addr_seen] = 1'b1;
       writes++;
-      if (!last_write && spills < 4096) begin
+      if (!last_write && spills < 8192) begin
         spilled[spills] = addr_seen[17:10];
         spills++;
       end
@@ -131,10 +131,14 @@ module history_sram (
     last_oe    = oe_seen;
     last_addr  = addr_seen;
 
-    // read data from 4 ns after this edge until 4 ns after the next one
-    #4;
-    drive_value = value;
-    drive_on    = read_now && oe_seen;
+    // Read data from 4 ns after this edge until 4 ns after the next one. The
+    // delay is skipped when hs_data stays undriven, to keep idle and write
+    // cycles cheap to simulate.
+    if (drive_on || read_now && oe_seen) begin
+      #4;
+      drive_value = value;
+      drive_on    = read_now && oe_seen;
+    end
   end
 
 endmodule

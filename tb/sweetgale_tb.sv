@@ -434,7 +434,8 @@ module sweetgale_tb;
         fail($sformatf("egress byte %03h withdrawn or changed to %03h before it was taken", held_value, {seen_sof, seen_eof, seen_data}));
       held_pending = seen_valid && !seen_ready;
       held_value   = {seen_sof, seen_eof, seen_data};
-      if (seen_valid && seen_ready) take(seen_data, seen_sof, seen_eof);
+      if (seen_valid && seen_ready && miss_run_on) take_miss_frame(seen_data, seen_sof, seen_eof);
+      else if (seen_valid && seen_ready) take(seen_data, seen_sof, seen_eof);
     end
   end
 
@@ -1343,6 +1344,104 @@ module sweetgale_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // MISSES past bit 12
+  // ---------------------------------------------------------------------------
+
+  // Each frame is a header with the clear flag and an end marker alone, and
+  // the contexts cycle through all 256, so every frame misses and none fills.
+  localparam int MISS_FRAMES = 4100;
+
+  bit miss_run_on    = 1'b0;
+  int miss_delivered = 0;
+  bit miss_open      = 1'b0;
+
+  function automatic void take_miss_frame(logic [7:0] value, logic sof, logic eof);
+    egress_transfers++;
+    if (!miss_open) begin
+      if (!sof || eof || value != 8'(miss_delivered))
+        fail($sformatf("miss frame %0d: egress %02h sof %b eof %b, expected context %02h with eg_sof",
+                       miss_delivered, value, sof, eof, 8'(miss_delivered)));
+      miss_open = 1'b1;
+    end else begin
+      if (sof || !eof || value != 8'h00)
+        fail($sformatf("miss frame %0d: egress %02h sof %b eof %b, expected status 00 with eg_eof",
+                       miss_delivered, value, sof, eof));
+      miss_open = 1'b0;
+      miss_delivered++;
+    end
+  endfunction
+
+  task automatic send_miss_frames(int first, int last);
+    bit taken;
+    for (int frame = first; frame <= last; frame++) begin
+      ig_put(8'(frame), 1'b1, 1'b0, taken);
+      ig_put(8'h01, 1'b0, 1'b0, taken);
+      ig_put(8'hc0, 1'b0, 1'b0, taken);
+      ig_put(8'h00, 1'b0, 1'b1, taken);
+    end
+    ig_idle(0);
+  endtask
+
+  task automatic wait_miss_frames(int frames);
+    realtime deadline;
+    deadline = $realtime + 200000.0 + 30000.0 * frames;
+    while (miss_delivered < frames && $realtime < deadline) #1000;
+    if (miss_delivered < frames) fail($sformatf("%0d of %0d miss frames left egress", miss_delivered, frames));
+    wait_bus_idle(1000.0);
+  endtask
+
+  // About 10.5 million core cycles, so this run stands in a bench of its
+  // own beside the twelve runs, which gate-level simulation repeats.
+  task automatic run_miss_count();
+    int      spills_before;
+    int      fills_before;
+    longint  cycles_before;
+    realtime start_ns;
+
+    // core reset: empty slots, counters at 0
+    spi_write(REG_CTRL, 16'h0002);
+    expect_register(REG_STATUS, 16'h0002, 16'h0002, "STATUS during the core reset");
+    spi_write(REG_CTRL, 16'h0000);
+    expect_register(REG_STATUS, 16'h0007, 16'h0000, "STATUS after the core reset");
+    expect_register(REG_MISSES, 16'hffff, 16'h0000, "MISSES after the core reset");
+
+    // A frame of four bytes takes 1.6 us at 2.5 MHz, well inside the 22 us
+    // of bus time of a miss, and the slow ig_clk saves simulation time.
+    spills_before = memory.spills;
+    fills_before  = memory.fills;
+    cycles_before = core_cycles;
+    start_ns      = $realtime;
+    run_limit_ns  = $realtime + 150000000.0;
+    ingress_half  = 200.0;
+    ready_mode    = READY_HIGH;
+    miss_run_on   = 1'b1;
+
+    // up to the carry into bit 12
+    send_miss_frames(0, 4094);
+    wait_miss_frames(4095);
+    expect_register(REG_MISSES, 16'hffff, 16'h0fff, "MISSES after 4,095 misses");
+    send_miss_frames(4095, MISS_FRAMES - 1);
+    wait_miss_frames(MISS_FRAMES);
+    miss_run_on  = 1'b0;
+    ingress_half = 8.685;
+    expect_register(REG_MISSES, 16'hffff, 16'(MISS_FRAMES), "MISSES after 4,100 misses");
+    expect_register(REG_FRAMES_IN, 16'hffff, 16'(MISS_FRAMES), "FRAMES_IN after 4,100 misses");
+    expect_register(REG_FRAMES_OUT, 16'hffff, 16'(MISS_FRAMES), "FRAMES_OUT after 4,100 misses");
+    expect_register(REG_ERRORS, 16'hffff, 16'h0000, "ERRORS after 4,100 misses");
+
+    // The first eight misses take the slots that the reset emptied. From
+    // then on, frame n spills the context of frame n - 8.
+    if (memory.spills - spills_before != MISS_FRAMES - 8)
+      fail($sformatf("%0d spills for %0d misses, expected %0d", memory.spills - spills_before, MISS_FRAMES, MISS_FRAMES - 8));
+    for (int spill = 0; spill < memory.spills - spills_before && spill < MISS_FRAMES - 8; spill++) begin
+      if (memory.spilled[spills_before + spill] != 8'(spill))
+        fail($sformatf("spill %0d of the misses wrote context %0d, expected %0d", spill, memory.spilled[spills_before + spill], 8'(spill)));
+    end
+    if (memory.fills != fills_before) fail($sformatf("%0d fills for frames with the clear flag", memory.fills - fills_before));
+    $display("misses: %0d frames in %0d core cycles, %0.1f us", MISS_FRAMES, core_cycles - cycles_before, ($realtime - start_ns) / 1000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
 
@@ -1361,7 +1460,8 @@ module sweetgale_tb;
     end
     if (!$value$plusargs("test=%s", test)) test = "mix";
     trace = $test$plusargs("trace");
-    load_case(test);
+    // the miss count run sends frames of its own and needs no case file
+    load_case(test == "misses" ? "regs" : test);
     #1;
     chip_reset();
     monitor_on = 1'b1;
@@ -1372,6 +1472,7 @@ module sweetgale_tb;
       end
       "rst_ingress", "rst_egress", "rst_core", "rst_chip": run_resets(test);
       "regs":     run_registers();
+      "misses":   run_miss_count();
       "testmode": run_test_mode();
       "rate":     run_rate();
       "mix", "errors": begin
