@@ -3,24 +3,32 @@
 # Checks run on every landing
 # -----------------------------------------------------------------------------
 
-CI_OUT := $(BUILD)/ci
+CI_OUT  := $(BUILD)/ci
+CI_JOBS ?= 6
 
-.PHONY: ci ci-function ci-xcheck ci-copy ci-chip ci-chip-place
+.PHONY: ci ci-function ci-xcheck ci-flow ci-copy ci-chip ci-chip-place
 
-ci: ci-function ci-xcheck ci-copy ci-chip ci-chip-place
+# The function checks and the flow steps share no files, so make -j runs
+# them side by side; the flow steps build on each other and stay in order.
+ci: ci-function ci-xcheck ci-flow
+
+ci-flow:
+	$(MAKE) -j1 ci-copy
+	$(MAKE) -j1 ci-chip
+	$(MAKE) -j1 ci-chip-place
 
 # ---- Function: bench, coverage and mutants on the RTL -----------------------
 
 ci-function:
-	signoff run signoff/sweetgale.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
-	signoff run signoff/lzs_copy.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_lzs_copy
-	$(MAKE) copytb-bad
+	signoff run signoff/sweetgale.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function
+	signoff run signoff/lzs_copy.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_lzs_copy
+	$(MAKE) -j1 copytb-bad
 
 # ---- Four-state reset check, and its bad input ------------------------------
 
 ci-xcheck:
-	$(MAKE) xcheck
-	$(MAKE) xcheck-bad
+	$(MAKE) -j1 xcheck
+	$(MAKE) -j1 xcheck-bad
 
 # ---- Copy unit through placement --------------------------------------------
 
