@@ -68,8 +68,8 @@ own-flat:
 	exit $$failed
 
 # A net inside the first copy unit made 9 ns slow and a clock pin there
-# 2 ns late must fail setup and hold; without the copy units' SPEF the
-# parasitics must fail.
+# 2 ns late must fail setup and hold; without the copy units' SPEF, or
+# without the top's, the parasitics must fail.
 own-flat-bad:
 	@mkdir -p $(OWN_DIR)/flat_bad
 	@! $(call own_session,flat_timing.tcl,func,slow,flat_bad/delay,tests/cases/own_flat_bad.tcl,$(OWN_BLOCKS))
@@ -80,7 +80,12 @@ own-flat-bad:
 	@! $(call own_session,flat_timing.tcl,func,slow,flat_bad/no_block_spef,,$(foreach word,$(OWN_BLOCKS),$(if $(findstring .spef,$(word)),{},$(word))))
 	@$(call OWN_LINES,flat_bad/no_block_spef)
 	@grep -q '^FAIL  parasitics .* 0 of [1-9]' $(OWN_DIR)/flat_bad/no_block_spef.log
-	@echo "flat timing failed the slow inner paths and the missing block parasitics, as it must"
+	@! FLAT_LEVEL=$(OWN_LEVEL) FLAT_MODE=func FLAT_CORNER=slow FLAT_NETLIST=$(OWN_NETLIST) FLAT_SPEF= \
+	  FLAT_BLOCKS="$(OWN_BLOCKS)" FLAT_EXTRA= FLAT_REPORTS=$(OWN_DIR)/flat_bad/no_top_spef \
+	  $(OWN_STA) scripts/flat_timing.tcl > $(OWN_DIR)/flat_bad/no_top_spef.log 2>&1
+	@$(call OWN_LINES,flat_bad/no_top_spef)
+	@grep -q '^FAIL  parasitics  *no SPEF for the top, .* [1-9][0-9]* loaded drivers unannotated' $(OWN_DIR)/flat_bad/no_top_spef.log
+	@echo "flat timing failed the slow inner paths and the missing parasitics, as it must"
 
 # ---- Utilization ------------------------------------------------------------
 

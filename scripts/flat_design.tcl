@@ -242,6 +242,28 @@ proc drives_load {name} {
   return $found
 }
 
+# A port's net that joins only the port, its pad cell's pad pin and the bond
+# pad runs in their own metal, so extraction writes it no wire.
+proc pad_net {name} {
+  if {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  }
+  if {[llength $net] != 1 || [llength [get_ports -quiet [get_full_name $net]]] != 1} {
+    return 0
+  }
+  set pads 0
+  foreach other [get_pins -quiet -of_objects $net] {
+    set cell [get_property [get_cells -of_objects $other] ref_name]
+    if {!([string match sg13g2_IOPad* $cell] || [string match bondpad_* $cell]) || [get_property $other lib_pin_name] ne "pad"} {
+      return 0
+    }
+    incr pads
+  }
+  return [expr {$pads > 0}]
+}
+
 # Every driver with a load must carry parasitics, inside the blocks too.
 proc check_annotation {} {
   global spef instances reports
@@ -254,12 +276,20 @@ proc check_annotation {} {
     stop parasitics "no count of unannotated drivers in report_parasitic_annotation"
   }
   set missing {}
+  set pad_nets 0
   set section ""
   foreach line [split $text \n] {
     if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} continue
     if {$section eq "unannotated" && [string match " *" $line] && [drives_load [string trim $line]]} {
-      lappend missing [string trim $line]
+      if {[pad_net [string trim $line]]} {
+        incr pad_nets
+      } else {
+        lappend missing [string trim $line]
+      }
     }
+  }
+  if {$pad_nets > 0} {
+    puts "parasitics: $pad_nets port nets joined inside their pad cells, without wires"
   }
   set blocks_read [llength [lsearch -all -index 2 -not -exact $instances ""]]
   result [expr {$spef ne "" && [llength $missing] == 0 && $partial == 0 && $blocks_read == [llength $instances]}] parasitics \
