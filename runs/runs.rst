@@ -142,6 +142,16 @@ record of its own in this folder.
      - 0
      - 38 (deck), 0 router
      - 53.2%
+   * - chip-final-3
+     - both
+     - 383a13b (clean checkout, make signoff), sign-off at 18bf7d6
+     - every stage from synthesis, sign-off of both levels, own checks
+     - -0.021
+     - -0.040
+     - -0.032
+     - 0
+     - M1.b, M1.e, fill; LVS fails
+     - 53.3%
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

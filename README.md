@@ -13,14 +13,14 @@ units, about 36,400 standard cells at synthesis (21,933 at the top level and
 southeast corner. The specification is doc/spec.rst, the ports
 and registers are in doc/interface.rst.
 
-![Routed chip (run chip-final-1)](runs/chip-final-1.png)
+![Routed chip (run chip-final-3)](runs/chip-final-3.png)
 
-The picture shows the routed chip of run chip-final-1 (flow commit
-7594ff0): 3,560 x 2,600 um, the two slot columns west and east, the ingress
+The picture shows the routed chip of run chip-final-3 (make signoff from a
+clean checkout of 383a13b): 3,560 x 2,600 um, the two slot columns west and east, the ingress
 buffer in the northwest, the three copy units in the centre column, the
 reorder SRAMs along the south and the sensor in the southeast corner. The
-global router's congestion map of the same run is
-runs/chip-final-1-congestion.png, the static drop map of VDD is
+global router's congestion map and the static drop map of VDD of the
+earlier run chip-final-1 are runs/chip-final-1-congestion.png and
 runs/chip-final-1-ir.png, and the routed copy unit is in
 runs/copy-route-1.png.
 
@@ -31,40 +31,43 @@ Since then the RTL has changed once, with its reason from sign-off's
 crossings check: the ingress activity flag is registered on ig_clk ahead
 of its synchronizer (b7d4547).
 
-Both levels have been taken to GDS and through `signoff run`. The copy
-unit ends SIGNOFF OPEN (gatesim only). The chip's last full sign-off ran
-on the layout of run chip-final-2 (layout from d5fd918, sign-off from
-529c4f7). It ends SIGNOFF FAIL on one item, levels, because
-rtl/lzs_ingress.sv changed while it ran; every other failing item is in
-signoff/pending. Setup, hold, LVS, IR drop, power and gatesim pass there.
-The open items of that layout are:
+Two chip layouts have been through the full `signoff run`:
 
-- DRC, 38 markers: fill density under 25% over the copy units, whose GDS had no fill, global Metal2 density, and well spacing between the abutted reorder SRAMs;
-- clock port skew on ig_clk and in shift, one clock leaf at 398 ps of slew, one clock buffer over the fanout limit, 20 data pins over the slew limit and the inout pads' loads above their tables;
-- the glitching ingress activity flag (crossings) and the rtl check (964 registers), both fixed since in RTL and synthesis;
-- mutants 25 of 30 (bar 26), and the copy unit's gatesim from two random starts;
-- own checks: idle power 22.8% of full load (limit 15%), clock skew (one SRAM 13 ps outside its family), flat timing's parasitics item, scan chain balance.
+- chip-final-2 (layout from d5fd918, sign-off from 529c4f7) meets setup
+  (+0.008 ns) and hold (+0.005 ns), and passes LVS, IR drop, power and
+  gatesim. Its open items are 38 DRC markers, clock port skew and slew,
+  20 data slew pins, the glitching activity flag (crossings), the rtl
+  check, mutants 25 of 30 and idle power at 22.8%. The verdict is FAIL on
+  levels alone, since the RTL changed while it ran.
+- chip-final-3 is `make signoff` from a clean checkout of 383a13b, the
+  current flow (sign-off with the configuration of 18bf7d6). Crossings,
+  rtl, mutants (26 of 30), clock slew, shift port skew, the capture clock's
+  fanout, the reorder SRAM wells, scan chain balance and the own clock skew
+  check now pass. It ends SIGNOFF FAIL on slack (setup -0.021 ns, hold
+  -0.032 ns), gatesim (the synthesis netlist from one random start), LVS
+  (5 wires at SRAM edges), new Metal1 spacing markers and record; the own
+  idle power check stops on a negative full-load figure. The causes of the
+  new failures were not found. signoff/pending lists each item of
+  chip-final-3 with its figure.
 
-Commits 07dcef7 to 383a13b carry a fix for each layout item above except
-idle power, the pad loads and the mutants. A rebuild from a clean checkout
-with them (make signoff) is under way; none of their effects is in a
-signed-off layout yet.
+The copy unit ends SIGNOFF OPEN (gatesim only, from the sensor model's
+random start) and is recorded at 383a13b.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
 | RTL, all units, chip top with 92 pads | frozen at fe4b3c6, one change since (b7d4547); bench passes |
-| Chip bench (12 runs) and copy unit bench (12 runs) | pass; coverage 99.03% of lines, 98.04% of branches, in CI |
+| Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs) | pass; coverage 99.03% of lines, 98.04% of branches, in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
 | Copy unit to GDS and sign-off | SIGNOFF OPEN: gatesim (one run, sensor model) |
 | Chip clock tree, global and detailed route | done (runs chip-route-2, chip-final-1, chip-final-2): no overflow, 0 router violations, LVS passes |
 | Chip eco stage on the routed database | done: chip-final-2 repaired slew and load ahead of setup and met setup |
-| Chip fill, GDS with seal ring | done; DRC open (38 markers in chip-final-2) |
-| Chip sign-off | full run on the layout of chip-final-2 (SIGNOFF FAIL on levels alone, the rest listed) |
-| Scan shift through every chain | passes on the final netlists of chip-final-1 and chip-final-2 (all 8 chains), bad cases fail |
-| Utilization | 53.2% by the own check on the final database of chip-final-2 (target 53%) |
-| Flat timing, idle power, clock skew | on chip-final-2: flat timing meets setup and hold (+0.008, +0.005 ns) and fails only its parasitics item (95 port nets without SPEF); idle power 22.8% of full load (limit 15%); one SRAM clock 13 ps outside its family's window; all listed |
+| Chip fill, GDS with seal ring | done; the copy units carry their own fill since ef7c433; DRC open in both layouts |
+| Chip sign-off | full runs on chip-final-2 (FAIL on levels alone) and chip-final-3 (`make signoff` from a clean checkout, FAIL: slack, gatesim, LVS, record) |
+| Scan shift through every chain | passes on the final netlists of chip-final-1, -2 and -3 (all 8 chains; chains 0 to 5 hold 1,134 flops each in chip-final-3), bad cases fail |
+| Utilization | 53.2% (chip-final-2) and 53.3% (chip-final-3) by the own check (target 53%) |
+| Flat timing, idle power, clock skew | chip-final-2: flat timing passes every item; idle power 22.8% of full load (limit 15%); one SRAM clock 13 ps outside its family. chip-final-3: flat timing misses as sign-off does, clock skew passes, idle power stops on a negative full-load figure; all listed |
 
 ## Targets and results
 
@@ -86,7 +89,7 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 | Idle power at most 15% of full load | 22.8%: 3.958 mW idle against 17.378 mW of standard-cell power on the workload at typ, open | own check on the final netlists of chip-final-2 |
 | Total power on the workload | chip 66.3 mW, of it 45.6 mW in the pads (10 pF board load) and 8.3 mW in the macros; copy unit 2.25 mW | sign-off of chip-final-2 |
 | Coverage 90% of lines and branches | 99.03%, 98.04% | bench, 529c4f7 |
-| Mutants: 26 of 30, 14 of 20 in control | chip 25 of 30 (open, listed), 17 of 20; copy unit 30 of 30, 19 of 20 | sign-off of chip-final-2 |
+| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30, 17 of 20 (with the misses run); copy unit 30 of 30, 19 of 20 | sign-off of chip-final-3 |
 
 ## Building and testing
 
