@@ -76,8 +76,8 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.121 ns; chip +0.008 ns (func), +1.658 ns (shift) | chip-final-2: layout d5fd918, sign-off 529c4f7 |
-| Hold at every corner, 50 ps uncertainty | lzs_copy +0.053 ns; chip +0.005 ns at fast (func and shift) | same |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip +0.008 ns (func), +1.658 ns (shift) in chip-final-2, -0.021 ns (func) in chip-final-3, open | chip-final-2: layout d5fd918, sign-off 529c4f7; chip-final-3 and lzs_copy: 383a13b |
+| Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.005 ns at fast in chip-final-2, -0.032 ns (shift, fast) in chip-final-3, open | same |
 | Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 |
 | One miss in four | 25.00% | bench workload, 529c4f7 |
 | At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, 529c4f7 |
