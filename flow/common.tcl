@@ -48,6 +48,8 @@ set SCAN_CHAINS       {}
 set SCAN_EXCLUDE      {}
 set FLOW_FREE_PORTS   {}
 set FLOW_BUFFERED_PORTS {}
+set PAD_BUFFERS       {}
+set PAD_BUFFER        sg13g2_buf_8
 set BLOCK_VIEWS       {}
 set PLACE_TIMING_DRIVEN 1
 array set UNTIMED_ENDPOINTS {}

@@ -35,6 +35,40 @@ if {$SCAN_ENABLE ne ""} {
 # their case analysis is lifted for this repair alone.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# An input pad's core-side pin in PAD_BUFFERS drives its whole net from the
+# ring. A buffer at the core edge beside the pin takes the loads over, so
+# the pad drives a short stub and repair_design buffers the rest.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set edge  [expr {int(2.0 * [$block getDbUnitsPerMicron])}]
+foreach name $PAD_BUFFERS {
+  set cut   [string last / $name]
+  set inst  [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    flow_error "no pad [string range $name 0 [expr {$cut - 1}]]"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+    flow_error "no net on $name"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $PAD_BUFFER] pad_buffer_[$inst getName]]
+  set output [odb::dbNet_create $block pad_buffer_[$inst getName]_net]
+  foreach load [$net getITerms] {
+    if {$load ne $iterm} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {max([$core xMin] + $edge, min([$core xMax] - 10 * $edge, $x))}]
+  set y [expr {max([$core yMin] + $edge, min([$core yMax] - 3 * $edge, $y))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "pad buffer: $name drives [$buffer getName] at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+}
 foreach port $FLOW_BUFFERED_PORTS {
   unset_case_analysis [get_ports $port]
   set_input_delay 0.0 -clock [lindex [all_clocks] 0] [get_ports $port]

@@ -120,12 +120,16 @@ module lzs_core
   // A copy unit raises disp_ready only on a clock edge after reset, and the
   // scheduler opens the unit's gate only for a dispatch, which waits for
   // disp_ready. The gate therefore also stays open while disp_ready is low.
+  // It is open through the engine reset as well: a simulation that starts
+  // the flops at random with rst_engine_n already low sees no reset edge,
+  // and a unit that starts with disp_ready set is then clocked through its
+  // reset (gate-level simulation from random start seed2).
   logic [COPY_UNITS-1:0] disp_ready;
 
   for (genvar unit = 0; unit < COPY_UNITS; unit++) begin : g_copy_gate
     lzs_clkgate u_gate (
       .clk         (clk_core),
-      .enable      (copy_enable[unit] | ~disp_ready[unit]),
+      .enable      (copy_enable[unit] | ~disp_ready[unit] | ~rst_engine_n),
       .test_enable (scan_en),
       .gated_clk   (clk_copy[unit])
     );

@@ -155,7 +155,11 @@ set MACRO_ORIENTS     {R0 MX MY R180}
 
 # Rows stop 5 um short of each macro's sides, inside its hard halo, so no
 # sliver of row is left between the reorder SRAMs for the grid to feed.
-set ROW_HALO          {5 0}
+# Above and below, a row that ends on a macro's edge is cut too: with no
+# margin there, the row under each SRAM kept its Metal1 followpin, 0.07 um
+# from the SRAM's own Metal1 (1,834 M1.b markers and five LVS shorts at the
+# SRAM edges in run chip-final-3).
+set ROW_HALO          {5 2}
 
 # SRAM roles by instance name; the history slots are the rest, taken in
 # name order, the first half to the west column
@@ -237,6 +241,11 @@ set FLOW_FREE_PORTS   {scan_en}
 # test_mode reaches the clock muxes, reset bypasses and pad muxes across
 # the die; repair buffers it with its case analysis lifted
 set FLOW_BUFFERED_PORTS {test_mode}
+
+# The test_mode pad drove its net across the die to three loads from the
+# ring, 1.365 ns of slew at slow against 1.2 (run chip-final-3); a buffer at
+# the core edge beside the pad takes the net over.
+set PAD_BUFFERS       {u_pad_test_mode/p2c}
 
 # ---- Placement and repair ---------------------------------------------------
 
