@@ -116,7 +116,9 @@ own-power:
 	  status=$$?; $(call OWN_LINES,power/typ); exit $$status
 
 # The two windows swapped: full load taken as idle must come out above
-# 100% of the idle window taken as full load.
+# 100% of the idle window taken as full load. A real value written halfway
+# through the idle window, with the identifier #4! that read_vcd takes for
+# a time stamp, must stop the session on the duty range.
 own-power-bad:
 	@mkdir -p $(OWN_DIR)/power_bad
 	@! $(OWN_POWER) POWER_LOAD_VCD=$(OWN_IDLE_VCD) POWER_IDLE_VCD=$(OWN_LOAD_VCD) \
@@ -124,7 +126,15 @@ own-power-bad:
 	@$(call OWN_LINES,power_bad/typ)
 	@grep -Eq '^FAIL  idle_power .* is [0-9]{3,}\.[0-9]% of full load' $(OWN_DIR)/power_bad/typ.log
 	@grep -q '^PASS  activity idle ' $(OWN_DIR)/power_bad/typ.log
-	@echo "idle power check failed the swapped windows, as it must"
+	@awk 'NR == FNR { if (/^#/) last = substr($$0, 2); next } \
+	  /^#/ && !done && substr($$0, 2) + 0 >= last / 2 { print; print "r1.0 #4!"; done = 1; next } 1' \
+	  $(OWN_IDLE_VCD) $(OWN_IDLE_VCD) > $(OWN_DIR)/power_bad/real_value.vcd
+	@grep -q '^r1.0 #4!$$' $(OWN_DIR)/power_bad/real_value.vcd
+	@! $(OWN_POWER) POWER_LOAD_VCD=$(OWN_DIR)/power_bad/real_value.vcd POWER_IDLE_VCD=$(OWN_IDLE_VCD) \
+	  $(call own_session,idle_power.tcl,func,typ,power_bad/real_value,,$(OWN_BLOCKS))
+	@$(call OWN_LINES,power_bad/real_value)
+	@grep -q '^FAIL  activity load .* with a duty outside 0 to 1 ' $(OWN_DIR)/power_bad/real_value.log
+	@echo "idle power check failed the swapped windows and the misread time stamp, as it must"
 
 # ---- Clock skew -------------------------------------------------------------
 

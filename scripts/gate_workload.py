@@ -24,6 +24,14 @@ MACRO      = "views/lzs_sensor.v"
 SCOPE      = "TOP.sweetgale_tb.dut"
 FIGURES    = ["load_start_ns", "load_end_ns", "idle_start_ns", "idle_end_ns"]
 
+# The SRAM core model keeps its last access times in reals. read_vcd skips a
+# real value and takes the identifier after it for a time stamp, and with an
+# identifier such as #4! the times of every later change go wrong. The core
+# is therefore left out of the trace, since the macro's pins are traced in
+# its wrapper.
+UNTRACED   = "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+UNREADABLE = ("real", "realtime", "shortreal", "string")
+
 # The bond pads are metal with no function and no model of their own.
 STUBS = """\
 module bondpad_70x70 (inout pad);
@@ -155,6 +163,18 @@ def figures(lines):
     return found
 
 
+def unreadable_variables(path):
+    found = []
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:1] == ["$enddefinitions"]:
+                break
+            if len(fields) >= 5 and fields[0] == "$var" and fields[1] in UNREADABLE:
+                found.append(f"{fields[1]} {fields[4]} ({fields[3]})")
+    return found
+
+
 def verdict(lines):
     results = [line for line in lines if line.strip() and not line.startswith(("- ", "FIGURE", "WINDOW"))]
     return results[-1] if results else ""
@@ -224,6 +244,9 @@ def main():
     main_source = os.path.join(out, "workload_main.cpp")
     with open(main_source, "w") as handle:
         handle.write(MAIN.replace("%SCOPE%", SCOPE))
+    trace_config = os.path.join(out, "trace.vlt")
+    with open(trace_config, "w") as handle:
+        handle.write(f"`verilator_config\ntracing_off -file \"*/{UNTRACED}\"\n")
 
     # compile
     objects = os.path.join(out, "obj")
@@ -233,7 +256,7 @@ def main():
                          "-j", str(args.threads), "--timescale", "1ns/1ps",
                          "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ASSIGNIN",
                          "-DFUNCTIONAL", "-DUNIT_DELAY=", "--top-module", bench["top"],
-                         "--Mdir", objects, "-o", "workload", cells] + models
+                         "--Mdir", objects, "-o", "workload", trace_config, cells] + models
                         + packages + [MACRO, args.copy, args.chip] + bench["files"] + [main_source],
                         os.path.join(out, "build.log"), args.timeout)
     binary = os.path.join(objects, "workload")
@@ -275,6 +298,11 @@ def main():
         closed = any(line.startswith(f"WINDOW {path} closed") for line in lines)
         if not os.path.isfile(path) or not closed:
             failures.append(f"{name} was not written over its whole window")
+            continue
+        unreadable = unreadable_variables(path)
+        if unreadable:
+            failures.append(f"{name} holds {len(unreadable)} variables that read_vcd misreads, "
+                            f"such as {unreadable[0]}")
             continue
         print(f"- {name}: {os.path.getsize(path) / 1e6:.1f} MB, {(end - start) / 1000.0:.1f} us, "
               f"scope {SCOPE.replace('.', '/')}")

@@ -57,6 +57,28 @@ foreach {window vcd} $windows {
   result [expr {$share >= $annotated}] "activity $window" \
     [format "%.1f%% of %d pins from %s (least %g%%)" $share [expr {$from_vcd + $left}] [file tail $vcd] $annotated]
 
+  # A duty outside 0 to 1 shows a misread file, such as a real value whose
+  # identifier was taken for a time stamp. The internal power and the
+  # state-dependent leakage would rest on it, so the session stops.
+  set outside 0
+  set worst 0.0
+  foreach inst $cells {
+    foreach pin [get_pins -of_objects $inst] {
+      lassign [get_property $pin activity] density duty origin
+      set excess [expr {max(-$duty, $duty - 1.0, $density < 0 ? 1.0 : 0.0)}]
+      if {$excess > 1e-6} {
+        incr outside
+        if {$excess > $worst} {
+          set worst $excess
+          set example "[get_full_name $pin] (density $density, duty $duty, $origin)"
+        }
+      }
+    }
+  }
+  if {$outside > 0} {
+    stop "activity $window" "$outside standard-cell pins with a duty outside 0 to 1 or a negative density, the worst $example"
+  }
+
   sta::redirect_file_begin $reports/power_$window.rpt
   report_power -digits 4
   sta::redirect_file_end
