@@ -176,8 +176,9 @@ $(LEVEL_BUILD)/5_3_route.odb: $(STAMPS)/route.hash
 # Each mode and corner gets a session of its own on the routed database,
 # the slow one first for setup, with parasitics extracted again after every
 # session that changed the layout. The main mode's slow corner comes again
-# last, for the setup that the hold cells took.
-ECO_SESSIONS = $(foreach mode,$(MODES),$(mode):slow $(mode):fast) $(firstword $(MODES)):slow
+# last, for the setup that the hold cells took. A level's ECO_SESSIONS
+# replaces the list.
+ECO_SESSIONS = $(or $(shell $(STAMP) --print ECO_SESSIONS),$(foreach mode,$(MODES),$(mode):slow $(mode):fast) $(firstword $(MODES)):slow)
 
 $(LEVEL_BUILD)/5_4_eco.odb: $(STAMPS)/eco.hash
 	@mkdir -p $(LEVEL_BUILD)/scratch

@@ -259,9 +259,15 @@ set PLACE_TIMING_DRIVEN 0
 set SETUP_MARGIN      0.05
 set HOLD_MARGIN       0.05
 
-# The routed database's setup repair keeps 0.1 ns in hand for the nets that
-# the later hold sessions route again.
-set ECO_SETUP_MARGIN  0.10
+# The routed database's setup repair keeps 0.2 ns in hand for the nets that
+# it and the later hold sessions route again: the last setup session closed
+# at +0.108 ns on its own parasitics and sign-off read -0.021 ns (run
+# chip-final-3).
+set ECO_SETUP_MARGIN  0.20
+
+# Shift at fast comes again after the main mode's last setup session, which
+# left 0.032 ns of scan hold open in run chip-final-3.
+set ECO_SESSIONS      {func:slow func:fast shift:slow shift:fast func:slow shift:fast}
 
 # After the tree, hold repair may take every delay cell. With the shortest
 # alone it needed 2,587 cells, a third of them at the copy units' inputs

@@ -495,6 +495,58 @@ proc balance_register_tree {} {
   }
 }
 
+# The sign-off holds every register on a port path within 3% of the period
+# of its clock's mean arrival. The ig_clk and clk_bus trees reach their
+# registers through root gates, synthesis gates and the register trees at
+# different depths: at slow the ungated ig_clk registers came 0.83 ns ahead
+# of the mean of the port registers and the egress registers 0.67 ns ahead
+# on clk_bus (run chip-final-3). Each leaf whose registers lie more than
+# half a delay cell ahead of the clock's median arrival gets delay cells
+# in front of their clock pins. The capture registers keep their offset.
+set ::PORT_BALANCE_CLOCKS {ig_clk clk_bus}
+
+proc balance_port_clocks {} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set step [expr {$::BALANCE_STEP}]
+  foreach clock $::PORT_BALANCE_CLOCKS {
+    set leaves [dict create]
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isSequential] || [string match $::CAPTURE_REGISTERS [$inst getName]]} continue
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+      set pin [get_pins -quiet [$inst getName]/CLK]
+      if {[llength $pin] == 0 || [get_name [get_property $pin clocks]] ne $clock} continue
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      dict lappend leaves [$net getName] [list $iterm $arrival]
+    }
+    if {[llength $arrivals] == 0} {
+      flow_error "no registers on clock $clock"
+    }
+    set sorted [lsort -real $arrivals]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+    set delayed 0
+    set index 0
+    dict for {name members} $leaves {
+      set sum 0.0
+      foreach member $members {
+        set sum [expr {$sum + [lindex $member 1]}]
+      }
+      set mean [expr {$sum / [llength $members]}]
+      set cells [expr {int(round(($median - $mean) / $step))}]
+      if {$cells < 1} continue
+      cell_chain [$block findNet $name] [lmap member $members {lindex $member 0}] \
+        [lrepeat $cells $::BALANCE_CELL] port_balance_${clock}_$index
+      incr delayed [llength $members]
+      incr index
+    }
+    puts [format "port balance: %s median %.2f ns, %d registers on %d leaves delayed" \
+      $clock $median $delayed $index]
+  }
+}
+
 proc cts_after_tree {} {
   foreach gate $::root_gates {
     $gate setPlacementStatus PLACED
@@ -513,4 +565,5 @@ proc cts_after_tree {} {
   # buffers.
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::CLOCK_SPAN_UM
+  balance_port_clocks
 }
