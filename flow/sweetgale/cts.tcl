@@ -513,7 +513,9 @@ proc balance_port_clocks {} {
     set leaves [dict create]
     set arrivals {}
     foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isSequential] || [string match $::CAPTURE_REGISTERS [$inst getName]]} continue
+      set master [$inst getMaster]
+      if {![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+      if {[string match $::CAPTURE_REGISTERS [$inst getName]]} continue
       set iterm [$inst findITerm CLK]
       if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
       set pin [get_pins -quiet [$inst getName]/CLK]
