@@ -16,11 +16,14 @@ import klayout.db as pya
 
 # ---- Fill patterns ----------------------------------------------------------
 
-# Each layer is filled in stages, each a cell of boxes stepped on a lattice
-# from the die origin, so that every box lies on the 5 nm grid. A later
-# stage of smaller boxes fills what the earlier one left, at the spacing
-# from its boxes. No lattice leaves more than twice the spacing between its
-# boxes, since thin leftovers there make the next stage slow.
+# Each layer is filled in stages, each a cell of boxes stepped on a lattice.
+# A later stage of smaller boxes fills what the earlier ones left, at the
+# spacing from their boxes. The first lattice of a metal layer steps from
+# the die origin, so that every box lies on the 5 nm grid. From the stage
+# given in FIT_FROM on, each lattice starts at the corner of each gap that
+# is left, which places strips between routes that a lattice from the die
+# origin would miss. A fitted stage is given only the gaps that can take its
+# boxes (see separate_gaps), since thin slivers make the fitting slow.
 # The margin keeps fill off drawn shapes of its own layer, or off the
 # outlines of placed cells for the device layers.
 #
@@ -39,10 +42,14 @@ PATTERNS = {
     "Activ":     ([(ACTIV_TILE, 7.2, 5.25), ((1.6, 1.6), 2.1, 2.1)],   1.1,    0.8),
     "GatPoly":   ([((2.0, 4.4), 2.8, 5.2)],                            1.1,    0.8),
     "Metal1":    ([((4.0, 2.4), 4.6, 3.0), ((1.2, 1.2), 1.8, 1.8)],    0.42,   0.6),
-    "Metal2":    ([((3.2, 3.2), 4.0, 4.0), ((1.2, 1.2), 1.8, 1.8)],    0.6,    0.6),
-    "Metal3":    ([((2.6, 2.6), 3.8, 3.8), ((1.2, 1.2), 1.8, 1.8)],    0.6,    0.6),
-    "Metal4":    ([((2.6, 2.6), 3.8, 3.8), ((1.2, 1.2), 1.8, 1.8)],    0.6,    0.6),
-    "Metal5":    ([((2.4, 2.4), 3.6, 3.6), ((1.2, 1.2), 1.8, 1.8)],    0.6,    0.6),
+    "Metal2":    ([((3.2, 3.2), 4.0, 4.0), ((1.0, 4.0), 1.42, 4.42),
+                   ((1.0, 1.0), 1.42, 1.42)],                          0.42,   0.42),
+    "Metal3":    ([((2.6, 2.6), 3.8, 3.8), ((4.0, 1.0), 4.42, 1.42),
+                   ((1.0, 1.0), 1.42, 1.42)],                          0.42,   0.42),
+    "Metal4":    ([((2.6, 2.6), 3.8, 3.8), ((1.0, 4.0), 1.42, 4.42),
+                   ((1.0, 1.0), 1.42, 1.42)],                          0.42,   0.42),
+    "Metal5":    ([((2.4, 2.4), 3.6, 3.6), ((4.0, 1.0), 4.42, 1.42),
+                   ((1.0, 1.0), 1.42, 1.42)],                          0.42,   0.42),
     "TopMetal1": ([((7.0, 7.0), 10.5, 10.5)],                          3.5,    3.5),
     "TopMetal2": ([((7.0, 7.0), 10.5, 10.5)],                          3.5,    3.5),
 }
@@ -52,9 +59,10 @@ LAYER = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Met
 
 GRID = 0.005
 
-# Metal1 fill between the rails of the filler cells fits each gap, so its
-# lattice starts at each gap's corner rather than at the die origin.
-FIT_TO_GAPS = {"Metal1"}
+# Stage from which each lattice fits the gaps. Metal1 fits from the first,
+# between the rails of the filler cells. On Metal2 to Metal5 the strips run
+# along the routes.
+FIT_FROM = {"Metal1": 0, "Metal2": 1, "Metal3": 1, "Metal4": 1, "Metal5": 1}
 
 FILLER = 22
 NOFILL = 23
@@ -168,6 +176,32 @@ def fill_area(layout, top, name, blockages):
     return boundary - blocked
 
 
+# ---- Gaps fitted one by one -------------------------------------------------
+
+# When the lattice fits the gaps, KLayout opens the area by the fill box in x
+# and then in y, and gives each piece that is left a lattice of its own. Pieces
+# that come closer than the spacing (such as at the corners between two boxes
+# of the first stage, or across a neck that the opening cut) would then take
+# boxes too close to each other, breaking MnFil.b. The same opening is done
+# here, and each piece is cut back on the grid where it comes close to
+# another, until the opening leaves the area as it is.
+def separate_gaps(area, footprint, spacing, grid, name):
+    half_x = footprint.width() // 2 - 1
+    half_y = footprint.height() // 2 - 1
+    for _ in range(10):
+        area = area.sized(-half_x, 0, 3).sized(half_x, 0, 3).sized(0, -half_y, 3).sized(0, half_y, 3) & area
+        pairs = area.isolated_check(spacing)
+        if pairs.is_empty():
+            return area
+        close = pya.Region()
+        for pair in pairs.each():
+            zone = pair.bbox().enlarged(spacing, spacing)
+            close.insert(pya.Box(zone.left // grid * grid, zone.bottom // grid * grid,
+                                 -(-zone.right // grid) * grid, -(-zone.top // grid) * grid))
+        area -= close
+    raise RuntimeError(f"{name}: gaps still closer than the spacing after 10 rounds")
+
+
 # ---- Fill of one layer ------------------------------------------------------
 
 # Runs in a worker of its own: reads the GDS, fills one layer and writes the
@@ -188,7 +222,6 @@ def fill_layer(job):
     stages, _, spacing = PATTERNS[name]
     spacing = micron(output, spacing)
     left = area
-    origin = None if name in FIT_TO_GAPS else pya.Point(0, 0)
     for stage, (boxes, step_x, step_y) in enumerate(stages):
         if not isinstance(boxes, list):
             boxes = [(LAYER[name], FILLER, 0.0, 0.0, *boxes)]
@@ -198,12 +231,23 @@ def fill_layer(job):
             box = pya.DBox(x0, y0, x1, y1).to_itype(output.dbu)
             cell.shapes(output.layer(number, datatype)).insert(box)
             footprint += box
+        row = pya.Vector(micron(output, step_x), 0)
+        column = pya.Vector(0, micron(output, step_y))
         parts = pya.Region()
         untouched = pya.Region()
-        target.fill_region(left, cell.cell_index(), footprint,
-                           pya.Vector(micron(output, step_x), 0), pya.Vector(0, micron(output, step_y)),
-                           origin, parts, pya.Vector(spacing, spacing), untouched)
-        left = parts + untouched
+        if stage < FIT_FROM.get(name, len(stages)):
+            target.fill_region(left, cell.cell_index(), footprint, row, column, pya.Point(0, 0),
+                               parts, pya.Vector(spacing, spacing), untouched)
+            left = parts + untouched
+            continue
+
+        # Slivers and cut corners stay in the area left for the next stage.
+        pieces = separate_gaps(left, footprint, spacing, micron(output, GRID), name)
+        target.fill_region(pieces, cell.cell_index(), footprint, row, column, None,
+                           parts, pya.Vector(spacing, spacing), untouched)
+        placed = pya.Region([instance.bbox() for instance in target.each_inst()
+                             if instance.cell_index == cell.cell_index()])
+        left = left - placed.sized(spacing, spacing, 3)
 
     grid = micron(output, GRID)
     count = 0
