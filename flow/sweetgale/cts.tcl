@@ -119,6 +119,7 @@ proc cts_before_tree {} {
 
 set ::CLOCK_BUFFER   sg13g2_buf_8
 set ::CLOCK_SPAN_UM  250.0
+set ::chain_nets     {}
 set ::CLOCK_FANOUT   8
 
 # Nets of the tree below a clock net, through the tree's buffers and
@@ -193,6 +194,7 @@ proc clock_chain {net iterms name} {
     set buffer [odb::dbInst_create $block $master ${name}_$stage]
     set out    [odb::dbNet_create $block ${name}_${stage}_net]
     $out setSigType CLOCK
+    lappend ::chain_nets [$out getName]
     [$buffer findITerm A] connect $from
     [$buffer findITerm X] connect $out
     $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
@@ -564,8 +566,39 @@ proc cts_after_tree {} {
   # A gate whose few registers lie far apart gets one leaf across them: six
   # reorder bank registers over 500 um came out at 398 ps of clock slew at
   # typ, against 150. Clock nets longer than the flow's own span get
-  # buffers.
+  # buffers. The chains above are already buffered to that span and are
+  # left alone: repair put four more buffers into slot 3's SRAM chain, its
+  # clock came 0.85 ns after the crossbar registers that capture its read
+  # data, and setup missed by 0.062 ns (run chip-final-4).
+  set kept [get_nets $::chain_nets]
+  set_dont_touch $kept
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::CLOCK_SPAN_UM
+  unset_dont_touch $kept
+  remove_idle_buffers
   balance_port_clocks
+}
+
+# Buffers whose output drives nothing, left on the trunk by the clock net
+# repair, switch with the clock all the same (0.10 mW in idle, run
+# chip-final-3).
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+          odb::dbInst_destroy $inst
+          odb::dbNet_destroy $output
+          incr removed
+          set found 1
+        }
+      }
+    }
+  }
+  puts "idle buffers removed: $removed"
 }
