@@ -120,6 +120,7 @@ proc cts_before_tree {} {
 set ::CLOCK_BUFFER   sg13g2_buf_8
 set ::CLOCK_SPAN_UM  250.0
 set ::chain_nets     {}
+set ::chain_cells    {}
 set ::CLOCK_FANOUT   8
 
 # Nets of the tree below a clock net, through the tree's buffers and
@@ -195,6 +196,7 @@ proc clock_chain {net iterms name} {
     set out    [odb::dbNet_create $block ${name}_${stage}_net]
     $out setSigType CLOCK
     lappend ::chain_nets [$out getName]
+    lappend ::chain_cells [$buffer getName]
     [$buffer findITerm A] connect $from
     [$buffer findITerm X] connect $out
     $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
@@ -566,17 +568,48 @@ proc cts_after_tree {} {
   # A gate whose few registers lie far apart gets one leaf across them: six
   # reorder bank registers over 500 um came out at 398 ps of clock slew at
   # typ, against 150. Clock nets longer than the flow's own span get
-  # buffers. The chains above are already buffered to that span and are
-  # left alone: repair put four more buffers into slot 3's SRAM chain, its
+  # buffers. The chains above are already buffered to that span, and the
+  # buffers that repair put into them are taken out again: repair put four more buffers into slot 3's SRAM chain, its
   # clock came 0.85 ns after the crossbar registers that capture its read
   # data, and setup missed by 0.062 ns (run chip-final-4).
-  set kept [get_nets $::chain_nets]
-  set_dont_touch $kept
   estimate_parasitics -placement
   repair_clock_nets -max_wire_length $::CLOCK_SPAN_UM
-  unset_dont_touch $kept
+  unbuffer_chains
   remove_idle_buffers
   balance_port_clocks
+}
+
+proc unbuffer_chains {} {
+  set block [ord::get_db_block]
+  set extra {}
+  set nets $::chain_nets
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst getName] in $::chain_cells || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lappend extra [$inst getName]
+        lappend next [[[$inst findITerm X] getNet] getName]
+      }
+    }
+    set nets $next
+  }
+  foreach name $extra {
+    set inst   [$block findInst $name]
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+  }
+  puts "chain buffers from the clock net repair removed: [llength $extra]"
 }
 
 # Buffers whose output drives nothing, left on the trunk by the clock net
