@@ -46,6 +46,7 @@ set PIN_LAYERS        {Metal2 Metal3}
 set SCAN_ENABLE       ""
 set SCAN_CHAINS       {}
 set SCAN_EXCLUDE      {}
+set SCAN_SYNC_FIRST   {}
 set FLOW_FREE_PORTS   {}
 set FLOW_BUFFERED_PORTS {}
 set PAD_BUFFERS       {}

@@ -86,6 +86,15 @@ proc clock_port {inst} {
 # A flop on the falling edge has its clock through an inverter. Such flops
 # lead their chain: behind a rising-edge flop, one would take that flop's
 # next bit in the same cycle, and the captured bit would be lost.
+proc sync_first_stage {inst} {
+  foreach pattern $::SCAN_SYNC_FIRST {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc falling_edge {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
@@ -278,6 +287,21 @@ foreach chain $SCAN_CHAINS {
   set ordered [lsort -integer -index 2 $ordered]
   set ordered [lsort -integer -index 1 $ordered]
   set ordered [lsort -integer -index 3 $ordered]
+
+  # A synchronizer's first stage never ends a chain, since the chain's tail
+  # would then carry a signal that may be metastable. It trades places with
+  # the nearest flop before it on the same edge.
+  set last [expr {[llength $ordered] - 1}]
+  if {$last > 0 && [sync_first_stage [lindex $ordered $last 0]]} {
+    for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
+      set entry [lindex $ordered $other]
+      if {[lindex $entry 3] == [lindex $ordered $last 3] && ![sync_first_stage [lindex $entry 0]]} {
+        set ordered [lreplace $ordered $other $other [lindex $ordered $last]]
+        lset ordered $last $entry
+        break
+      }
+    }
+  }
 
   # head to the first flop, each Q to the next SCD
   set head_term [$block findBTerm $head]

@@ -235,6 +235,11 @@ set SCAN_CHAINS {
 # The SPI arming flop is clocked by spi_cs_n, which no chain shifts with.
 set SCAN_EXCLUDE      {u_core.u_spi.armed_reg}
 
+# First stages of the synchronizers, which never end a chain. The stage
+# register of lzs_sync takes the name of its input net after synthesis in
+# some instances (d).
+set SCAN_SYNC_FIRST   {*u_sync*.stage*_reg *u_sync*.d*_reg}
+
 # scan_en fans out to every flop and clock gate, so the flow buffers it
 set FLOW_FREE_PORTS   {scan_en}
 

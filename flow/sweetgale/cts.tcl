@@ -509,10 +509,16 @@ proc balance_register_tree {} {
 # in front of their clock pins. The capture registers keep their offset.
 set ::PORT_BALANCE_CLOCKS {ig_clk clk_bus}
 
+# The shortest delay cell, about 0.3 ns at slow: with the 0.66 ns cell the
+# egress registers, 0.3 ns ahead at this stage, were left alone and came
+# 0.57 ns ahead of clk_bus's mean after routing (run chip-final-4).
+set ::PORT_BALANCE_CELL sg13g2_dlygate4sd1_1
+set ::PORT_BALANCE_STEP 0.30
+
 proc balance_port_clocks {} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
-  set step [expr {$::BALANCE_STEP}]
+  set step $::PORT_BALANCE_STEP
   foreach clock $::PORT_BALANCE_CLOCKS {
     set leaves [dict create]
     set arrivals {}
@@ -544,7 +550,7 @@ proc balance_port_clocks {} {
       set cells [expr {int(round(($median - $mean) / $step))}]
       if {$cells < 1} continue
       cell_chain [$block findNet $name] [lmap member $members {lindex $member 0}] \
-        [lrepeat $cells $::BALANCE_CELL] port_balance_${clock}_$index
+        [lrepeat $cells $::PORT_BALANCE_CELL] port_balance_${clock}_$index
       incr delayed [llength $members]
       incr index
     }
