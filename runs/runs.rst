@@ -152,6 +152,16 @@ record of its own in this folder.
      - 0
      - M1.b, M1.e, fill; LVS fails
      - 53.3%
+   * - chip-final-4
+     - both
+     - a23c054 (fresh clone, chip from synthesis)
+     - every chip stage, copy unit from floorplan, sign-off of both levels, own checks
+     - -0.062
+     - -0.097
+     - +0.019
+     - 0
+     - density only (M2.j, M2Fil.h, M3Fil.h); LVS passes
+     - 52.7%
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

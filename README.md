@@ -13,10 +13,10 @@ units, about 36,400 standard cells at synthesis (21,933 at the top level and
 southeast corner. The specification is doc/spec.rst, the ports
 and registers are in doc/interface.rst.
 
-![Routed chip (run chip-final-3)](runs/chip-final-3.png)
+![Routed chip (run chip-final-4)](runs/chip-final-4.png)
 
-The picture shows the routed chip of run chip-final-3 (make signoff from a
-clean checkout of 383a13b): 3,560 x 2,600 um, the two slot columns west and east, the ingress
+The picture shows the routed chip of run chip-final-4 (every chip stage
+from synthesis at commit a23c054): 3,560 x 2,600 um, the two slot columns west and east, the ingress
 buffer in the northwest, the three copy units in the centre column, the
 reorder SRAMs along the south and the sensor in the southeast corner. The
 global router's congestion map and the static drop map of VDD of the
@@ -27,47 +27,53 @@ runs/copy-route-1.png.
 ## Status
 
 The design is not signed off. RTL freeze was declared at commit fe4b3c6.
-Since then the RTL has changed once, with its reason from sign-off's
-crossings check: the ingress activity flag is registered on ig_clk ahead
-of its synchronizer (b7d4547).
+Since then the RTL has changed twice, each with its reason from a sign-off
+check: the ingress activity flag is registered on ig_clk ahead of its
+synchronizer (b7d4547, crossings), and the copy units' clock gates stay
+open through the engine reset (b94df34, gatesim from a random start).
 
-Two chip layouts have been through the full `signoff run`:
+The latest chip layout through the full `signoff run` is chip-final-4
+(runs/chip-final-4.rst), built from synthesis at a23c054. Gatesim, LVS,
+IR drop, power, hold at every corner, the ig_clk port skew and every DRC
+rule but density now pass. It ends SIGNOFF FAIL on these items, each
+listed in signoff/pending with its figure and cause:
 
-- chip-final-2 (layout from d5fd918, sign-off from 529c4f7) meets setup
-  (+0.008 ns) and hold (+0.005 ns), and passes LVS, IR drop, power and
-  gatesim. Its open items are 38 DRC markers, clock port skew and slew,
-  20 data slew pins, the glitching activity flag (crossings), the rtl
-  check, mutants 25 of 30 and idle power at 22.8%. The verdict is FAIL on
-  levels alone, since the RTL changed while it ran.
-- chip-final-3 is `make signoff` from a clean checkout of 383a13b, the
-  current flow (sign-off with the configuration of 18bf7d6). Crossings,
-  rtl, mutants (26 of 30), clock slew, shift port skew, the capture clock's
-  fanout, the reorder SRAM wells, scan chain balance and the own clock skew
-  check now pass. It ends SIGNOFF FAIL on slack (setup -0.021 ns, hold
-  -0.032 ns), gatesim (the synthesis netlist from one random start), LVS
-  (5 wires at SRAM edges), new Metal1 spacing markers and record; the own
-  idle power check stops on a negative full-load figure. The causes of the
-  new failures were not found. signoff/pending lists each item of
-  chip-final-3 with its figure.
+- setup -0.062 ns at func, slow, on slot 3's SRAM read data (the SRAM's
+  clock chain had taken four buffers from the clock net repair);
+- crossings: a synchronizer's first stage drives copy unit 1's scan input;
+- port skew on clk_bus (0.569 ns against 0.52) and on clk_core in shift
+  (1.208 ns against 1.2);
+- Metal2 and Metal3 density over the copy unit column (M2.j, M2Fil.h,
+  M3Fil.h);
+- the hs_data pads' load, 10.39 pF against their tables' 10 pF;
+- the 76 bond pads on TopMetal2 against the locked top layer, a limit that
+  misstates the requirement;
+- the copy unit's gatesim row (sensor model start), which leaves the
+  levels check open;
+- own checks: flat timing misses as sign-off's setup does, and idle power
+  is 26.4% of full load against 15%.
 
-The copy unit ends SIGNOFF OPEN (gatesim only, from the sensor model's
-random start) and is recorded at 383a13b.
+Fixes for the setup, crossings, port skew and density items are committed
+(46c8b8b, 76cdc62, cd13783, e06bc16) and not yet in a signed-off layout.
+Idle power needs an architectural change (signoff/pending gives the
+breakdown). The copy unit ends SIGNOFF OPEN (gatesim only) and repeats its
+recorded figures.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
-| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, one change since (b7d4547); bench passes |
+| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, two changes since (b7d4547, b94df34); bench passes |
 | Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs) | pass; coverage 99.03% of lines, 98.04% of branches, in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
 | Copy unit to GDS and sign-off | SIGNOFF OPEN: gatesim (one run, sensor model) |
-| Chip clock tree, global and detailed route | done (runs chip-route-2, chip-final-1, chip-final-2): no overflow, 0 router violations, LVS passes |
-| Chip eco stage on the routed database | done: chip-final-2 repaired slew and load ahead of setup and met setup |
-| Chip fill, GDS with seal ring | done; the copy units carry their own fill since ef7c433; DRC open in both layouts |
-| Chip sign-off | full runs on chip-final-2 (FAIL on levels alone) and chip-final-3 (`make signoff` from a clean checkout, FAIL: slack, gatesim, LVS, record) |
-| Scan shift through every chain | passes on the final netlists of chip-final-1, -2 and -3 (all 8 chains; chains 0 to 5 hold 1,134 flops each in chip-final-3), bad cases fail |
-| Utilization | 53.2% (chip-final-2) and 53.3% (chip-final-3) by the own check (target 53%) |
-| Flat timing, idle power, clock skew | chip-final-2: flat timing passes every item; idle power 22.8% of full load (limit 15%); one SRAM clock 13 ps outside its family. chip-final-3: flat timing misses as sign-off does, clock skew passes, idle power stops on a negative full-load figure; all listed |
+| Chip clock tree, global and detailed route | done (runs chip-route-2 to chip-final-4): no overflow, 0 router violations, LVS passes in chip-final-4 |
+| Chip eco stage on the routed database | done: six sessions; chip-final-4 meets hold and misses setup by 0.062 ns on one SRAM path |
+| Chip fill, GDS with seal ring | done; chip-final-4 fails only the density rules; the fill of e06bc16 clears them on chip-final-3's layout, not yet signed off |
+| Chip sign-off | full runs on chip-final-2, chip-final-3 (`make signoff` from a clean checkout) and chip-final-4 (FAIL: slack, crossings, clocks, density, pad load) |
+| Scan shift through every chain | passes on the final netlists of chip-final-1 to -4 (all 8 chains; chains 0 to 5 hold 1,137 to 1,139 flops each in chip-final-4), bad cases fail |
+| Utilization | 53.2% (chip-final-2), 53.3% (chip-final-3) and 52.7% (chip-final-4) by the own check (target 53%) |
+| Flat timing, idle power, clock skew | chip-final-4: flat timing misses setup as sign-off does (-0.062 ns), clock skew passes, idle power 26.4% of full load (limit 15%); both misses listed. The idle power check read a misparsed VCD on chip-final-3 and now refuses one (b5d4d7c) |
 
 ## Targets and results
 
@@ -76,20 +82,20 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip +0.008 ns (func), +1.658 ns (shift) in chip-final-2, -0.021 ns (func) in chip-final-3, open | chip-final-2: layout d5fd918, sign-off 529c4f7; chip-final-3 and lzs_copy: 383a13b |
-| Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.005 ns at fast in chip-final-2, -0.032 ns (shift, fast) in chip-final-3, open | same |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip -0.062 ns (func, 2 endpoints), +0.942 ns (shift), open | chip-final-4, a23c054 (lzs_copy the same run) |
+| Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.019 ns (fast) | chip-final-4, a23c054 |
 | Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 |
 | One miss in four | 25.00% | bench workload, 529c4f7 |
 | At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, 529c4f7 |
-| About 31,000 cells, COPY_UNITS 3 to 5 | 32,716 cells over all levels (19,300 top-level logic cells); COPY_UNITS = 3 | sign-off of chip-final-2 |
-| Twelve SRAMs | 12 | chip-final-2 |
-| 53% core utilization, rectangular die | 53.2% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); sign-off's figure with the copy units' footprint is 56.6% | chip-final-2 |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no signal wire above Metal5 (own check); sign-off counts the 76 signal pads' bond pad ports on TopMetal2, listed | chip-final-1 (own check), chip-final-2 (sign-off) |
-| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.016%; chip 0.263% (3.16 mV on VDD; map runs/chip-final-1-ir.png is of the earlier layout) | sign-off of chip-final-2 |
-| Idle power at most 15% of full load | 22.8%: 3.958 mW idle against 17.378 mW of standard-cell power on the workload at typ, open | own check on the final netlists of chip-final-2 |
-| Total power on the workload | chip 66.3 mW, of it 45.6 mW in the pads (10 pF board load) and 8.3 mW in the macros; copy unit 2.25 mW | sign-off of chip-final-2 |
+| About 31,000 cells, COPY_UNITS 3 to 5 | 33,098 cells over all levels (19,439 top-level logic cells); COPY_UNITS = 3 | sign-off of chip-final-4 |
+| Twelve SRAMs | 12 | chip-final-4 |
+| 53% core utilization, rectangular die | 52.7% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); sign-off's figure with the copy units' footprint is 56.6% | chip-final-4 |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no signal wire above Metal5 (own check); sign-off counts the 76 signal pads' bond pad ports on TopMetal2, listed | chip-final-4 |
+| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.017%; chip 0.267% (3.21 mV on VDD; map runs/chip-final-1-ir.png is of an earlier layout) | sign-off of chip-final-4 |
+| Idle power at most 15% of full load | 26.4%: 5.043 mW idle against 19.067 mW of standard-cell power on the workload at typ, open | own check on the final netlists of chip-final-4 |
+| Total power on the workload | chip 67.9 mW, of it 45.6 mW in the pads (10 pF board load) and 8.3 mW in the macros; copy unit 2.27 mW | sign-off of chip-final-4 |
 | Coverage 90% of lines and branches | 99.03%, 98.04% | bench, 529c4f7 |
-| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30, 17 of 20 (with the misses run); copy unit 30 of 30, 19 of 20 | sign-off of chip-final-3 |
+| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30, 17 of 20 (with the misses run); copy unit 30 of 30, 19 of 20 | sign-off of chip-final-4 |
 
 ## Building and testing
 
