@@ -111,4 +111,10 @@ the fill, which reads no density marker on the layout of chip-final-3.
 None of them is in this layout.
 
 The routed chip is runs/chip-final-4.png (make picture LEVEL=sweetgale
-PICTURE_STAGE=6_final in the same clone).
+PICTURE_STAGE=6_final in the same clone). The worst three endpoints per
+mode, corner and check are in runs/chip-final-4-paths.txt, and the static
+drop map of VDD is runs/chip-final-4-ir.png (scripts/ir_map.py
+build/signoff/sweetgale/ir/VDD.voltage.csv runs/chip-final-4-ir.png --die
+3560 2600 --supply 1.2), worst 3.21 mV in the copy unit column. The global
+route ended with no overflow; no congestion map was drawn for this run
+(the last one is runs/chip-final-1-congestion.png).
