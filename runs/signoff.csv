@@ -37,12 +37,12 @@ sweetgale,cell_area_um2,641347
 sweetgale,core_area_um2,5.32406e+06
 sweetgale,die_area_um2,9.256e+06
 sweetgale,excepted_endpoints,1086
-sweetgale,exceptions,20
-sweetgale,hold_slack_ns,0.0051
+sweetgale,exceptions,21
+sweetgale,hold_slack_ns,0.018839
 sweetgale,max_delays_ns,8.68
 sweetgale,period_ns,8.68
-sweetgale,power_mw,66.3239
-sweetgale,setup_slack_ns,0.007928
+sweetgale,power_mw,67.9257
+sweetgale,setup_slack_ns,-0.062122
 sweetgale,synth_cells,21526
-sweetgale,timed_endpoints,19744
+sweetgale,timed_endpoints,18722
 sweetgale,wire_length_um,3.58391e+06
