@@ -110,6 +110,15 @@ chain's end and steps the port clock balance by 0.3 ns. e06bc16 changes
 the fill, which reads no density marker on the layout of chip-final-3.
 None of them is in this layout.
 
+A run with these fixes, from placement at cd13783, was stopped in its first
+eco session for want of time. At global route it read -0.125 ns at func,
+slow (chip-final-4: -0.281 ns); after detailed routing it read -2.257 ns
+(chip-final-4: -1.598 ns), and the first session's setup repair left
+-0.529 ns at u_core.disp_depth[3]. Its port clock balance delayed 57
+ig_clk and 3 clk_bus registers at the tree, and the clock net repair's 4
+buffers in slot 3's SRAM chain were taken out. It was not signed off, so
+whether the fixes close their items is not known.
+
 The routed chip is runs/chip-final-4.png (make picture LEVEL=sweetgale
 PICTURE_STAGE=6_final in the same clone). The worst three endpoints per
 mode, corner and check are in runs/chip-final-4-paths.txt, and the static
