@@ -117,7 +117,9 @@ slow (chip-final-4: -0.281 ns); after detailed routing it read -2.257 ns
 -0.529 ns at u_core.disp_depth[3]. Its port clock balance delayed 57
 ig_clk and 3 clk_bus registers at the tree, and the clock net repair's 4
 buffers in slot 3's SRAM chain were taken out. It was not signed off, so
-whether the fixes close their items is not known.
+whether the fixes close their items is not known. The copy unit of that
+run, filled by e06bc16, was signed off: DRC passes every deck at its level
+and the verdict is SIGNOFF OPEN (gatesim) with its recorded figures.
 
 The routed chip is runs/chip-final-4.png (make picture LEVEL=sweetgale
 PICTURE_STAGE=6_final in the same clone). The worst three endpoints per
