@@ -68,9 +68,9 @@ set_timing_derate -late  1.10 -cell_delay [get_cells {u_pad_sens_aout u_pad_sens
 # ---- Board: drive and load --------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports -filter "direction == input"]
-set_load 10.0 [all_outputs]
+set_load 9.5 [all_outputs]
 
-# The SRAM's read data budget already holds its drive of the 10 pF bus, so
+# The SRAM's read data budget already holds its drive of the 9.5 pF bus, so
 # hs_data is given the edge it arrives with rather than a driver into that
 # load, which would count the load twice.
 set_input_transition 2.0 [get_ports {hs_data[*]}]

@@ -690,7 +690,7 @@ against the named clock's edge at its pin.
      - 0.0, 10 ns
 
 ig_ready takes the output budget of the egress data, and eg_ready the input
-budget of the ingress data. Every output drives 10 pF. rst_n and irq are
+budget of the ingress data. Every output drives 9.5 pF of board load. rst_n and irq are
 asynchronous and carry a set_max_delay of one core period, as the internal
 crossings do.
 

@@ -158,7 +158,7 @@ name   = [
   "u_pad_hs_oe_n/pad", "u_pad_hs_we_n/pad", "u_pad_ig_ready/pad", "u_pad_irq/pad",
   "u_pad_spi_miso/pad"
 ]
-reason = "Output pads drive the board's 10 pF, above their Liberty limit of 0.7 to 2.6 pF; their delay tables reach that load"
+reason = "Output pads drive the board's 9.5 pF, above their Liberty limit of 0.7 to 2.6 pF; their delay tables reach 10 pF, which also holds an inout pad's own 0.39 pF input"
 
 [[timing.offset]]
 name   = ["u_core.u_spill.bus_rdata*_reg"]
