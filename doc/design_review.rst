@@ -257,3 +257,49 @@ A row that names no run is not covered by a test.
      - model runs full_count_word (must fail) and full_mark_byte0,
        ``slots`` (full count across eviction), ``ordering`` (full history
        across eviction)
+
+Review of the idle clock gating
+===============================
+
+The first full layout read idle power at 26.4% of full load, so the gating
+was rebuilt around one clock root (specification section 7.1). The new
+gating was reviewed in the same way as the plan, by working sleep and wake
+cases through it cycle by cycle, and its faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - Every gate is closed. A header event wakes the control gate one cycle
+       after the event FIFO shows it, and on the control tree's first edge
+       the scheduler raises its one-cycle frame-open pulse. A reorder gate
+       that opens only from registered busy flags of gated units opens one
+       cycle after that pulse has fallen, so the frame is never opened in
+       the reorder buffer, nothing retires, the frame queue fills and
+       ig_ready stays low.
+     - high
+     - The control, reorder and egress gates open together on the
+       always-on wake register, and a unit that receives a one-cycle pulse
+       from another gated unit has its gate open no later than the sender's.
+     - ``sleep`` (the first ingress frame after every gate has closed,
+       sent in the first cycle after the control gate closes), and its
+       assertion that no register behind a closed gate is written with its
+       enable set
+   * - DR-23
+     - Every gate is closed and the ingress port takes ig_sof with its
+       context byte, then ig_valid stays low, so no event reaches the FIFO.
+       An SPI read of STATUS wakes the control gate, and on its first edge
+       the register file loads an idle bit that the closed gate left at 1.
+       The host sees idle while a frame is open, and a soft reset written
+       on that cuts the frame.
+     - medium
+     - The synchronized ingress activity flag is a wake source, and the
+       idle bit of STATUS is an always-on flag of the gating unit.
+     - ``sleep_status`` (a frame opened at ingress and stalled while the
+       chip sleeps, then STATUS read over SPI)

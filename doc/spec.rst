@@ -564,19 +564,155 @@ by test_mode, so no path through the sensor is timed in shift mode. hs_ce_n,
 hs_we_n and hs_oe_n are held high and hs_data is not driven, so that scan
 shifting never writes the external SRAM or fights its outputs.
 
-Root clock gates (``lzs_clkgate``, an sg13g2_slgcp_1 with its test enable on
-scan_en) sit near the clock root, one for each copy unit, one for each slot
-group (slots 0 to 3 and 4 to 7), one for the spill/fill engine, one for the
-reorder buffer on clk_core and one for egress on clk_bus with a shared enable,
-and one for the ingress domain on ig_clk. Each gate's enable is a register
-placed beside it. A copy unit's gate also stays open while the unit's
-disp_ready is low, so that the unit is clocked out of reset. The unit that
-gives work to a gated block raises its enable at least one cycle before
-presenting the work and keeps it until the block reports idle. Every other
-register bank (scheduler tables, frame queue, register file, counters) is
-written with a plain enable and is gated by the synthesis clock-gating pass.
-In idle only the dividers, the synchronizers, the gate enable registers and
-the activity detectors stay clocked, about 300 registers.
+7.1 Idle clock gating
+---------------------
+
+Idle power, with every clock running and no traffic, is held down by two
+levels of clock gates. Every gate is an ``lzs_clkgate`` (an sg13g2_slgcp_1
+whose test enable is scan_en), and every bank of registers below a root gate
+is written with a plain enable and gated by the synthesis clock-gating pass.
+
+clk_core runs from its pad on one buffered trunk to the clock root at the
+core's centre, beside ``lzs_sched``. The root gates, their enable registers
+and the always-on registers sit in one placement region around the root, the
+root region, so that in idle the trunk is the only clk_core wire that toggles
+outside it. The root gates are listed below. Each is an instance of
+``u_core.u_root``, the gating unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Gate
+     - Clock
+     - Registers behind it
+   * - ``u_gate_control``
+     - clk_core
+     - scheduler and frame queue, ingress buffer read side and event FIFO
+       read side, release pointers, crossbar request side, register file and
+       counters, status registers of ``lzs_core``
+   * - ``u_gate_copy[0..2]``
+     - clk_core
+     - one copy unit each
+   * - ``u_gate_west``, ``u_gate_east``
+     - clk_core
+     - slots 0 to 3 and 4 to 7 with their crossbar read and write registers
+   * - ``u_gate_spill``
+     - clk_core
+     - spill/fill engine
+   * - ``u_gate_reorder``
+     - clk_core
+     - reorder buffer
+   * - ``u_gate_history``
+     - clk_bus
+     - history bus registers (hs_addr, hs_data, hs_ce_n, hs_we_n, hs_oe_n
+       and the read data capture)
+   * - ``u_gate_egress``
+     - clk_bus
+     - egress port
+   * - ``u_gate_ingress``
+     - ig_clk
+     - ingress write side (enable from the ingress port itself)
+
+No synthesis bank gate hangs on the ungated trunk. The bus divider gate
+``u_clkrst.u_gate_bus`` is the source of clk_bus and is not a root gate.
+
+The registers that stay clocked in idle, the always-on set, are listed
+below. All of them except the ingress and sensor ones are in the root
+region, 49 on clk_core and clk_bus. The ig_clk registers of the ingress port
+and the clk_sens registers of the sensor interface also stay clocked at their
+own sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 12 10 34
+
+   * - Registers
+     - Clock
+     - Count
+     - Purpose
+   * - ``u_clkrst``: reset synchronizer, bus_phase, bus_tick_q, sens_count
+     - clk_core
+     - 10
+     - dividers and chip reset
+   * - ``u_clkrst``: engine reset and egress status synchronizers
+     - clk_core
+     - 4
+     - domain resets
+   * - ``u_clkrst``: bus and egress reset synchronizers
+     - clk_bus
+     - 4
+     - domain resets
+   * - ``u_ingress.u_events``: write pointer synchronizer
+     - clk_core
+     - 6
+     - event FIFO not empty
+   * - ``u_ingress.u_sync_status``
+     - clk_core
+     - 4
+     - ingress running and frame open
+   * - ``u_regs``: SPI request and sensor result synchronizers
+     - clk_core
+     - 4
+     - SPI request and sensor result waiting
+   * - ``u_root``: wake register, hold-off counter, status idle flag
+     - clk_core
+     - 7
+     - close condition and STATUS idle bit
+   * - ``u_root``: enable registers of the clk_core root gates
+     - clk_core
+     - 9
+     - one per gate
+   * - ``u_root``: enable register of ``u_gate_history``
+     - clk_bus
+     - 1
+     - bus gate
+
+The wake sources are levels, computed in the always-on set from the
+registers above and from the frozen state of the gated units:
+
+* the event FIFO is not empty (the synchronized write pointer differs from
+  the read pointer);
+* a frame is open at the ingress port (the synchronized activity flag);
+* an SPI request is waiting (the synchronized request toggle differs from
+  the last one served by the register file);
+* a sensor result is waiting (the synchronized result toggle differs from
+  the last one taken);
+* a domain reset or soft reset is in progress (rst_engine_n low, a soft
+  reset bit of CTRL set, the ingress or egress domain reported in reset).
+
+The control, reorder and egress gates open together on the wake register,
+which is set one cycle after a wake source appears. The first control clock
+edge therefore comes two cycles after the source, one cycle later than with
+no gating. A unit that receives a one-cycle pulse from another gated unit (the
+scheduler's frame-open to the reorder buffer, the reorder buffer's first byte
+to egress) has its gate open no later than the sender's, so those gates take
+the same wake register and never wait for a busy flag of the sender.
+
+The control gate's enable register is set while the wake register is set,
+while any unit reports busy (scheduler and frame queue, release pointers not
+yet caught up, spill/fill engine, copy units, reorder buffer, egress port),
+while any other clk_core root gate's enable is set, and for 16 cycles after
+all of these have cleared. The reorder and egress gates follow the same rule.
+A request that arrives in the cycle a gate closes is a level, so it sets the
+wake register and opens the gate on the next cycle. The copy, slot and spill
+gates keep their enables from the scheduler as before: a unit that gives
+work to a gated block raises the block's enable at least one cycle before
+presenting the work and keeps it until the block reports idle, and a copy
+unit's gate also stays open while its disp_ready is low and through the
+engine reset. The bus gate is open while the spill/fill engine is busy and
+for 16 bus cycles after, so that the bus controls return to idle before it
+closes.
+
+Each enable is registered on the ungated root clock beside its gate. Its
+inputs are registered busy flags launched in the gated units, so each enable
+path has one core period less the insertion delay of the sender's tree.
+Every enable register is set by its domain's reset, so a domain reset keeps
+its gates open for its whole duration. In shift mode scan_en opens every gate.
+
+The idle bit of STATUS is the status idle flag of ``u_root``: set when no
+wake source is set and every unit reports idle. It is an always-on register,
+so an SPI read never returns a value that a closed gate left behind.
 
 8 Pads and package
 ==================
@@ -950,25 +1086,38 @@ its own, so 6 mV is enough inside it.
 
 Idle power, with the clocks running and no traffic, must stay at or below
 15% of the full-load standard-cell power, and full load is the sustained
-workload of section 12. In idle about 300 registers stay clocked, about 4% of
-the roughly 7,700 registers that a quarter of 31,000 cells gives. The budget
-is shared out as listed below.
+workload of section 12. At the 19.07 mW of full load measured on the first
+full layout (run chip-final-4, typical corner) the limit is 2.86 mW. With the
+gating of section 7.1 the idle power is shared out as listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
    * - Part of idle power
-     - Share of full load, at most
-   * - clock tree from the pad to the root gates
-     - 5%
-   * - the registers that stay clocked and their local clock tree
-     - 4%
-   * - leakage of every standard cell
-     - 2%
+     - Budget
+     - Share of full load
+   * - clk_core trunk from the pad to the root, and the always-on tree in
+       the root region
+     - 0.60 mW
+     - 3.1%
+   * - always-on registers on clk_core and clk_bus
+     - 0.30 mW
+     - 1.6%
+   * - ig_clk trunk and its ungated registers
+     - 0.30 mW
+     - 1.6%
+   * - bus divider and the forwarded hs_clk and eg_clk
+     - 0.30 mW
+     - 1.6%
+   * - spi_sck and clk_sens trees and registers, leakage of every cell
+     - 0.10 mW
+     - 0.5%
    * - margin
-     - 4%
+     - 1.26 mW
+     - 6.6%
    * - total
+     - 2.86 mW
      - 15%
 
 The idle figure is taken from an idle window of the workload run and
