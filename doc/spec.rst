@@ -619,7 +619,7 @@ No synthesis bank gate hangs on the ungated trunk. The bus divider gate
 
 The registers that stay clocked in idle, the always-on set, are listed
 below. All of them except the ingress and sensor ones are in the root
-region, 49 on clk_core and clk_bus. The ig_clk registers of the ingress port
+region, 48 on clk_core and clk_bus. The ig_clk registers of the ingress port
 and the clk_sens registers of the sensor interface also stay clocked at their
 own sites.
 
@@ -661,8 +661,8 @@ own sites.
      - close condition and STATUS idle bit
    * - ``u_root``: enable registers of the clk_core root gates
      - clk_core
-     - 9
-     - one per gate
+     - 8
+     - one per gate, the egress gate sharing the reorder enable
    * - ``u_root``: enable register of ``u_gate_history``
      - clk_bus
      - 1
@@ -713,6 +713,34 @@ its gates open for its whole duration. In shift mode scan_en opens every gate.
 The idle bit of STATUS is the status idle flag of ``u_root``: set when no
 wake source is set and every unit reports idle. It is an always-on register,
 so an SPI read never returns a value that a closed gate left behind.
+
+The registers of the gating unit are named as below, and the testbench
+observes them under ``u_core.u_root``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Meaning
+   * - wake
+     - a wake source was set in the previous cycle
+   * - holdoff[4:0]
+     - cycles left before the control, reorder and egress gates may close
+   * - idle
+     - STATUS idle bit
+   * - control_enable
+     - enable of ``u_gate_control``
+   * - reorder_enable
+     - enable of ``u_gate_reorder`` and ``u_gate_egress``
+   * - copy_enable[2:0]
+     - enables of the copy unit gates
+   * - west_enable, east_enable
+     - enables of the slot group gates
+   * - spill_enable
+     - enable of ``u_gate_spill``
+   * - history_enable
+     - enable of ``u_gate_history``, on clk_bus
 
 8 Pads and package
 ==================
