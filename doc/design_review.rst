@@ -303,3 +303,51 @@ cases through it cycle by cycle, and its faults are listed below.
        idle bit of STATUS is an always-on flag of the gating unit.
      - ``sleep_status`` (a frame opened at ingress and stalled while the
        chip sleeps, then STATUS read over SPI)
+   * - DR-24
+     - The STATUS idle flag was set only with no wake source set. An SPI
+       request is a wake source, so a STATUS read while the chip sleeps
+       clears the flag before the register file samples it, and a host that
+       polls for idle never sees it.
+     - high
+     - The idle flag is formed from traffic conditions alone (event FIFO,
+       ingress frame open, unit busy flags), not from the SPI or sensor
+       wake sources.
+     - ``regs`` (STATUS idle reads), ``sleep`` (STATUS read as the wake
+       source)
+   * - DR-25
+     - The control gate stayed open while any other root gate's enable was
+       set, and the reorder gate followed the same rule, so each held the
+       other open and the hold-off never ran down. No gate ever closed.
+     - high
+     - The control, reorder and egress gates share one enable, and its
+       term for the other gates covers only the copy, slot and spill gates.
+     - ``sleep`` (every gate closes after the hold-off)
+   * - DR-26
+     - A separate wake register ahead of the enable register gave three
+       clk_core edges from a wake source to the first control edge, not the
+       two stated, and the SENSOR register was then written on the fifth
+       cycle after a result against the four of the interface.
+     - medium
+     - The wake sources enter the enable register directly (two edges), and
+       the interface gives five cycles for a sensor result to reach SENSOR.
+     - ``sleep`` (sensor result as the wake source)
+   * - DR-27
+     - The history bus gate opened on the spill/fill engine's registered
+       busy flag. On one bus phase the first read of a fill was issued
+       before the gate opened, and image word 0 with the valid byte count
+       was lost (1,023 reads at the pins).
+     - medium
+     - The history gate opens from the spill gate's enable, which rises at
+       least two core cycles before the engine accepts the job, and stays
+       open 16 bus cycles after it falls.
+     - ``sleep`` (a miss as the first frame after every gate has closed, so
+       that a fill starts from a closed history gate), ``workload`` and
+       ``slots`` (fills on both bus phases)
+   * - DR-28
+     - The always-on count missed the history gate's hold-off counter and
+       counted one enable register too many, and the clk_core enables read
+       by clk_bus gates broke the bus_tick rule without saying so.
+     - low
+     - The count is 51 registers. The two clk_core enables read by clk_bus
+       gates are stated as single-cycle paths of one core period.
+     - synthesis register count of the always-on set (run record)

@@ -699,7 +699,7 @@ that clears the last enabled bit takes effect.
 The sensor converts while CTRL bit 3 is 1. Its enable is driven and its
 result and done flag are sampled on the falling edge of clk_sens, and a
 result is taken each time done is seen rising while CTRL bit 3 is 1. The result passes to the
-SENSOR register within 4 clk_core cycles, which then holds bit 15 at 1 and
+SENSOR register within 5 clk_core cycles, which then holds bit 15 at 1 and
 the 10-bit result in bits 9 to 0, and IRQ_STATUS bit 2 is set. SENSOR is
 written as a whole, so a read never mixes two results. When CTRL bit 3 is
 cleared the enable falls at the next falling clk_sens edge, a conversion in

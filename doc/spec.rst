@@ -619,7 +619,7 @@ No synthesis bank gate hangs on the ungated trunk. The bus divider gate
 
 The registers that stay clocked in idle, the always-on set, are listed
 below. All of them except the ingress and sensor ones are in the root
-region, 48 on clk_core and clk_bus. The ig_clk registers of the ingress port
+region, 51 on clk_core and clk_bus. The ig_clk registers of the ingress port
 and the clk_sens registers of the sensor interface also stay clocked at their
 own sites.
 
@@ -655,18 +655,20 @@ own sites.
      - clk_core
      - 4
      - SPI request and sensor result waiting
-   * - ``u_root``: wake register, hold-off counter, status idle flag
+   * - ``u_root``: hold-off counter, status idle flag
      - clk_core
-     - 7
+     - 6
      - close condition and STATUS idle bit
    * - ``u_root``: enable registers of the clk_core root gates
      - clk_core
-     - 8
-     - one per gate, the egress gate sharing the reorder enable
-   * - ``u_root``: enable register of ``u_gate_history``
+     - 7
+     - control (shared by the reorder and egress gates), three copy units,
+       west, east, spill
+   * - ``u_root``: enable register and hold-off counter of
+       ``u_gate_history``
      - clk_bus
-     - 1
-     - bus gate
+     - 6
+     - history bus gate
 
 The wake sources are levels, computed in the always-on set from the
 registers above and from the frozen state of the gated units:
@@ -681,38 +683,48 @@ registers above and from the frozen state of the gated units:
 * a domain reset or soft reset is in progress (rst_engine_n low, a soft
   reset bit of CTRL set, the ingress or egress domain reported in reset).
 
-The control, reorder and egress gates open together on the wake register,
-which is set one cycle after a wake source appears. The first control clock
-edge therefore comes two cycles after the source, one cycle later than with
-no gating. A unit that receives a one-cycle pulse from another gated unit (the
-scheduler's frame-open to the reorder buffer, the reorder buffer's first byte
-to egress) has its gate open no later than the sender's, so those gates take
-the same wake register and never wait for a busy flag of the sender.
+The control, reorder and egress gates share one enable register,
+control_enable, on the ungated root clock. It is set while any wake source
+is set, while any unit reports busy (scheduler and frame queue, release
+pointers not yet caught up, spill/fill engine, copy units, reorder buffer,
+egress port), while the enable of a copy, slot or spill gate is set, and
+for 16 cycles after all of these have cleared. The wake sources enter the
+enable register directly. A source that appears on clk_core edge N sets
+the enable on edge N+1, and edge N+2 is the first edge of the control tree,
+one cycle later than with no gating. A request that arrives in the cycle a
+gate closes is a level, so it opens the gate again two edges later. Because
+the three gates open together, a unit that receives a one-cycle pulse from
+another of them (the scheduler's frame-open to the reorder buffer, the
+reorder buffer's first byte to egress) is clocked whenever its sender is.
 
-The control gate's enable register is set while the wake register is set,
-while any unit reports busy (scheduler and frame queue, release pointers not
-yet caught up, spill/fill engine, copy units, reorder buffer, egress port),
-while any other clk_core root gate's enable is set, and for 16 cycles after
-all of these have cleared. The reorder and egress gates follow the same rule.
-A request that arrives in the cycle a gate closes is a level, so it sets the
-wake register and opens the gate on the next cycle. The copy, slot and spill
-gates keep their enables from the scheduler as before: a unit that gives
-work to a gated block raises the block's enable at least one cycle before
-presenting the work and keeps it until the block reports idle, and a copy
-unit's gate also stays open while its disp_ready is low and through the
-engine reset. The bus gate is open while the spill/fill engine is busy and
-for 16 bus cycles after, so that the bus controls return to idle before it
-closes.
+The copy, slot and spill gates keep their enables from the scheduler: a
+unit that gives work to a gated block raises the block's enable at least
+one cycle before presenting the work and keeps it until the block reports
+idle, and a copy unit's gate also stays open while its disp_ready is low
+and through the engine reset. These enables are registered on the ungated
+root clock, from the scheduler's registered state. The history bus gate
+opens from the spill gate's enable, which rises at least two core cycles
+before the spill/fill engine accepts a job, and not from the engine's busy
+flag, which would open it too late for the first bus word of a fill. It
+stays open for 16 bus cycles after the spill gate's enable falls, so that
+the bus controls return to idle before it closes.
 
-Each enable is registered on the ungated root clock beside its gate. Its
-inputs are registered busy flags launched in the gated units, so each enable
-path has one core period less the insertion delay of the sender's tree.
-Every enable register is set by its domain's reset, so a domain reset keeps
-its gates open for its whole duration. In shift mode scan_en opens every gate.
+Each enable is registered beside its gate. Its inputs are registered busy
+flags launched in the gated units, so each enable path has one core period
+less the insertion delay of the sender's tree. The reorder enable of the
+egress gate and the spill enable of the history gate are clk_core registers
+read by clk_bus gates. They are the only clk_core signals that clk_bus logic
+takes outside a bus_tick cycle, and each is timed as a single-cycle path of
+one core period. Every enable register is set by its domain's reset, so a
+domain reset keeps its gates open for its whole duration. In shift mode
+scan_en opens every gate.
 
-The idle bit of STATUS is the status idle flag of ``u_root``: set when no
-wake source is set and every unit reports idle. It is an always-on register,
-so an SPI read never returns a value that a closed gate left behind.
+The idle bit of STATUS is the status idle flag of ``u_root``. It is set when
+the event FIFO is empty, no frame is open at the ingress port and every unit
+reports idle, and it does not look at the SPI request or sensor wake
+sources, so a STATUS read that wakes the chip still reads idle. It is an
+always-on register, so an SPI read never returns a value that a closed gate
+left behind.
 
 The registers of the gating unit are named as below, and the testbench
 observes them under ``u_core.u_root``.
@@ -724,23 +736,21 @@ observes them under ``u_core.u_root``.
    * - Register
      - Meaning
    * - wake
-     - a wake source was set in the previous cycle
+     - any wake source (combinational, into control_enable)
    * - holdoff[4:0]
      - cycles left before the control, reorder and egress gates may close
    * - idle
      - STATUS idle bit
    * - control_enable
-     - enable of ``u_gate_control``
-   * - reorder_enable
-     - enable of ``u_gate_reorder`` and ``u_gate_egress``
+     - enable of ``u_gate_control``, ``u_gate_reorder`` and ``u_gate_egress``
    * - copy_enable[2:0]
      - enables of the copy unit gates
    * - west_enable, east_enable
      - enables of the slot group gates
    * - spill_enable
      - enable of ``u_gate_spill``
-   * - history_enable
-     - enable of ``u_gate_history``, on clk_bus
+   * - history_enable, history_holdoff[4:0]
+     - enable of ``u_gate_history`` and its hold-off, on clk_bus
 
 8 Pads and package
 ==================

@@ -254,6 +254,15 @@ set PAD_BUFFERS       {u_pad_test_mode/p2c}
 
 # ---- Placement and repair ---------------------------------------------------
 
+# Root region east of the centre copy unit: every cell clocked straight from
+# clk_core or clk_bus (root gates, dividers, always-on synchronizers), the
+# enable registers of the root gates and the gating unit's logic.
+set ROOT_REGION_SIZE      {100 80}
+set ROOT_REGION_GAP       5
+set ROOT_CLOCK_PINS       {u_pad_clk_core/p2c u_core.u_clkrst.u_gate_bus.u_cell/GCLK}
+set ROOT_REGION_CELLS     {u_core.u_root.*}
+set ROOT_REGION_MIN_CELLS 40
+
 set PLACE_DENSITY     0.60
 
 # Timing-driven global placement stops the chip with an assertion in its
