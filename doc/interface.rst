@@ -697,8 +697,14 @@ that clears the last enabled bit takes effect.
 ================
 
 The sensor converts while CTRL bit 3 is 1. Its enable is driven and its
-result and done flag are sampled on the falling edge of clk_sens, and a
-result is taken each time done is seen rising while CTRL bit 3 is 1. The result passes to the
+result and done flag are sampled on the falling edge of clk_sens. A result
+is taken each time done is seen rising while CTRL bit 3 and the enable are
+both 1, so only a conversion that the chip started after reset counts. The
+enable stays low for the first 7 falling clk_sens edges after the sensor
+domain leaves reset, whatever CTRL bit 3 holds. This is longer than a
+conversion (4 clk_sens cycles in the sensor's model), so a conversion that
+the sensor began before reset, on its own at power-up or on an enable left
+from then, ends unheeded. The result passes to the
 SENSOR register within 4 clk_core cycles, which then holds bit 15 at 1 and
 the 10-bit result in bits 9 to 0, and IRQ_STATUS bit 2 is set. SENSOR is
 written as a whole, so a read never mixes two results. When CTRL bit 3 is

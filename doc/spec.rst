@@ -710,6 +710,11 @@ of clk_sens. The enable then has 277.76 - 20 = 257.76 ns of margin against
 its 20 ns setup, and the result 277.76 - 150 = 127.76 ns after its 150 ns
 output delay.
 
+The sensor has no reset, so ``lzs_sensor_ctl`` holds the enable low for
+longer than a conversion after rst_sens_n is released, and takes a done only
+while its own enable is high. A conversion that the sensor was running at reset
+therefore never reaches SENSOR (interface section 9).
+
 10 Floorplan
 ============
 

@@ -600,9 +600,26 @@ check reports ig_ready unknown.
 The copy unit's full sign-off runs the twelve chip runs on the synthesized
 and on the final netlist of ``lzs_copy``, each from random register values
 (three seeds) and from all ones. Every run passes on both netlists except
-regs from seeds 1 and 2, where SENSOR reads 8156 instead of 8155. The
-sensor's simulation model counts a conversion begun before rst_n took
-effect. The item stands in ``signoff/pending``. The misses run is not
+regs from seeds 1 and 2, where SENSOR reads 8156 instead of 8155. In both,
+the sensor's model begins a conversion before the controller's reset has
+taken effect. That conversion uses up the model's first result, so the one
+conversion that regs asks for returns 0x156. From seed 1 the enable starts
+at a random 1 and the model sees it at a rising sensor clock at time 0,
+before rst_n falls. From seed 2 rst_sens_n starts at 0 and never falls (see
+below), so the enable and the result toggle keep their random 1 until the
+first falling clk_sens edge at 777 ns. The model starts a conversion at
+499 ns, and ``lzs_regs``, out of reset from 221 ns, takes the toggle's fall
+at 777 ns as a result. This run therefore also reads IRQ_STATUS bit 2 set
+after rst_n and the SENSOR valid bit set before any conversion.
+
+``lzs_sensor_ctl`` now holds its enable low after reset for longer than a
+conversion and takes a done only while that enable is high (interface
+section 9), so a conversion that the sensor was running at reset never
+reaches SENSOR. The design cannot stop either start above, because the
+first comes before any reset and the second rests on the simulation limit
+below. With this RTL and the final netlist of ``lzs_copy`` the two regs runs
+still fail as before, and every other run passes from the three seeds and
+from all ones. The item stands in ``signoff/pending``. The misses run is not
 simulated on a netlist.
 
 In RTL simulation from random values, a reset derived through a register
@@ -644,8 +661,14 @@ The testbenches have the weaknesses listed below.
        ``lzs_copy`` is the chip bench. It catches 25 of 30, below the bar
        of 26.
    * - sensor model
-     - a conversion begun before rst_n takes effect is counted, so run
-       regs fails from two of the random starts in netlist simulation.
+     - the model numbers every conversion, one begun before reset took
+       effect too, and regs expects exactly 0x8155 from the first one that
+       it asks for. Run regs therefore fails from two of the random starts
+       in netlist simulation.
+   * - sensor after reset
+     - no run sets CTRL bit 3 during the hold-off after reset or carries a
+       conversion across a reset, so the rule that only the chip's own
+       conversions count is not exercised by the chip bench.
    * - four-state check
      - it checks the chip's outputs only. Decoded bytes and spilled slot
        words are not checked for unknown values.

@@ -39,11 +39,25 @@ module lzs_sensor_ctl (
   // timed path of one core period and needs no synchronizer. Both sensor
   // interfaces use the falling edge, which leaves half a period for the
   // 20 ns enable setup and the 150 ns output delay.
+  //
+  // The sensor has no reset and may be converting when reset ends, on its
+  // own from power-up or on an enable left from before reset. The enable is
+  // therefore held low for the first 7 falling edges after reset, longer
+  // than the 4-cycle conversion, so that such a conversion ends unheeded.
+  logic [2:0] settle_count;
+  logic       settled;
+
+  assign settled = &settle_count;
+
   always_ff @(negedge clk_sens or negedge rst_n) begin
     if (!rst_n) begin
-      sensor_en <= 1'b0;
+      settle_count <= '0;
+      sensor_en    <= 1'b0;
     end else begin
-      sensor_en <= enable;
+      if (!settled) begin
+        settle_count <= settle_count + 3'd1;
+      end
+      sensor_en <= enable & settled;
     end
   end
 
@@ -58,8 +72,9 @@ module lzs_sensor_ctl (
   assign done_open   = sensor_done & ~test_mode;
   assign result_open = sensor_result & {10{~test_mode}};
 
-  // a result is taken once per rising done, and only while enabled, so a
-  // conversion abandoned by clearing the enable leaves the last result
+  // A result is taken once per rising done, and only while CTRL and the
+  // enable at the sensor are both high. A done seen during the hold-off or
+  // after CTRL is cleared is ignored.
   always_ff @(negedge clk_sens or negedge rst_n) begin
     if (!rst_n) begin
       done_seen     <= 1'b0;
@@ -67,7 +82,7 @@ module lzs_sensor_ctl (
       result        <= '0;
     end else begin
       done_seen <= done_open;
-      if (done_open && !done_seen && enable) begin
+      if (done_open && !done_seen && enable && sensor_en) begin
         result_toggle <= ~result_toggle;
         result        <= result_open;
       end
