@@ -612,15 +612,19 @@ first falling clk_sens edge at 777 ns. The model starts a conversion at
 at 777 ns as a result. This run therefore also reads IRQ_STATUS bit 2 set
 after rst_n and the SENSOR valid bit set before any conversion.
 
-``lzs_sensor_ctl`` now holds its enable low after reset for longer than a
-conversion and takes a done only while that enable is high (interface
-section 9), so a conversion that the sensor was running at reset never
-reaches SENSOR. The design cannot stop either start above, because the
-first comes before any reset and the second rests on the simulation limit
-below. With this RTL and the final netlist of ``lzs_copy`` the two regs runs
-still fail as before, and every other run passes from the three seeds and
-from all ones. The item stands in ``signoff/pending``. The misses run is not
-simulated on a netlist.
+Two changes remove both starts. ``lzs_sensor_ctl`` holds its enable low
+after reset for longer than a conversion and takes a done only while that
+enable is high (interface section 9), so a conversion that the sensor was
+running at reset never reaches SENSOR. Its registers are also cleared at
+once by rst_n and held by rst_sens_n until its synchronized release, so
+they no longer wait for the first falling clk_sens edge, which removes the
+start from seed 2. The start from seed 1 came from the sensor's model,
+which took the simulator's first evaluation of its clock at time 0 as a
+rising edge. That is not an edge of the sensor's clock, and the model now
+starts no conversion on it. With both changes, regs passes from seeds 1, 2
+and 3 with the final netlist of ``lzs_copy`` of run chip-final-4 (Verilator
+with the sign-off's random start, rebuilt by hand from the sign-off's own
+commands). The misses run is not simulated on a netlist.
 
 In RTL simulation from random values, a reset derived through a register
 can start at 0 and then never fall. This applies to the outputs of the
@@ -661,10 +665,10 @@ The testbenches have the weaknesses listed below.
        ``lzs_copy`` is the chip bench. It catches 25 of 30, below the bar
        of 26.
    * - sensor model
-     - the model numbers every conversion, one begun before reset took
-       effect too, and regs expects exactly 0x8155 from the first one that
-       it asks for. Run regs therefore fails from two of the random starts
-       in netlist simulation.
+     - the model numbers every conversion, and regs expects exactly 0x8155
+       from the first one that it asks for. A conversion that the model
+       began before reset would still move that number, although the
+       controller ignores it.
    * - sensor after reset
      - no run sets CTRL bit 3 during the hold-off after reset or carries a
        conversion across a reset, so the rule that only the chip's own

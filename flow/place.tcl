@@ -25,6 +25,10 @@ if {[file exists flow/$LEVEL/place.tcl]} {
 set timing_driven [expr {$PLACE_TIMING_DRIVEN ? "-timing_driven" : ""}]
 global_placement {*}$timing_driven -density $PLACE_DENSITY -pad_left 1 -pad_right 1
 
+# The level's part may define place_after_global (cells moved into regions
+# ahead of scan stitching and legalization).
+level_hook place_after_global
+
 if {$SCAN_ENABLE ne ""} {
   source flow/scan_stitch.tcl
 }

@@ -693,7 +693,8 @@ module lzs_core
 
   lzs_sensor_ctl u_sensor_ctl (
     .clk_sens      (clk_sens),
-    .rst_n         (rst_sens_n),
+    .rst_n         (rst_n),
+    .rst_sens_n    (rst_sens_n),
     .test_mode     (test_mode),
     .enable        (sensor_enable),
     .sensor_clk    (sensor_clk),

@@ -6,6 +6,7 @@
 module lzs_sensor_ctl (
   input  logic       clk_sens,
   input  logic       rst_n,
+  input  logic       rst_sens_n,
   input  logic       test_mode,
   input  logic       enable,
 
@@ -44,6 +45,12 @@ module lzs_sensor_ctl (
   // own from power-up or on an enable left from before reset. The enable is
   // therefore held low for the first 7 falling edges after reset, longer
   // than the 4-cycle conversion, so that such a conversion ends unheeded.
+  //
+  // The chip reset clears these registers at once and the domain's
+  // synchronized reset holds them until its release. clk_sens runs at
+  // 1.8 MHz, so a reset taken only from the synchronizer would leave the
+  // enable and the result toggle as they powered up for up to a clk_sens
+  // period after the rest of the chip is out of reset.
   logic [2:0] settle_count;
   logic       settled;
 
@@ -51,6 +58,9 @@ module lzs_sensor_ctl (
 
   always_ff @(negedge clk_sens or negedge rst_n) begin
     if (!rst_n) begin
+      settle_count <= '0;
+      sensor_en    <= 1'b0;
+    end else if (!rst_sens_n) begin
       settle_count <= '0;
       sensor_en    <= 1'b0;
     end else begin
@@ -77,6 +87,10 @@ module lzs_sensor_ctl (
   // after CTRL is cleared is ignored.
   always_ff @(negedge clk_sens or negedge rst_n) begin
     if (!rst_n) begin
+      done_seen     <= 1'b0;
+      result_toggle <= 1'b0;
+      result        <= '0;
+    end else if (!rst_sens_n) begin
       done_seen     <= 1'b0;
       result_toggle <= 1'b0;
       result        <= '0;

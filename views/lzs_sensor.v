@@ -30,9 +30,14 @@ module lzs_sensor #(
     next_result = FIRST_RESULT;
   end
 
+  // A simulation that starts its flops at random can raise clk in its first
+  // time step. That is the start of simulation, not a clock edge, so no
+  // conversion starts on it.
   always @(posedge clk) begin
     done <= 1'b0;
-    if (busy) begin
+    if ($time == 0) begin
+      busy <= 1'b0;
+    end else if (busy) begin
       if (cycles == LATENCY[3:0] - 4'd1) begin
         busy        <= 1'b0;
         done        <= 1'b1;
