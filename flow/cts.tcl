@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/hold_guard.tcl
 
 read_corners $MAIN_CORNERS
 read_db $FLOW_DIR/4_place.odb
@@ -151,6 +152,8 @@ repair_design -match_cell_footprint
 repair_setup
 if {$MAIN_CORNERS eq {slow fast}} {
   repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+} else {
+  write_setup_critical
 }
 
 detailed_placement

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/common.tcl
+source flow/hold_guard.tcl
 
 if {![info exists ECO_SETUP_MARGIN]} {
   set ECO_SETUP_MARGIN $SETUP_MARGIN
@@ -134,17 +135,25 @@ proc buffer_slow_drivers {tag} {
 }
 
 set_dont_use [concat $DONT_USE $HOLD_DONT_USE]
+
+# Slew and load first in every session, then setup with a margin of its
+# own. After the first eco run sign-off read -0.269 ns where the setup
+# session had left +0.055 ns, on a gate that drives a long net to its
+# register.
+repair_design -match_cell_footprint
 if {$role eq "slow"} {
-  # Slew and load first, then setup with a margin of its own. After the
-  # first eco run sign-off read -0.269 ns where the setup session had left
-  # +0.055 ns, on a gate that drives a long net to its register.
-  repair_design -match_cell_footprint
   buffer_slow_drivers $tag
   keep_cells 1
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -match_cell_footprint
   keep_cells 0
+  if {$mode eq [lindex $FLOW_MODES 0]} {
+    write_setup_critical
+  }
 }
+set guarded [expr {$role ne "slow" ? [guard_setup_critical] : {}}]
 repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+release_setup_guard $guarded
+puts "eco: [count_hold_cells] hold cells"
 
 # new and resized cells
 set edited {}

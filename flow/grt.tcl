@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/reroute.tcl
+source flow/hold_guard.tcl
 
 read_corners $MAIN_CORNERS
 read_db $FLOW_DIR/5_1_cts.odb
@@ -49,6 +50,8 @@ estimate_parasitics -global_routing
 repair_setup
 if {$MAIN_CORNERS eq {slow fast}} {
   repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+} else {
+  write_setup_critical
 }
 
 reroute_changes timing

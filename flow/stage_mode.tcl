@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/reroute.tcl
+source flow/hold_guard.tcl
 
 set stage     $::env(STAGE)
 set mode      $::env(MODE)
@@ -43,7 +44,9 @@ if {$mode ne $main_mode || $corners ne {slow fast}} {
     set estimate -placement
   }
   estimate_parasitics $estimate
+  set guarded [expr {"slow" ni $corners ? [guard_setup_critical] : {}}]
   repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
+  release_setup_guard $guarded
   if {$stage eq "grt"} {
     reroute_changes $mode
   } else {
@@ -87,6 +90,7 @@ set tag [expr {$corners eq {slow fast} ? "${stage}_${mode}" : "${stage}_${mode}_
 write_report $REPORT_DIR/${tag}_summary.rpt {
   report_slack_lines
   report_clock_skew -setup
+  puts "hold cells: [count_hold_cells]"
   if {$mode eq $main_mode} {
     report_design_area
     report_cell_usage

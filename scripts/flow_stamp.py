@@ -48,14 +48,14 @@ STAGES = {
         "own":      ["PLACE_", "SETUP_", "HOLD_"],
     },
     "cts": {
-        "scripts":  ["flow/common.tcl", "flow/cts.tcl", "flow/stage_mode.tcl", "flow/reroute.tcl", "flow/check_sdc.tcl"],
+        "scripts":  ["flow/common.tcl", "flow/cts.tcl", "flow/stage_mode.tcl", "flow/reroute.tcl", "flow/hold_guard.tcl", "flow/check_sdc.tcl"],
         "config":   ["SDC", "EXTRA_LIBS"],
         "previous": "4_place.odb",
         "own":      ["CTS_"],
         "uses":     ["SETUP_MARGIN", "HOLD_MARGIN", "HOLD_DONT_USE"],
     },
     "grt": {
-        "scripts":  ["flow/common.tcl", "flow/grt.tcl", "flow/stage_mode.tcl", "flow/reroute.tcl", "flow/check_sdc.tcl"],
+        "scripts":  ["flow/common.tcl", "flow/grt.tcl", "flow/stage_mode.tcl", "flow/reroute.tcl", "flow/hold_guard.tcl", "flow/check_sdc.tcl"],
         "config":   ["SDC", "EXTRA_LIBS"],
         "previous": "5_1_cts.odb",
         "own":      ["GRT_", "ANTENNA_"],
@@ -68,7 +68,7 @@ STAGES = {
         "own":      ["DRT_"],
     },
     "eco": {
-        "scripts":  ["flow/common.tcl", "flow/eco.tcl", "flow/extract.tcl", "flow/check_sdc.tcl"],
+        "scripts":  ["flow/common.tcl", "flow/eco.tcl", "flow/extract.tcl", "flow/hold_guard.tcl", "flow/check_sdc.tcl"],
         "config":   ["SDC", "EXTRA_LIBS"],
         "previous": "5_3_route.odb",
         "own":      ["ECO_"],

@@ -293,6 +293,10 @@ set HOLD_DONT_USE     {}
 # with delay cells on nets that also feed registers, and those cost up to
 # 1.2 ns of setup once the clocks were propagated.
 set PLACE_HOLD_REPAIR 0
+
+# Fast sessions keep hold cells off endpoints with less setup slack than
+# this at slow (flow/hold_guard.tcl).
+set HOLD_GUARD_SETUP  0.15
 set MAX_UTILIZATION   70
 
 # A clone of the bus clock mux, made by the tree builder, drove the hs_clk

@@ -3,16 +3,6 @@
 # Chip clock tree: root gates, SRAM clock pins
 # -----------------------------------------------------------------------------
 
-# root clock gates of clk_core, and the bus path's gate behind clk_bus
-set ::ROOT_GATES {
-  u_core.g_copy_gate*.u_gate.u_cell
-  u_core.u_gate_west.u_cell
-  u_core.u_gate_east.u_cell
-  u_core.u_gate_spill.u_cell
-  u_core.u_gate_reorder.u_cell
-  u_core.u_clkrst.u_gate_bus.u_cell
-  u_core.u_gate_egress.u_cell
-}
 set ::SRAM_CLOCK_PINS {A_CLK B_CLK}
 
 # The bus divider's output is the forwarded clocks' source, which the hs_data
@@ -35,63 +25,31 @@ proc net_driver {net} {
 
 # ---- Before the tree --------------------------------------------------------
 
-# The root gates go together to their mean position, where the tree's trunk
-# ends, so that in idle only the trunk and the ungated registers toggle.
-# Each gate's enable driver is placed beside it, so the enable path does not
-# lose the tree's insertion delay across the die. The SRAMs' clock pins come
-# off their nets: the tree builder would give them a branch of their own,
-# clocked well ahead of the registers that talk to them.
+# The root gates and their enable registers were fenced into the root region
+# at placement. The tree builder moves a clock gate to the middle of its
+# loads unless the gate is fixed, so the gates in the region are held FIRM
+# until the tree is built. The SRAMs' clock pins come off their nets: the
+# tree builder would give them a branch of their own, clocked well ahead of
+# the registers that talk to them.
 proc cts_before_tree {} {
   set block [ord::get_db_block]
+  set region [$block findRegion root_region]
+  if {$region eq "NULL"} {
+    flow_error "no root region in the placed database"
+  }
   set gates {}
-  foreach inst [$block getInsts] {
-    foreach pattern $::ROOT_GATES {
-      if {[string match $pattern [$inst getName]]} {
-        lappend gates $inst
-      }
+  foreach inst [$region getRegionInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      lappend gates $inst
     }
   }
   set gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates]
-
-  set sum_x 0
-  set sum_y 0
+  puts "root gates: [llength $gates] in the root region"
   foreach gate $gates {
-    lassign [$gate getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set hub_x [expr {$sum_x / [llength $gates]}]
-  set hub_y [expr {$sum_y / [llength $gates]}]
-  puts [format "root gates: %d at hub (%.1f, %.1f)" [llength $gates] \
-    [expr {$hub_x / 1000.0}] [expr {$hub_y / 1000.0}]]
-
-  set index 0
-  foreach gate $gates {
-    set x [expr {$hub_x + ($index % 3) * [dbu 24]}]
-    set y [expr {$hub_y + ($index / 3) * [dbu 7.56]}]
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    set enable [[$gate findITerm GATE] getNet]
-    if {$enable ne "NULL"} {
-      set driver [net_driver $enable]
-      if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
-        set driver_inst [$driver getInst]
-        $driver_inst setLocation [expr {$x + [dbu 10]}] $y
-        $driver_inst setPlacementStatus PLACED
-        puts "  [$gate getName] with [$driver_inst getName]"
-      }
-    }
-    incr index
-  }
-
-  # The tree builder moves a clock gate to the middle of its loads unless
-  # the gate is fixed, so the gates are legalized here and held FIRM until
-  # the tree is built.
-  detailed_placement
-  set ::root_gates $gates
-  foreach gate $gates {
+    puts "  [$gate getName]"
     $gate setPlacementStatus FIRM
   }
+  set ::root_gates $gates
 
   set ::early_clock_pins {}
   foreach name $::EARLY_CLOCK_PINS {

@@ -24,6 +24,11 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
 # are moved in after it and the detailed placer legalizes them inside the
 # fence, and every other cell outside it.
 proc place_after_global {} {
+  place_read_registers
+  place_root_region
+}
+
+proc place_root_region {} {
   global ROOT_REGION_SIZE ROOT_REGION_GAP ROOT_CLOCK_PINS ROOT_REGION_CELLS ROOT_REGION_MIN_CELLS COPY_HALO
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -104,4 +109,38 @@ proc place_after_global {} {
   puts [format "root region: %d cells in %.1f %.1f %.1f %.1f" [llength $members] \
     [expr {$x0 / double($micron)}] [expr {$y0 / double($micron)}] \
     [expr {$x1 / double($micron)}] [expr {$y1 / double($micron)}]]
+}
+
+# ---- SRAM read registers ----------------------------------------------------
+
+# The slot SRAMs' clock to output is 7.06 ns at slow of the 8.68 ns period,
+# so a read register gets about 0.8 ns for wire and skew. Each register that
+# takes an SRAM output straight into its D pin is moved beside that pin,
+# outside the SRAM's halo, before the legalizer and the repair see the nets.
+proc place_read_registers {} {
+  global SRAM_MASTER SRAM_HALO
+  set block  [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set offset [expr {round(($SRAM_HALO + 4.0) * $micron)}]
+  set moved 0
+  foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $SRAM_MASTER} continue
+    set box [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+      if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [set net [$iterm getNet]] eq "NULL"} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+        set y [expr {[$box yMin] - $offset}]
+      } else {
+        set y [expr {[$box yMax] + $offset}]
+      }
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {$inst eq $sram || ![[$inst getMaster] isSequential] || [[$load getMTerm] getName] ne "D"} continue
+        $inst setLocation $pin_x $y
+        incr moved
+      }
+    }
+  }
+  puts "sram read registers: $moved moved beside their SRAM pins"
 }
