@@ -6,11 +6,11 @@
 CI_OUT  := $(BUILD)/ci
 CI_JOBS ?= 6
 
-.PHONY: ci ci-function ci-xcheck ci-flow ci-copy ci-chip ci-chip-place
+.PHONY: ci ci-function ci-xcheck ci-docs ci-flow ci-copy ci-chip ci-chip-place
 
 # The function checks and the flow steps share no files, so make -j runs
 # them side by side; the flow steps build on each other and stay in order.
-ci: ci-function ci-xcheck ci-flow
+ci: ci-function ci-xcheck ci-docs ci-flow
 
 ci-flow:
 	$(MAKE) -j1 ci-copy
@@ -29,6 +29,14 @@ ci-function:
 ci-xcheck:
 	$(MAKE) -j1 xcheck
 	$(MAKE) -j1 xcheck-bad
+
+# ---- Pad list and sensor views, with their bad inputs -----------------------
+
+ci-docs:
+	$(MAKE) -j1 pads-check
+	$(MAKE) -j1 pads-list-bad
+	$(MAKE) -j1 sensor-views
+	$(MAKE) -j1 sensor-views-bad
 
 # ---- Copy unit through placement --------------------------------------------
 

@@ -12,7 +12,7 @@ PADS_DIR    ?= $(BUILD)/pads
 
 PADS_LIST    = $(PYTHON) scripts/pad_list.py $(PADS_ODB) --run $(PADS_RUN) --commit $(PADS_COMMIT)
 
-.PHONY: pads pads-check pads-bad
+.PHONY: pads pads-check pads-bad pads-list-bad bonding-bad
 
 pads:
 	@mkdir -p $(PADS_DIR)
@@ -28,7 +28,9 @@ pads-check:
 # The list with pads moved across sides, out of order and out of their
 # pairs must fail those items. A lead frame with the tips far out must
 # break the length and both angles, and two swapped pins must cross.
-pads-bad:
+pads-bad: pads-list-bad bonding-bad
+
+pads-list-bad:
 	@mkdir -p $(PADS_DIR)/bad
 	$(PYTHON) tests/cases/pads_bad.py doc/pads.rst $(PADS_DIR)/bad/pads.rst
 	! $(PYTHON) scripts/check_pads.py $(PADS_DIR)/bad/pads.rst > $(PADS_DIR)/bad/check.log 2>&1
@@ -36,6 +38,10 @@ pads-bad:
 	@for item in 'sides  *east: .*hs_data\[3\]' 'order  *west: pin 4 ' 'pairs  *south: '; do \
 	  grep -q "^FAIL  $$item" $(PADS_DIR)/bad/check.log || { echo "pad check missed: $$item"; exit 1; }; \
 	done
+
+# the bonding cases redraw from the final database
+bonding-bad:
+	@mkdir -p $(PADS_DIR)/bad
 	@for case in far swap; do \
 	  ! $(PADS_LIST) --case tests/cases/bonding_$$case.json --rst $(PADS_DIR)/bad/$$case.rst \
 	    --png $(PADS_DIR)/bad/$$case.png --work $(PADS_DIR)/bad/$$case > $(PADS_DIR)/bad/$$case.log 2>&1 || exit 1; \
