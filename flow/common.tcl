@@ -125,9 +125,16 @@ proc read_lefs {} {
   }
 }
 
+# A level with wire RC fitted to its own extraction takes it in place of
+# the platform's. The platform's values hold Metal5 at 0.086 fF/um against
+# 0.198 extracted, and cuts at 2 ohms against the LEF's 20.
 proc set_parasitic_estimates {} {
-  global PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-  source $PLATFORM_DIR/setRC.tcl
+  global PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER LEVEL
+  if {[file exists flow/$LEVEL/layer_rc.tcl]} {
+    source flow/$LEVEL/layer_rc.tcl
+  } else {
+    source $PLATFORM_DIR/setRC.tcl
+  }
   set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 }
 
