@@ -667,6 +667,15 @@ is 1 when no frame is open on ingress, held in a buffer, being decoded or
 being sent on egress, and no spill or fill is running. The registers can be
 read and written during every soft reset.
 
+While the chip is idle its core clocks stop, 17 clk_core cycles after the
+last activity (`specification <spec.rst>`_, section 7.1). They start again
+on any header event, frame open at ingress, SPI request, sensor result or
+reset. The core then acts on the cause one clk_core cycle later than a
+running core would, and every delay given in this document includes that
+cycle. STATUS bit 3 is held in a register that runs while the core clocks
+are stopped and does not depend on SPI requests, so a STATUS read that
+starts the clocks returns bit 3 as 1 when no frame is in progress.
+
 8 Interrupt
 ===========
 

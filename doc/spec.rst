@@ -614,12 +614,35 @@ outside it. The root gates are listed below. Each is an instance of
      - ig_clk
      - ingress write side (enable from the ingress port itself)
 
-No synthesis bank gate hangs on the ungated trunk. The bus divider gate
-``u_clkrst.u_gate_bus`` is the source of clk_bus and is not a root gate.
+No synthesis bank gate hangs on the ungated trunk. In the synthesized chip
+the 218 synthesis gates of the core family are listed below by the root gate
+that clocks them, and the only gates on clk_core itself are the eight clk_core
+root gates and the bus divider gate ``u_clkrst.u_gate_bus``, which is the
+source of clk_bus and not a root gate. The two hold-off counters of
+``u_root`` count down by arithmetic rather than behind an enable, so that
+synthesis gives them no gate of its own on a root clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Root gate
+     - Synthesis gates below it
+   * - ``u_gate_control``
+     - 73
+   * - ``u_gate_reorder``
+     - 115
+   * - ``u_gate_spill``
+     - 12
+   * - ``u_gate_west``, ``u_gate_east``
+     - 8 each
+   * - ``u_gate_egress``
+     - 2
 
 The registers that stay clocked in idle, the always-on set, are listed
 below. All of them except the ingress and sensor ones are in the root
-region, 51 on clk_core and clk_bus. The ig_clk registers of the ingress port
+region, 51 on clk_core and clk_bus, which is also the count of registers
+clocked straight from clk_core or clk_bus in the synthesized chip. The ig_clk registers of the ingress port
 and the clk_sens registers of the sensor interface also stay clocked at their
 own sites.
 
@@ -688,8 +711,14 @@ control_enable, on the ungated root clock. It is set while any wake source
 is set, while any unit reports busy (scheduler and frame queue, release
 pointers not yet caught up, spill/fill engine, copy units, reorder buffer,
 egress port), while the enable of a copy, slot or spill gate is set, and
-for 16 cycles after all of these have cleared. The wake sources enter the
-enable register directly. A source that appears on clk_core edge N sets
+for 16 cycles after all of these have cleared. The busy flags are four
+registers of the gated units: the scheduler's idle flag, which covers the
+frame queue, the copy units and the spill/fill engine from the miss commit
+to the engine's done, the ingress port's release pointer flag, and the idle
+flags of the reorder buffer and of egress. holdoff is loaded with 16 on
+every edge at which a wake source, a busy flag or an enable is set and
+otherwise counts down to 0, so control_enable falls 17 edges after the last
+such edge. The wake sources enter the enable register directly. A source that appears on clk_core edge N sets
 the enable on edge N+1, and edge N+2 is the first edge of the control tree,
 one cycle later than with no gating. A request that arrives in the cycle a
 gate closes is a level, so it opens the gate again two edges later. Because
@@ -702,12 +731,19 @@ unit that gives work to a gated block raises the block's enable at least
 one cycle before presenting the work and keeps it until the block reports
 idle, and a copy unit's gate also stays open while its disp_ready is low
 and through the engine reset. These enables are registered on the ungated
-root clock, from the scheduler's registered state. The history bus gate
-opens from the spill gate's enable, which rises at least two core cycles
-before the spill/fill engine accepts a job, and not from the engine's busy
-flag, which would open it too late for the first bus word of a fill. It
-stays open for 16 bus cycles after the spill gate's enable falls, so that
-the bus controls return to idle before it closes.
+root clock, from the scheduler's registered gate requests. The request rises
+with the commit of a dispatch or a miss, and the enable at the root a cycle
+later, together with disp_valid or sp_valid. The first edge of the copy or
+spill unit is therefore the one that takes the work, and the rule of one
+cycle ahead holds at the request, not at the gate. The history bus gate
+opens from the spill gate's enable, which rises one core cycle before the
+spill/fill engine accepts a job, and not from the engine's busy flag, which
+would open it too late for the first bus word of a fill. history_enable
+takes the spill enable on the next clk_bus edge, so the first bus word of a
+fill reaches the pins in either bus phase, with no bus edge to spare when the
+accept comes in the core cycle before a bus edge. It stays open for 16 bus
+cycles after the spill gate's enable falls, so that the bus controls return
+to idle before it closes.
 
 Each enable is registered beside its gate. Its inputs are registered busy
 flags launched in the gated units, so each enable path has one core period
@@ -716,14 +752,17 @@ egress gate and the spill enable of the history gate are clk_core registers
 read by clk_bus gates. They are the only clk_core signals that clk_bus logic
 takes outside a bus_tick cycle, and each is timed as a single-cycle path of
 one core period. Every enable register is set by its domain's reset, so a
-domain reset keeps its gates open for its whole duration. In shift mode
-scan_en opens every gate.
+domain reset keeps its gates open for its whole duration. The clk_core
+enables and holdoff are set by rst_engine_n and the history enable by
+rst_bus_n. Each is a register on a free clock, so it takes its reset value
+on the first edge even when a simulation starts with the reset already low.
+In shift mode scan_en opens every gate.
 
 The idle bit of STATUS is the status idle flag of ``u_root``. It is set when
 the event FIFO is empty, no frame is open at the ingress port and every unit
 reports idle, and it does not look at the SPI request or sensor wake
-sources, so a STATUS read that wakes the chip still reads idle. It is an
-always-on register, so an SPI read never returns a value that a closed gate
+sources, so a STATUS read that wakes the chip still reads idle. It is 0
+while rst_engine_n is low. It is an always-on register, so an SPI read never returns a value that a closed gate
 left behind.
 
 The registers of the gating unit are named as below, and the testbench
