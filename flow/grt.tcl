@@ -56,6 +56,14 @@ if {$MAIN_CORNERS eq {slow fast}} {
 
 reroute_changes timing
 
+# The stage's later sessions open the database without its global routes,
+# so the routed estimate after repair is reported here.
+estimate_parasitics -global_routing
+write_report $REPORT_DIR/grt_after_repair.rpt {
+  report_slack_lines
+  puts "hold cells: [count_hold_cells]"
+}
+
 level_hook grt_after_repair
 
 global_connect

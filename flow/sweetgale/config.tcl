@@ -261,6 +261,9 @@ set ROOT_REGION_SIZE      {100 80}
 set ROOT_REGION_GAP       5
 set ROOT_CLOCK_PINS       {u_pad_clk_core/p2c u_core.u_clkrst.u_gate_bus.u_cell/GCLK}
 set ROOT_REGION_CELLS     {u_core.u_root.*}
+
+# The ingress gate is on ig_clk and stays beside the ingress port.
+set ROOT_REGION_EXCLUDE   {u_core.u_root.u_gate_ingress.*}
 set ROOT_REGION_MIN_CELLS 40
 
 set PLACE_DENSITY     0.60

@@ -29,7 +29,7 @@ proc place_after_global {} {
 }
 
 proc place_root_region {} {
-  global ROOT_REGION_SIZE ROOT_REGION_GAP ROOT_CLOCK_PINS ROOT_REGION_CELLS ROOT_REGION_MIN_CELLS COPY_HALO
+  global ROOT_REGION_SIZE ROOT_REGION_GAP ROOT_CLOCK_PINS ROOT_REGION_CELLS ROOT_REGION_EXCLUDE ROOT_REGION_MIN_CELLS COPY_HALO
   set block  [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set core   [$block getCoreArea]
@@ -89,7 +89,19 @@ proc place_root_region {} {
       }
     }
   }
-  set members [lsort -unique $members]
+  set kept {}
+  foreach inst [lsort -unique $members] {
+    set excluded 0
+    foreach pattern $ROOT_REGION_EXCLUDE {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      lappend kept $inst
+    }
+  }
+  set members $kept
   if {[llength $members] < $ROOT_REGION_MIN_CELLS} {
     flow_error "root region: [llength $members] cells, fewer than $ROOT_REGION_MIN_CELLS"
   }
