@@ -31,7 +31,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "sweetgale_tb",
-    "files": ["tb/history_sram.sv", "tb/sweetgale_tb.sv"],
+    "files": ["tb/history_sram.sv", "tb/gate_monitor.sv", "tb/sweetgale_tb.sv"],
     "inc": [],
     "data": ["tests/cases/*.hex"],
     "seconds": 10,
@@ -47,7 +47,10 @@
       "+test=rate",
       "+test=regs",
       "+test=mix",
-      "+test=slots"
+      "+test=slots",
+      "+test=sleep",
+      "+test=sleep_status",
+      "+test=sensor_start"
     ]
   },
   "spec": "doc/spec.rst",

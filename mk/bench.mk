@@ -24,7 +24,7 @@ BENCH_MACRO = views/lzs_sensor.v
 # Model and cases
 # -----------------------------------------------------------------------------
 
-.PHONY: model-test cases bench bench-build bench-signoff
+.PHONY: model-test cases bench bench-build bench-signoff bench-gating-bad
 
 model-test:
 	$(PYTHON) model/lzs_model.py selftest
@@ -55,6 +55,26 @@ bench: bench-build
 	    grep '^FIGURE' $(BENCH_DIR)/run.$$name.log | sed 's/^/    /'; \
 	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	  done; exit $$failed; }
+
+# The gate monitor must report a transfer lost behind a closed gate when the
+# control gate no longer waits for busy units.
+GATING_BAD_DIR := $(BENCH_DIR)/gating_bad
+
+bench-gating-bad:
+	rm -rf $(GATING_BAD_DIR)
+	mkdir -p $(GATING_BAD_DIR)
+	cp -r rtl $(GATING_BAD_DIR)/rtl
+	patch -s -d $(GATING_BAD_DIR) -p1 < tests/cases/gating_bad.patch
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module sweetgale_tb --Mdir $(GATING_BAD_DIR)/obj -o bench \
+	  $(BENCH_MODELS) $(BENCH_MACRO) $(addprefix $(GATING_BAD_DIR)/,$(BENCH_RTL)) $(BENCH_TB) > $(GATING_BAD_DIR)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(GATING_BAD_DIR)/build.log; exit 1; }
+	$(GATING_BAD_DIR)/obj/bench +test=sleep_status +period_ns=8.68 > $(GATING_BAD_DIR)/run.log 2>&1 || true
+	@grep -m 1 'ERROR gate monitor' $(GATING_BAD_DIR)/run.log \
+	  || { echo "gate monitor reported nothing on tests/cases/gating_bad.patch"; exit 1; }
+	@grep -q '^BENCH FAIL' $(GATING_BAD_DIR)/run.log \
+	  || { echo "bench did not fail on tests/cases/gating_bad.patch"; exit 1; }
+	@echo "bench-gating-bad: the gate monitor failed the patched design as it must"
 
 # The same runs as judged by sign-off, with its own models of kit cells.
 bench-signoff:

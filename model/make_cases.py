@@ -464,6 +464,30 @@ def registers():
     case.write()
 
 
+def sleep():
+    case = Case("sleep", 29)
+
+    # before any reset: hits on eight contexts, and every sixth frame on one
+    # of two more, so that some wakes spill and fill
+    for index in range(34):
+        context = (8 + index // 6 % 2) if index % 6 == 5 else index % 8
+        case.frame(context, case.rng.choice([20, 60, 150, 300]), reset=index < 8, ratio=1.5)
+
+    # around the resets every frame clears its history
+    for index in range(30):
+        case.frame(64 + index % 12, case.rng.choice([20, 60, 150]), reset=True, ratio=1.5)
+    case.write()
+
+
+def sleep_status():
+    case = Case("sleep_status", 31)
+    case.frame(40, 200, reset=True, ratio=1.5)
+    case.frame(41, 300, reset=True, ratio=1.5)
+    case.frame(40, 300, ratio=1.5)
+    case.frame(42, 100, reset=True, ratio=1.5)
+    case.write()
+
+
 def mix():
     case = Case("mix", 17)
     rng = case.rng
@@ -491,6 +515,8 @@ def main():
     registers()
     mix()
     slots()
+    sleep()
+    sleep_status()
 
 
 if __name__ == "__main__":
