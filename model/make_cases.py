@@ -469,9 +469,13 @@ def sleep():
 
     # before any reset: hits on eight contexts, and every sixth frame on one
     # of two more, so that some wakes spill and fill
-    for index in range(34):
+    for index in range(33):
         context = (8 + index // 6 % 2) if index % 6 == 5 else index % 8
         case.frame(context, case.rng.choice([20, 60, 150, 300]), reset=index < 8, ratio=1.5)
+
+    # a miss that fills, sent once every gate has closed
+    spilled = [context for context in range(10) if case.residency.filled(context) and context not in case.residency.resident()]
+    case.frame(spilled[0], 200, ratio=1.5)
 
     # around the resets every frame clears its history
     for index in range(30):

@@ -1688,11 +1688,17 @@ module sweetgale_tb;
     for (int count = -2; count <= 10; count++) wake_by_frame(count);
     check_frame_counters("after the ingress wakes", 1'b1);
 
-    // SPI reads and writes around the close
+    // SPI reads of STATUS and SCRATCH, and writes, around the close. A
+    // STATUS read that wakes the chip must still read idle.
     scratch = 16'h0000;
     for (int count = -2; count <= 4; count++) begin
-      wake_by_spi(WAKE_SPI_READ, 1'b0, REG_SCRATCH, 16'h0000, count, value);
-      if (value != scratch) fail($sformatf("SCRATCH reads %04h after a wake by an SPI read, expected %04h", value, scratch));
+      if (count % 2 == 0) begin
+        wake_by_spi(WAKE_SPI_READ, 1'b0, REG_STATUS, 16'h0000, count, value);
+        if (value != 16'h0008) fail($sformatf("STATUS reads %04h after a wake by its own read, expected 0008", value));
+      end else begin
+        wake_by_spi(WAKE_SPI_READ, 1'b0, REG_SCRATCH, 16'h0000, count, value);
+        if (value != scratch) fail($sformatf("SCRATCH reads %04h after a wake by an SPI read, expected %04h", value, scratch));
+      end
       scratch = 16'h1111 * 16'(count + 3) ^ 16'h8421;
       wake_by_spi(WAKE_SPI_WRITE, 1'b1, REG_SCRATCH, scratch, count, value);
     end
@@ -1758,11 +1764,20 @@ module sweetgale_tb;
     wait_gates_closed(20000.0, "after the sensor was disabled");
     hold_closed(2000);
 
-    // soft resets around the close; each frame from here on clears its history
-    if (next_frame > 34) fail("case sleep has too few frames before its resets");
-    send_frames(next_frame, 33);
+    // Frame 33 misses and fills, so its fill starts from a closed history
+    // gate. Each frame after it clears its history, because the resets
+    // below empty the slots.
+    if (next_frame > 33) fail("case sleep has too few frames before its resets");
+    send_frames(next_frame, 32);
+    wait_frame(32);
+    wait_gates_closed(20000.0, "before the fill");
+    hold_closed(500);
+    send_frames(33, 33);
     next_frame = 34;
     wait_frame(33);
+    check_frame_counters("after the fill", 1'b1);
+
+    // soft resets around the close
     for (int kind = 0; kind < 3; kind++) begin
       for (int count = -1; count <= 1; count++) begin
         logic [15:0] bit_value;
