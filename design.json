@@ -19,6 +19,7 @@
     "rtl/lzs_spill.sv",
     "rtl/lzs_reorder.sv",
     "rtl/lzs_egress.sv",
+    "rtl/lzs_root.sv",
     "rtl/lzs_core.sv",
     "rtl/sweetgale.sv"
   ],

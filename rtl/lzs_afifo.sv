@@ -14,8 +14,9 @@ module lzs_afifo #(
   output logic             w_ready,
   input  logic [WIDTH-1:0] w_data,
 
-  // read side
+  // read side, and the clock of its write pointer synchronizer
   input  logic             r_clk,
+  input  logic             r_sync_clk,
   input  logic             r_rst_n,
   output logic             r_valid,
   input  logic             r_ready,
@@ -94,10 +95,12 @@ module lzs_afifo #(
     end
   end
 
+  // The synchronizer has a clock of its own, so that a read side behind a
+  // closed clock gate still sees the FIFO fill and can be woken by it.
   lzs_sync #(
     .WIDTH (ADDR_BITS + 1)
   ) u_sync_write_pointer (
-    .clk   (r_clk),
+    .clk   (r_sync_clk),
     .rst_n (r_rst_n),
     .d     (w_gray),
     .q     (w_gray_at_r)

@@ -100,88 +100,79 @@ module lzs_core
   assign eg_clk = clk_bus_pin;
 
   // ---------------------------------------------------------------------------
-  // Root clock gates
+  // Gating unit
   // ---------------------------------------------------------------------------
 
-  logic [COPY_UNITS-1:0] copy_enable;
+  logic                  clk_control;
   logic [COPY_UNITS-1:0] clk_copy;
-  logic                  west_enable;
-  logic                  east_enable;
-  logic                  spill_enable;
   logic                  clk_west;
   logic                  clk_east;
   logic                  clk_spill;
-  logic                  reorder_enable;
   logic                  clk_reorder;
+  logic                  clk_history;
   logic                  clk_egress;
-  logic                  ig_enable;
   logic                  ig_clk_gated;
-
-  // A copy unit raises disp_ready only on a clock edge after reset, and the
-  // scheduler opens the unit's gate only for a dispatch, which waits for
-  // disp_ready. The gate therefore also stays open while disp_ready is low.
-  // It is open through the engine reset as well: a simulation that starts
-  // the flops at random with rst_engine_n already low sees no reset edge,
-  // and a unit that starts with disp_ready set is then clocked through its
-  // reset (gate-level simulation from random start seed2).
+  logic [COPY_UNITS-1:0] copy_request;
+  logic                  west_request;
+  logic                  east_request;
+  logic                  spill_request;
+  logic                  ig_enable;
   logic [COPY_UNITS-1:0] disp_ready;
+  logic                  spi_request;
+  logic                  sensor_waiting;
+  logic                  sched_idle;
+  logic                  release_idle;
+  logic                  reorder_idle;
+  logic                  egress_idle;
+  logic                  ev_valid;
+  logic                  ig_in_reset;
+  logic                  ig_active;
+  logic                  idle;
+  logic                  soft_reset;
 
-  for (genvar unit = 0; unit < COPY_UNITS; unit++) begin : g_copy_gate
-    lzs_clkgate u_gate (
-      .clk         (clk_core),
-      .enable      (copy_enable[unit] | ~disp_ready[unit] | ~rst_engine_n),
-      .test_enable (scan_en),
-      .gated_clk   (clk_copy[unit])
-    );
-  end
+  assign soft_reset = ig_soft | core_soft | eg_soft;
 
-  lzs_clkgate u_gate_west (
-    .clk         (clk_core),
-    .enable      (west_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_west)
-  );
-
-  lzs_clkgate u_gate_east (
-    .clk         (clk_core),
-    .enable      (east_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_east)
-  );
-
-  lzs_clkgate u_gate_spill (
-    .clk         (clk_core),
-    .enable      (spill_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_spill)
-  );
-
-  lzs_clkgate u_gate_reorder (
-    .clk         (clk_core),
-    .enable      (reorder_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_reorder)
-  );
-
-  lzs_clkgate u_gate_egress (
-    .clk         (clk_bus),
-    .enable      (reorder_enable),
-    .test_enable (scan_en),
-    .gated_clk   (clk_egress)
-  );
-
-  lzs_clkgate u_gate_ingress (
-    .clk         (ig_clk),
-    .enable      (ig_enable),
-    .test_enable (scan_en),
-    .gated_clk   (ig_clk_gated)
+  lzs_root u_root (
+    .clk_core        (clk_core),
+    .clk_bus         (clk_bus),
+    .ig_clk          (ig_clk),
+    .rst_engine_n    (rst_engine_n),
+    .rst_bus_n       (rst_bus_n),
+    .scan_en         (scan_en),
+    .event_waiting   (ev_valid),
+    .ig_active       (ig_active),
+    .spi_request     (spi_request),
+    .sensor_waiting  (sensor_waiting),
+    .soft_reset      (soft_reset),
+    .core_in_reset   (core_in_reset),
+    .ig_in_reset     (ig_in_reset),
+    .egress_in_reset (egress_in_reset),
+    .sched_idle      (sched_idle),
+    .release_idle    (release_idle),
+    .reorder_idle    (reorder_idle),
+    .egress_idle     (egress_idle),
+    .copy_request    (copy_request),
+    .disp_ready      (disp_ready),
+    .west_request    (west_request),
+    .east_request    (east_request),
+    .spill_request   (spill_request),
+    .ig_enable       (ig_enable),
+    .clk_control     (clk_control),
+    .clk_copy        (clk_copy),
+    .clk_west        (clk_west),
+    .clk_east        (clk_east),
+    .clk_spill       (clk_spill),
+    .clk_reorder     (clk_reorder),
+    .clk_history     (clk_history),
+    .clk_egress      (clk_egress),
+    .ig_clk_gated    (ig_clk_gated),
+    .idle            (idle)
   );
 
   // ---------------------------------------------------------------------------
   // Ingress port and buffer
   // ---------------------------------------------------------------------------
 
-  logic                 ev_valid;
   logic                 ev_ready;
   logic                 ev_end;
   logic [7:0]           ev_context;
@@ -191,8 +182,6 @@ module lzs_core
   logic                 ev_length_error;
   logic [9:0]           rel_word;
   logic [3:0]           rel_frames;
-  logic                 ig_in_reset;
-  logic                 ig_active;
 
   logic                 ib_write;
   logic [ADDR_BITS-1:0] ib_write_addr;
@@ -218,6 +207,7 @@ module lzs_core
     .buf_wdata       (ib_write_data),
     .buf_mask        (ib_write_mask),
     .clk_core        (clk_core),
+    .clk_control     (clk_control),
     .rst_core_n      (rst_engine_n),
     .ev_valid        (ev_valid),
     .ev_ready        (ev_ready),
@@ -230,7 +220,8 @@ module lzs_core
     .rel_word        (rel_word),
     .rel_frames      (rel_frames),
     .in_reset        (ig_in_reset),
-    .frame_active    (ig_active)
+    .frame_active    (ig_active),
+    .release_idle    (release_idle)
   );
 
   logic [WORD_BITS-1:0] ib_port_a_unused;
@@ -243,7 +234,7 @@ module lzs_core
     .a_wdata (ib_write_data),
     .a_mask  (ib_write_mask),
     .a_rdata (ib_port_a_unused),
-    .b_clk   (clk_core),
+    .b_clk   (clk_control),
     .b_read  (ib_read),
     .b_write (1'b0),
     .b_addr  (ib_read_addr),
@@ -279,7 +270,6 @@ module lzs_core
   logic [7:0]                           sp_new_context;
   logic                                 sp_done;
   logic [11:0]                          sp_done_depth;
-  logic                                 sp_busy;
   logic                                 fo_valid;
   logic [SEQ_BITS-1:0]                  fo_seq;
   logic [7:0]                           fo_context;
@@ -290,7 +280,6 @@ module lzs_core
   logic                                 delivered;
   logic                                 count_frame_in;
   logic                                 count_miss;
-  logic                                 sched_idle;
 
   logic [SLOT_BITS-1:0]                 sp_slot_unused;
   logic                                 decode_error_unused;
@@ -300,7 +289,7 @@ module lzs_core
   // crossbar binding, and its error pulses are not used because the
   // interrupts follow the status byte on egress.
   lzs_sched u_sched (
-    .clk                (clk_core),
+    .clk                (clk_control),
     .rst_n              (rst_engine_n),
     .ev_valid           (ev_valid),
     .ev_ready           (ev_ready),
@@ -350,10 +339,10 @@ module lzs_core
     .count_decode_error (decode_error_unused),
     .count_length_error (length_error_unused),
     .idle               (sched_idle),
-    .gate_unit          (copy_enable),
-    .gate_spill         (spill_enable),
-    .gate_west          (west_enable),
-    .gate_east          (east_enable)
+    .gate_unit          (copy_request),
+    .gate_spill         (spill_request),
+    .gate_west          (west_request),
+    .gate_east          (east_request)
   );
 
   // ---------------------------------------------------------------------------
@@ -366,7 +355,7 @@ module lzs_core
   logic [COPY_UNITS-1:0][WORD_BITS-1:0] ib_data;
 
   lzs_ibread u_ibread (
-    .clk       (clk_core),
+    .clk       (clk_control),
     .rst_n     (rst_engine_n),
     .ib_req    (ib_req),
     .ib_addr   (ib_addr),
@@ -444,7 +433,7 @@ module lzs_core
 
   lzs_spill u_spill (
     .clk             (clk_spill),
-    .clk_bus         (clk_bus),
+    .clk_bus         (clk_history),
     .rst_n           (rst_engine_n),
     .rst_bus_n       (rst_bus_n),
     .bus_tick        (bus_tick),
@@ -459,7 +448,6 @@ module lzs_core
     .sp_new_context  (sp_new_context),
     .sp_done         (sp_done),
     .sp_done_depth   (sp_done_depth),
-    .sp_busy         (sp_busy),
     .hr_valid        (hr_valid[COPY_UNITS]),
     .hr_addr         (hr_addr[COPY_UNITS]),
     .hr_data         (hr_data[COPY_UNITS]),
@@ -489,7 +477,7 @@ module lzs_core
   logic [SLOTS-1:0][3:0]             slot_b_mask;
 
   lzs_xbar u_xbar (
-    .clk          (clk_core),
+    .clk          (clk_control),
     .clk_west     (clk_west),
     .clk_east     (clk_east),
     .rst_n        (rst_engine_n),
@@ -545,8 +533,6 @@ module lzs_core
   logic [7:0] eo_data;
   logic       eo_sof;
   logic       eo_eof;
-  logic       reorder_idle;
-  logic       egress_idle;
 
   lzs_reorder u_reorder (
     .clk             (clk_reorder),
@@ -590,16 +576,6 @@ module lzs_core
     .idle     (egress_idle)
   );
 
-  // The reorder and egress gate opens on a header event, one cycle before
-  // the scheduler can open the frame, and stays open until both are idle.
-  always_ff @(posedge clk_core or negedge rst_engine_n) begin
-    if (!rst_engine_n) begin
-      reorder_enable <= 1'b1;
-    end else begin
-      reorder_enable <= ev_valid | ~sched_idle | ~reorder_idle | ~egress_idle | egress_in_reset;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // Registers and counters
   // ---------------------------------------------------------------------------
@@ -616,7 +592,6 @@ module lzs_core
   logic        count_error_frame;
   logic        decode_error;
   logic        length_error;
-  logic        idle;
 
   lzs_spi u_spi (
     .spi_sck    (spi_sck),
@@ -638,24 +613,23 @@ module lzs_core
 
   assign status_sent = bus_tick & eo_valid & eo_ready & eo_eof;
 
-  always_ff @(posedge clk_core or negedge rst_engine_n) begin
+  always_ff @(posedge clk_control or negedge rst_engine_n) begin
     if (!rst_engine_n) begin
       count_frame_out   <= 1'b0;
       count_error_frame <= 1'b0;
       decode_error      <= 1'b0;
       length_error      <= 1'b0;
-      idle              <= 1'b0;
     end else begin
       count_frame_out   <= status_sent;
       count_error_frame <= status_sent & (eo_data != 8'd0);
       decode_error      <= status_sent & eo_data[0];
       length_error      <= status_sent & eo_data[1];
-      idle              <= sched_idle & reorder_idle & egress_idle & ~sp_busy & ~ig_active & ~ev_valid;
     end
   end
 
   lzs_regs u_regs (
-    .clk               (clk_core),
+    .clk               (clk_control),
+    .clk_root          (clk_core),
     .rst_n             (rst_core_n),
     .rst_engine_n      (rst_engine_n),
     .req_toggle        (req_toggle),
@@ -663,6 +637,7 @@ module lzs_core
     .req_addr          (req_addr),
     .req_wdata         (req_wdata),
     .rd_data           (rd_data),
+    .request           (spi_request),
     .ig_soft           (ig_soft),
     .core_soft         (core_soft),
     .eg_soft           (eg_soft),
@@ -679,6 +654,7 @@ module lzs_core
     .length_error      (length_error),
     .sensor_toggle     (sensor_toggle),
     .sensor_result     (sensor_result),
+    .sensor_event      (sensor_waiting),
     .irq               (irq)
   );
 

@@ -51,10 +51,12 @@ module lzs_egress (
       eg_valid   <= 1'b0;
       skid_valid <= 1'b0;
       eo_ready   <= 1'b0;
+      idle       <= 1'b1;
     end else begin
       eg_valid   <= out_valid_next;
       skid_valid <= skid_valid_next;
       eo_ready   <= !(out_valid_next && skid_valid_next);
+      idle       <= !out_valid_next && !skid_valid_next;
     end
   end
 
@@ -77,7 +79,5 @@ module lzs_egress (
       end
     end
   end
-
-  assign idle = !eg_valid && !skid_valid;
 
 endmodule

@@ -24,8 +24,9 @@ module lzs_ingress (
   output logic [31:0] buf_wdata,
   output logic [3:0]  buf_mask,
 
-  // core clock domain
+  // core clock domain, free-running and gated
   input  logic        clk_core,
+  input  logic        clk_control,
   input  logic        rst_core_n,
 
   // frame events
@@ -44,7 +45,8 @@ module lzs_ingress (
 
   // status
   output logic        in_reset,
-  output logic        frame_active
+  output logic        frame_active,
+  output logic        release_idle
 );
 
   localparam int EVENT_BITS = 29;
@@ -375,16 +377,17 @@ module lzs_ingress (
     .WIDTH     (EVENT_BITS),
     .ADDR_BITS (2)
   ) u_events (
-    .w_clk   (ig_clk_gated),
-    .w_rst_n (rst_ig_n),
-    .w_valid (event_push),
-    .w_ready (event_ready),
-    .w_data  (event_data),
-    .r_clk   (clk_core),
-    .r_rst_n (rst_core_n),
-    .r_valid (ev_valid),
-    .r_ready (ev_ready),
-    .r_data  (event_out)
+    .w_clk      (ig_clk_gated),
+    .w_rst_n    (rst_ig_n),
+    .w_valid    (event_push),
+    .w_ready    (event_ready),
+    .w_data     (event_data),
+    .r_clk      (clk_control),
+    .r_sync_clk (clk_core),
+    .r_rst_n    (rst_core_n),
+    .r_valid    (ev_valid),
+    .r_ready    (ev_ready),
+    .r_data     (event_out)
   );
 
   assign {ev_end, ev_context, ev_flags, ev_word, ev_byte, ev_length_error} = event_out;
@@ -403,17 +406,19 @@ module lzs_ingress (
   assign rel_word_follow_d   = rel_word_follow + 10'(rel_word_follow != rel_word);
   assign rel_frames_follow_d = rel_frames_follow + 4'(rel_frames_follow != rel_frames);
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  always_ff @(posedge clk_control or negedge rst_core_n) begin
     if (!rst_core_n) begin
       rel_word_follow      <= '0;
       rel_frames_follow    <= '0;
       rel_word_gray_core   <= '0;
       rel_frames_gray_core <= '0;
+      release_idle         <= 1'b1;
     end else begin
       rel_word_follow      <= rel_word_follow_d;
       rel_frames_follow    <= rel_frames_follow_d;
       rel_word_gray_core   <= rel_word_follow_d ^ (rel_word_follow_d >> 1);
       rel_frames_gray_core <= rel_frames_follow_d ^ (rel_frames_follow_d >> 1);
+      release_idle         <= (rel_word_follow_d == rel_word) & (rel_frames_follow_d == rel_frames);
     end
   end
 

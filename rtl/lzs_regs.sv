@@ -5,6 +5,7 @@
 
 module lzs_regs (
   input  logic        clk,
+  input  logic        clk_root,
   input  logic        rst_n,
   input  logic        rst_engine_n,
 
@@ -14,6 +15,7 @@ module lzs_regs (
   input  logic [6:0]  req_addr,
   input  logic [15:0] req_wdata,
   output logic [15:0] rd_data,
+  output logic        request,
 
   // control
   output logic        ig_soft,
@@ -38,6 +40,7 @@ module lzs_regs (
   // sensor result, held between toggles
   input  logic        sensor_toggle,
   input  logic [9:0]  sensor_result,
+  output logic        sensor_event,
 
   output logic        irq
 );
@@ -66,12 +69,14 @@ module lzs_regs (
 
   logic toggle_sync;
   logic toggle_seen;
-  logic request;
   logic write_strobe;
   logic read_strobe;
 
+  // Both synchronizers run on the free root clock, so that a request or a
+  // result that arrives while the gated clock is stopped is seen and wakes
+  // it. The seen registers are on the gated clock.
   lzs_sync u_sync_request (
-    .clk   (clk),
+    .clk   (clk_root),
     .rst_n (rst_n),
     .d     (req_toggle),
     .q     (toggle_sync)
@@ -99,7 +104,6 @@ module lzs_regs (
   logic [2:0]  irq_status;
   logic [2:0]  irq_enable;
   logic [2:0]  irq_set;
-  logic        sensor_event;
 
   assign irq_set = {sensor_event, length_error, decode_error};
 
@@ -178,7 +182,7 @@ module lzs_regs (
   logic [9:0] sensor_value;
 
   lzs_sync u_sync_sensor (
-    .clk   (clk),
+    .clk   (clk_root),
     .rst_n (rst_n),
     .d     (sensor_toggle),
     .q     (sensor_sync)

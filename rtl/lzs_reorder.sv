@@ -857,6 +857,13 @@ module lzs_reorder
     end
   end
 
-  assign idle = !(|frame_open) && !eo_valid;
+  // a register, so that the gating unit at the root takes one wire
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= !(|frame_open) && !eo_valid;
+    end
+  end
 
 endmodule

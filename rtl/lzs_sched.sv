@@ -464,7 +464,9 @@ module lzs_sched
     end
   end
 
-  // the gate opens with the commit, the work follows a cycle later
+  // The gate request is registered with the commit and the gate's enable at
+  // the root a cycle later, so the unit's first clock edge is the one that
+  // takes disp_valid.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dp_pending <= '0;
@@ -829,7 +831,7 @@ module lzs_sched
   end
 
   // ---------------------------------------------------------------------------
-  // Clock gate enables
+  // Clock gate requests
   // ---------------------------------------------------------------------------
 
   // each gate stays open a few cycles past its last work for posted writes

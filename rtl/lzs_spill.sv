@@ -24,7 +24,6 @@ module lzs_spill
   input  logic [7:0]              sp_new_context,
   output logic                    sp_done,
   output logic [11:0]             sp_done_depth,
-  output logic                    sp_busy,
 
   // slot access through the crossbar
   output logic                    hr_valid,
@@ -83,7 +82,6 @@ module lzs_spill
 
   assign accept   = sp_valid && sp_ready;
   assign sp_ready = (state == IDLE) && running;
-  assign sp_busy  = (state != IDLE);
 
   always_ff @(posedge clk) begin
     if (accept) begin
