@@ -119,7 +119,7 @@ set_output_delay -clock spi_sck -min  0.0 [get_ports spi_miso]
 # The ig_data pads also carry the scan chains' inputs, which the copy units
 # read only while scan_en is high. Their scan_in setup arc has no such
 # condition in the copy unit's timing view, so it is disabled here.
-set_disable_timing -from clk -to scan_in [get_cells -filter "ref_name == lzs_copy" {u_core.g_copy*}]
+set_disable_timing -from clk -to scan_in [get_cells -filter "ref_name == lzs_copy" *]
 
 # The chip's own scan flops take their scan input only while scan_en is
 # high, and their SCD setup arc has no such condition either. Without this

@@ -3,15 +3,18 @@
 # Chip clock tree: root gates, SRAM clock pins
 # -----------------------------------------------------------------------------
 
-# root clock gates of clk_core, and the bus path's gate behind clk_bus
+# root clock gates of clk_core, the bus divider gate and the root gates
+# behind clk_bus
 set ::ROOT_GATES {
-  u_core.g_copy_gate*.u_gate.u_cell
-  u_core.u_gate_west.u_cell
-  u_core.u_gate_east.u_cell
-  u_core.u_gate_spill.u_cell
-  u_core.u_gate_reorder.u_cell
+  u_core.u_root.u_gate_control.u_cell
+  u_core.u_root.u_gate_copy*.u_cell
+  u_core.u_root.u_gate_west.u_cell
+  u_core.u_root.u_gate_east.u_cell
+  u_core.u_root.u_gate_spill.u_cell
+  u_core.u_root.u_gate_reorder.u_cell
   u_core.u_clkrst.u_gate_bus.u_cell
-  u_core.u_gate_egress.u_cell
+  u_core.u_root.u_gate_history.u_cell
+  u_core.u_root.u_gate_egress.u_cell
 }
 set ::SRAM_CLOCK_PINS {A_CLK B_CLK}
 
