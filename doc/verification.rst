@@ -10,8 +10,11 @@ The chip is verified at its pins by one self-checking testbench,
 `interface specification <interface.rst>`_ and the
 `specification <spec.rst>`_. It drives the ingress port, the SPI slave and
 eg_ready, and models the external SRAM of the history bus
-(``tb/history_sram.sv``). It never reaches inside the design, so every
-check is made at the pins.
+(``tb/history_sram.sv``). Three parts of it reach inside the design: the
+gate monitor (``tb/gate_monitor.sv``, section 1.1) and the sleep runs read
+the gating unit's registers under ``u_core.u_root``, its gated clocks and
+the handshakes between the units of ``lzs_core``, and run sensor_start sets
+the state of the sensor's model. Every other check is made at the pins.
 
 The expected egress of each run comes from the reference model
 ``model/lzs_model.py``, which decodes frames as the interface specification
@@ -52,6 +55,9 @@ The checks below are made in every run.
    * - completion
      - every frame that must leave does so within the run's time limit, and
        a watchdog ends a run that hangs
+   * - clock gates
+     - no transfer is lost or repeated behind a stopped root clock, and a
+       wake source opens the control gate in time (section 1.1)
 
 ig_clk runs 10 ps per cycle slower than twice the core period, so its phase
 sweeps across clk_core during a run. eg_ready is driven high, at random with
@@ -63,10 +69,89 @@ count of misses.
 Every run starts with a pulse of spi_cs_n at 1 ns, and rst_n falls at 5 ns
 and is held low for about 200 ns. Section 8 gives the reason.
 
+1.1 Gate monitor
+----------------
+
+The gate monitor is active in every run while rst_n is high and test_mode
+is low. It samples the units in the second half of each core cycle and
+checks the edge that ends the cycle against the gated clocks of
+``u_core.u_root``. A transfer from one unit to another must find the
+clocks of both the sender and the receiver running at that edge, or it
+would be lost (receiver stopped) or taken twice (sender stopped with its
+output held). This is stronger than checking the enable registers, because
+it judges each gate's clock output and therefore also the enable terms
+outside the register (disp_ready and the engine reset of a copy gate, and
+scan_en). The transfers and the clocks that each needs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Transfer
+     - Clocks
+     - Edges from the transfer
+   * - dispatch (disp_valid and disp_ready)
+     - control, the copy unit
+     - 1
+   * - done pulse of a copy unit
+     - control, the copy unit
+     - 1
+   * - ingress buffer grant
+     - control, the copy unit
+     - 4 (data 3 cycles later)
+   * - byte to the reorder buffer (rb_valid and rb_ready)
+     - reorder, the copy unit
+     - 1
+   * - history read (hr_valid)
+     - control, the client (copy unit or spill/fill engine)
+     - 5 (the read latency)
+   * - history write (hw_valid)
+     - the client
+     - 1
+   * - slot read (slot_a_read) or slot write
+     - west or east, by slot
+     - 2 (SRAM edge and capture)
+   * - spill/fill request (sp_valid and sp_ready), done pulse
+     - control, spill
+     - 1
+   * - frame open, frame done and delivered pulses
+     - control, reorder
+     - 1
+   * - beat into egress (eo_valid and eo_ready on a bus_tick)
+     - reorder, and egress at that clk_bus edge
+     - 1
+   * - byte taken at the egress pins
+     - egress, at that clk_bus edge
+     - 1
+   * - bus cycle (hs_ce_n low)
+     - history, at the clk_bus edge that ends it
+     - 1
+   * - ingress buffer write (ib_write)
+     - the gated ingress clock, at that ig_clk edge
+     - 1
+
+The wake sources are levels, so they may be seen while the control clock is
+stopped. For each cycle in which one is present (event FIFO not empty,
+frame open at ingress, SPI request, sensor result, engine reset, soft reset
+bit, ingress or egress domain in reset), the control clock must run on one
+of the next two edges. Transfers inside one gated group (the scheduler and
+the event FIFO read side, for example) stop together and are not checked.
+The monitor does not see the handshake between the core and the bus side
+of the spill/fill engine, which is covered by the burst checks of the SRAM
+model, and it does not check that the wake sources themselves are formed
+right, beyond what the runs see at the pins.
+
+``make bench-gating-bad`` applies ``tests/cases/gating_bad.patch``, which
+lets the control gate close while units report busy, runs sleep_status and
+passes only when the monitor reports a lost transfer and the run ends with
+BENCH FAIL. Its first report is::
+
+  ERROR gate monitor: reorder clock stopped at an edge that a beat into egress needs, at 7092.6 ns
+
 2 Runs
 ======
 
-The twelve runs are the ``+test`` arguments of ``design.json``. Each run and
+The fifteen runs are the ``+test`` arguments of ``design.json``. Each run and
 what it checks beyond section 1 are listed below.
 
 .. list-table::
@@ -151,6 +236,33 @@ what it checks beyond section 1 are listed below.
      - the seven directed cases of the model check (`model-checking
        results <model_check.rst>`_), and two frames of one context that
        wait for its fill six queue entries apart.
+   * - sleep
+     - every gate closes after a frame and stays closed for 2,000 cycles.
+       The first frame after that must decode right (DR-22). The chip is
+       then woken from each source alone at chosen cycles around the
+       control gate's close, each trial opened by a frame: 13 ingress
+       frames, 7 SPI reads (STATUS, which must read idle, and SCRATCH), 7
+       SCRATCH writes, 5 sensor results, and 3 of each soft reset. An SPI
+       transfer is held before its request edge, and a frame's first byte
+       is presented in the chosen cycle. Every source must reach the gating
+       unit in the first cycle after the close at least once. A fill then
+       starts from a closed history gate (DR-27), and rst_n is pulled low in
+       the first cycle after a close and on a chip asleep for 500 cycles.
+       Egress is checked against the model throughout, and the counters,
+       SCRATCH, STATUS, SENSOR and the reset values after each group.
+   * - sleep_status
+     - a frame's context byte taken in the first cycle after the close,
+       then ig_valid low for 10 us, and again on a chip asleep for 600
+       cycles. STATUS must read not idle 200 ns after the byte and at the
+       end of the stall, and idle once the frame has left egress right
+       (DR-23).
+   * - sensor_start
+     - the sensor's model converting at 1 ns, one clock into a conversion,
+       and CTRL bit 3 written in the first transfer after rst_n, then
+       IRQ_ENABLE bit 2. irq must not rise before a conversion begun with
+       the enable high has ended, and SENSOR must then hold that
+       conversion's result. The same follows a rst_n pulse one clock into
+       a conversion with the enable set.
 
 A thirteenth run, misses, drives MISSES past bit 12 with 4,100 frames
 (section 6.1). It takes about 10.5 million core cycles, so it is
@@ -670,9 +782,21 @@ The testbenches have the weaknesses listed below.
        began before reset would still move that number, although the
        controller ignores it.
    * - sensor after reset
-     - no run sets CTRL bit 3 during the hold-off after reset or carries a
-       conversion across a reset, so the rule that only the chip's own
-       conversions count is not exercised by the chip bench.
+     - a conversion of the model takes 4 clk_sens cycles (2.2 us), less
+       than one SPI write (3.3 us), so no start-up lets a stray done meet
+       CTRL bit 3 or the sensor's enable. sensor_start therefore also
+       passes with the controller before its enable hold-off.
+   * - wake trials
+     - the trials of sleep are placed by the hold-off count, so which cycle
+       a source reaches depends on the latency of its crossing. The run
+       prints how many trials of each source woke the chip before the
+       close, in the first and second cycle after it, and later.
+   * - sign-off bench rules
+     - the sign-off design check allows twelve runs and a bench that does
+       not reach inside the design. With fifteen runs and the hierarchical
+       references of the gate monitor and the sleep and sensor runs, it
+       fails (bench/runs and bench/inside), and the netlists of the chip
+       have no ``u_core.u_root`` for the bench to compile against.
    * - four-state check
      - it checks the chip's outputs only. Decoded bytes and spilled slot
        words are not checked for unknown values.
@@ -680,8 +804,11 @@ The testbenches have the weaknesses listed below.
 10 What was run
 ===============
 
-The twelve chip runs pass on RTL in Verilator, and on both netlists of
-``lzs_copy`` apart from the two regs runs of section 8. The twelve unit runs
+The fifteen chip runs pass on RTL in Verilator with the gating unit, and
+the misses run passes with the gate monitor. The twelve runs before the
+gating unit passed on both netlists of ``lzs_copy`` apart from the two regs
+runs of section 8. ``make bench-gating-bad`` fails the patched design as it
+must. The twelve unit runs
 pass, ``make copytb-bad`` fails the bench as it must, and ``make xcheck``
 and ``make xcheck-bad`` pass. Coverage and mutants were run as above. The
 models of the slot protocol pass (``make model``). No netlist of the chip
