@@ -32,7 +32,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "sweetgale_tb",
-    "files": ["tb/history_sram.sv", "tb/gate_monitor.sv", "tb/sweetgale_tb.sv"],
+    "files": ["tb/history_sram.sv", "tb/sweetgale_tb.sv"],
     "inc": [],
     "data": ["tests/cases/*.hex"],
     "seconds": 10,
@@ -48,10 +48,7 @@
       "+test=rate",
       "+test=regs",
       "+test=mix",
-      "+test=slots",
-      "+test=sleep",
-      "+test=sleep_status",
-      "+test=sensor_start"
+      "+test=slots"
     ]
   },
   "spec": "doc/spec.rst",

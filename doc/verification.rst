@@ -10,11 +10,17 @@ The chip is verified at its pins by one self-checking testbench,
 `interface specification <interface.rst>`_ and the
 `specification <spec.rst>`_. It drives the ingress port, the SPI slave and
 eg_ready, and models the external SRAM of the history bus
-(``tb/history_sram.sv``). Three parts of it reach inside the design: the
-gate monitor (``tb/gate_monitor.sv``, section 1.1) and the sleep runs read
-the gating unit's registers under ``u_core.u_root``, its gated clocks and
-the handshakes between the units of ``lzs_core``, and run sensor_start sets
-the state of the sensor's model. Every other check is made at the pins.
+(``tb/history_sram.sv``). The twelve runs of the sign-off bench make every
+check at the pins. The gating runs (sleep, sleep_status, sensor_start in
+``tb/sweetgale_gating.svh``) and the gate monitor (``tb/gate_monitor.sv``,
+section 1.1) read the gating unit's registers under ``u_core.u_root``, its
+gated clocks, the handshakes between the units of ``lzs_core`` and the
+state of the sensor's model. The sign-off bench takes twelve runs at most
+and may not reach inside the design, so these build apart with
+GATING_PROBES in ``make bench-gating``, which runs the twelve runs again
+with the monitor on and then the three gating runs. CI runs it with
+``make bench-gating-bad``. The gating runs are therefore not part of
+sign-off's netlist simulation, coverage or mutants.
 
 The expected egress of each run comes from the reference model
 ``model/lzs_model.py``, which decodes frames as the interface specification
@@ -791,12 +797,10 @@ The testbenches have the weaknesses listed below.
        a source reaches depends on the latency of its crossing. The run
        prints how many trials of each source woke the chip before the
        close, in the first and second cycle after it, and later.
-   * - sign-off bench rules
-     - the sign-off design check allows twelve runs and a bench that does
-       not reach inside the design. With fifteen runs and the hierarchical
-       references of the gate monitor and the sleep and sensor runs, it
-       fails (bench/runs and bench/inside), and the netlists of the chip
-       have no ``u_core.u_root`` for the bench to compile against.
+   * - gating runs outside sign-off
+     - the gating runs and the monitor read names inside the design, so
+       they run on RTL only (``make bench-gating``). They are not simulated
+       on a netlist and do not count for coverage or mutants.
    * - four-state check
      - it checks the chip's outputs only. Decoded bytes and spilled slot
        words are not checked for unknown values.
@@ -804,8 +808,9 @@ The testbenches have the weaknesses listed below.
 10 What was run
 ===============
 
-The fifteen chip runs pass on RTL in Verilator with the gating unit, and
-the misses run passes with the gate monitor. The twelve runs before the
+The twelve chip runs and the three gating runs pass on RTL in Verilator
+with the gating unit and the gate monitor (``make bench-gating``), and the
+misses run passes with the gate monitor. The twelve runs before the
 gating unit passed on both netlists of ``lzs_copy`` apart from the two regs
 runs of section 8. ``make bench-gating-bad`` fails the patched design as it
 must. The twelve unit runs

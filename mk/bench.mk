@@ -24,7 +24,7 @@ BENCH_MACRO = views/lzs_sensor.v
 # Model and cases
 # -----------------------------------------------------------------------------
 
-.PHONY: model-test cases bench bench-build bench-signoff bench-gating-bad
+.PHONY: model-test cases bench bench-build bench-signoff bench-gating bench-gating-bad
 
 model-test:
 	$(PYTHON) model/lzs_model.py selftest
@@ -56,6 +56,35 @@ bench: bench-build
 	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	  done; exit $$failed; }
 
+# ---- Gating runs ------------------------------------------------------------
+
+# The gating runs and the gate monitor watch the gating unit inside the
+# design. The sign-off bench may not reach inside it and takes twelve runs
+# at most, so they build apart, with GATING_PROBES, and run the bench's own
+# runs again with the monitor on.
+GATING_DIR  := $(BENCH_DIR)/gating
+GATING_RUNS := +test=sleep +test=sleep_status +test=sensor_start
+
+define gating_build
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+	  -DFUNCTIONAL -DUNIT_DELAY= -DGATING_PROBES -Itb --top-module sweetgale_tb --Mdir $(1)/obj -o bench \
+	  $(BENCH_MODELS) $(BENCH_MACRO) $(2) tb/gate_monitor.sv $(BENCH_TB) > $(1)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(1)/build.log; exit 1; }
+endef
+
+bench-gating:
+	mkdir -p $(GATING_DIR)
+	$(call gating_build,$(GATING_DIR),$(BENCH_RTL))
+	@{ $(PYTHON) -c 'import json; [print(run) for run in json.load(open("$(BENCH_JSON)"))["bench"]["plusargs"]]'; \
+	   for run in $(GATING_RUNS); do echo $$run; done; } | \
+	{ failed=0; while read -r args; do \
+	    name=$$(echo $$args | tr -c 'a-z0-9_=\n' '_'); \
+	    $(GATING_DIR)/obj/bench $$args +period_ns=8.68 > $(GATING_DIR)/run.$$name.log 2>&1; \
+	    verdict=$$(grep -v '^- \|^FIGURE\|^$$' $(GATING_DIR)/run.$$name.log | tail -n 1); \
+	    printf '%-28s %s\n' "$$args" "$$verdict"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  done; exit $$failed; }
+
 # The gate monitor must report a transfer lost behind a closed gate when the
 # control gate no longer waits for busy units.
 GATING_BAD_DIR := $(BENCH_DIR)/gating_bad
@@ -65,10 +94,7 @@ bench-gating-bad:
 	mkdir -p $(GATING_BAD_DIR)
 	cp -r rtl $(GATING_BAD_DIR)/rtl
 	patch -s -d $(GATING_BAD_DIR) -p1 < tests/cases/gating_bad.patch
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
-	  -DFUNCTIONAL -DUNIT_DELAY= --top-module sweetgale_tb --Mdir $(GATING_BAD_DIR)/obj -o bench \
-	  $(BENCH_MODELS) $(BENCH_MACRO) $(addprefix $(GATING_BAD_DIR)/,$(BENCH_RTL)) $(BENCH_TB) > $(GATING_BAD_DIR)/build.log 2>&1 \
-	  || { grep -m 20 '%Error' $(GATING_BAD_DIR)/build.log; exit 1; }
+	$(call gating_build,$(GATING_BAD_DIR),$(addprefix $(GATING_BAD_DIR)/,$(BENCH_RTL)))
 	$(GATING_BAD_DIR)/obj/bench +test=sleep_status +period_ns=8.68 > $(GATING_BAD_DIR)/run.log 2>&1 || true
 	@grep -m 1 'ERROR gate monitor' $(GATING_BAD_DIR)/run.log \
 	  || { echo "gate monitor reported nothing on tests/cases/gating_bad.patch"; exit 1; }

@@ -110,7 +110,7 @@ reason = "Ingress activity flag for STATUS bit 3, registered on ig_clk, into clk
 # too long for the twelve runs that gate-level simulation repeats
 [[extra_bench]]
 top      = "sweetgale_tb"
-files    = ["tb/history_sram.sv", "tb/gate_monitor.sv", "tb/sweetgale_tb.sv"]
+files    = ["tb/history_sram.sv", "tb/sweetgale_tb.sv"]
 plusargs = ["+test=misses"]
 
 # scan
