@@ -147,6 +147,11 @@ module sweetgale_tb;
 
   assign hs_data = probe_zero ? 16'h0000 : 16'hzzzz;
 
+  // transfers across the idle clock gates, in every run of the gating build
+`ifdef GATING_PROBES
+  gate_monitor gates ();
+`endif
+
   realtime rst_fall_ns    = 0.0;
   realtime spi_rise_ns    = 0.0;
   bit      bus_idle_check = 1'b0;
@@ -173,6 +178,9 @@ module sweetgale_tb;
 
   task automatic finish_run();
     errors += memory.errors;
+`ifdef GATING_PROBES
+    errors += gates.errors;
+`endif
     if (errors == 0) begin
       $display("%s: %0d frames checked, %0d egress bytes", test, frames_delivered, egress_transfers);
       $display("BENCH PASS");
@@ -295,19 +303,23 @@ module sweetgale_tb;
   longint ingress_transfers = 0;
   int     ig_frame          = -1;
   int     ig_position       = 0;
+  int     stall_frame       = -1;
+  bit     ingress_stalled   = 1'b0;
   event    trigger_reached;
 
   realtime ig_fall_ns = 0.0;
+  bit      ig_now     = 1'b0;
 
   always @(negedge ig_clk) begin
     ig_fall_ns = $realtime;
     if (ig_quiet && ig_ready) fail("ig_ready high while the ingress logic is in reset");
   end
 
-  // Presents one byte and waits for the rising edge that takes it.
+  // Presents one byte and waits for the rising edge that takes it. With
+  // ig_now set the byte is presented at once, away from any ig_clk edge.
   task automatic ig_put(input logic [7:0] value, input bit sof, input bit eof, output bit taken);
     bit ready;
-    if ($realtime != ig_fall_ns) begin
+    if ($realtime != ig_fall_ns && !ig_now) begin
       @(negedge ig_clk);
       ig_fall_ns = $realtime;
     end
@@ -315,6 +327,13 @@ module sweetgale_tb;
     ig_sof   = sof;
     ig_eof   = eof;
     ig_valid = 1'b1;
+
+    // presented in the high phase, the byte waits for the next rising edge
+    if (ig_now && ig_clk) begin
+      @(negedge ig_clk);
+      ig_fall_ns = $realtime;
+    end
+    ig_now = 1'b0;
     forever begin
       ready = ig_ready;
       @(negedge ig_clk);
@@ -363,6 +382,11 @@ module sweetgale_tb;
       if (!taken) break;
       if (index == 0) ig_first_ns[frame] = $realtime;
       ig_last_ns[frame] = $realtime;
+      if (frame == stall_frame && index == 0) begin
+        ig_idle(0);
+        ingress_stalled = 1'b1;
+        wait (!ingress_stalled);
+      end
     end
     if (frame == abandon_frame) ig_idle(1);
   endtask
@@ -568,10 +592,15 @@ module sweetgale_tb;
   int      spi_cut_bit      = -1;
   int      spi_bits         = 32;
   realtime spi_cut_low_ns   = 60.0;
+  int      spi_pause_edges  = -1;
+  bit      spi_paused       = 1'b0;
+  bit      spi_resume       = 1'b0;
 
   // spi_cut_bit >= 0 pulls rst_n low after that many bits and clocks on to
   // the end, so that the cut transfer can be checked as ignored. spi_miso
-  // is 0 in bits 31 to 16 and in the data bits of a write.
+  // is 0 in bits 31 to 16 and in the data bits of a write. spi_pause_edges
+  // >= 0 holds spi_sck low after that many rising edges until spi_resume
+  // is set, so that a run can place the request edge on a chosen cycle.
   task automatic spi_transfer(input logic write, input logic [6:0] address, input logic [15:0] value,
                               output logic [15:0] data);
     logic [31:0] word;
@@ -589,6 +618,13 @@ module sweetgale_tb;
         rst_n = 1'b1;
       end
       #50;
+      if (31 - index == spi_pause_edges) begin
+        spi_paused = 1'b1;
+        wait (spi_resume);
+        spi_paused      = 1'b0;
+        spi_resume      = 1'b0;
+        spi_pause_edges = -1;
+      end
       if (index < 16 && index >= 0) data[index] = spi_miso;
       if (check_miso && index >= 0 && (index >= 16 || write) && spi_miso !== 1'b0)
         fail($sformatf("spi_miso %b in bit %0d of a %s of register %02h", spi_miso, index, write ? "write" : "read", address));
@@ -1441,6 +1477,12 @@ module sweetgale_tb;
     $display("misses: %0d frames in %0d core cycles, %0.1f us", MISS_FRAMES, core_cycles - cycles_before, ($realtime - start_ns) / 1000.0);
   endtask
 
+  // The gating runs watch the gating unit inside the design, which the
+  // sign-off bench may not, so they build only with GATING_PROBES.
+`ifdef GATING_PROBES
+`include "sweetgale_gating.svh"
+`endif
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -1461,7 +1503,7 @@ module sweetgale_tb;
     if (!$value$plusargs("test=%s", test)) test = "mix";
     trace = $test$plusargs("trace");
     // the miss count run sends frames of its own and needs no case file
-    load_case(test == "misses" ? "regs" : test);
+    load_case(test == "misses" || test == "sensor_start" ? "regs" : test);
     #1;
     chip_reset();
     monitor_on = 1'b1;
@@ -1475,6 +1517,11 @@ module sweetgale_tb;
       "misses":   run_miss_count();
       "testmode": run_test_mode();
       "rate":     run_rate();
+`ifdef GATING_PROBES
+      "sleep":        run_sleep();
+      "sleep_status": run_sleep_status();
+      "sensor_start": run_sensor_start();
+`endif
       "mix", "errors": begin
         ready_mode    = READY_RANDOM;
         ready_percent = test == "mix" ? 50 : 80;
