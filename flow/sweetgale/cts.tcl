@@ -410,52 +410,6 @@ proc delay_early_port_registers {} {
   puts "port registers: $index clocks delayed by one cell"
 }
 
-# The tree builder balances the ungated registers of clk_core only among
-# themselves, and they were clocked about 1.9 ns ahead of the registers
-# behind the root gates at slow. Paths from them into the copy units and
-# SRAMs then took 3,000 hold cells, which crowded the channels beside the
-# copy units (global route overflow 1,421). Their tree's root buffer gets
-# delay cells for the difference of the mean arrivals at slow.
-set ::REGISTER_TREE  clk_core_in_regs
-set ::BALANCE_CELL   sg13g2_dlygate4sd3_1
-set ::BALANCE_STEP   0.66
-
-proc balance_register_tree {} {
-  set block [ord::get_db_block]
-  set root [$block findNet $::REGISTER_TREE]
-  if {$root eq "NULL"} {
-    flow_error "no register tree net $::REGISTER_TREE"
-  }
-  estimate_parasitics -placement
-  set ungated {}
-  foreach entry [tree_nets $root] {
-    foreach iterm [[lindex $entry 0] getITerms] {
-      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-        lappend ungated [[$iterm getInst] getName]
-      }
-    }
-  }
-  set sums  {0.0 0.0}
-  set count {0 0}
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
-    set pin [get_pins -quiet [$inst getName]/CLK]
-    if {[llength $pin] == 0 || [get_name [get_property $pin clocks]] ne "clk_core"} continue
-    set side [expr {[$inst getName] in $ungated ? 0 : 1}]
-    lset sums  $side [expr {[lindex $sums $side] + [get_property $pin arrival_max_rise]}]
-    lset count $side [expr {[lindex $count $side] + 1}]
-  }
-  set early [expr {[lindex $sums 0] / max(1, [lindex $count 0])}]
-  set late  [expr {[lindex $sums 1] / max(1, [lindex $count 1])}]
-  set cells [expr {max(0, int(round(($late - $early) / $::BALANCE_STEP)))}]
-  puts [format "register tree: %d ungated registers at %.2f ns, %d gated at %.2f ns, %d delay cells" \
-    [lindex $count 0] $early [lindex $count 1] $late $cells]
-  if {$cells > 0} {
-    set input [[net_driver $root] getInst]
-    set pin [$input findITerm A]
-    cell_chain [$pin getNet] [list $pin] [lrepeat $cells $::BALANCE_CELL] register_tree_delay
-  }
-}
 
 # The sign-off holds every register on a port path within 3% of the period
 # of its clock's mean arrival. The ig_clk and clk_bus trees reach their
@@ -527,7 +481,12 @@ proc cts_after_tree {} {
   delay_outputs
   delay_capture_clocks
   delay_early_port_registers
-  balance_register_tree
+
+  # The always-on tree in the root region is not delayed to the gated trees'
+  # arrival. Delayed by four cells (3.1 ns), the engine reset launched at
+  # 5.5 ns and its recovery into the gated registers across the die missed
+  # by 2.7 ns at slow. The enable paths into the region have a period less
+  # the gated insertion delay, as the gating unit is specified.
 
   # A gate whose few registers lie far apart gets one leaf across them: six
   # reorder bank registers over 500 um came out at 398 ps of clock slew at
