@@ -1,0 +1,430 @@
+======================================
+sweetgale-lzs integration notes
+======================================
+
+1 Device on the board
+=====================
+
+sweetgale-lzs is a 3.56 x 2.60 mm IHP SG13G2 die in a 100-pin LQFP with 92
+pads. The core runs from VDD at 1.20 V (timed from 1.08 to 1.32 V), the pads
+from IOVDD at 3.3 V, and the sensor from its own AVDD and AVSS pins, which
+must stay between IOVSS and IOVDD. Each side has one VDD/VSS pair, and there
+are four IOVDD/IOVSS pairs, on the south (two), east and north sides. Pin
+numbers, pad positions and the bonding are in the pad list and bonding
+diagram. The chip connects to one synchronous SRAM on the history bus, to
+the ingress and egress links, and to a host on SPI.
+
+Every output is timed into a board load of 9.5 pF. Note that run
+chip-final-4, whose reports are in the timing report and the power report,
+was timed into 10 pF, and the 9.5 pF load has not yet been timed in a
+layout. The 16 hs_data pads then came to 10.39 pF with their own input and
+wire, above the 10 pF of the pad's delay tables (section 8).
+
+2 Power-up and reset
+====================
+
+The chip has no power-on reset. rst_n (pin 20) asserts every reset at once
+and asynchronously, so it must be held low while the supplies ramp and
+until clk_core runs. test_mode (pin 21) and scan_en (pin 22) must be low for
+functional use, and test_mode may change only while rst_n is low. The
+sequence for functional use is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Hold rst_n, test_mode and scan_en low while VDD, IOVDD and AVDD come
+       up. The design places no order on the supplies.
+   * - 2
+     - Start clk_core, and ig_clk if ingress is to be used. While rst_n is
+       low, ig_ready, eg_valid, eg_data, eg_sof, eg_eof, irq and spi_miso
+       are low, hs_ce_n, hs_we_n and hs_oe_n are high, hs_data is not
+       driven, and eg_clk and hs_clk stay low.
+   * - 3
+     - Raise rst_n. Each domain leaves reset two edges of its own clock
+       later, and a domain whose clock stands still stays in reset until it
+       runs. eg_clk and hs_clk start once the clk_core domain has left
+       reset.
+   * - 4
+     - Start SPI transfers with a falling spi_cs_n after rst_n has risen. A
+       transfer during which rst_n rises is ignored to its end.
+   * - 5
+     - Send frames once ig_ready is high. The first byte taken must carry
+       ig_sof. The external SRAM keeps its content through a reset, but
+       the chip no longer uses it, so every context starts from an empty
+       history.
+
+The soft resets of the ingress, core and egress domains are bits 0 to 2 of
+CTRL. What each reset clears, and the first cycle after each, are given in
+the interface specification, section 12. The sensor controller holds the
+sensor's enable low for 7 clk_sens edges after its reset, so a conversion
+the sensor ran at power-up never reaches SENSOR.
+
+3 Clocks
+========
+
+clk_core is the only clock that the board must supply for the core. The
+other clocks and their relations are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 16 62
+
+   * - Clock
+     - Pin
+     - Period
+     - Relation
+   * - clk_core
+     - 19, in
+     - 8.68 ns (115.2 MHz)
+     - main clock, from the board
+   * - clk_bus
+     - none
+     - 17.36 ns
+     - clk_core passed by a gate on every second edge, so its rising edges
+       are clk_core edges
+   * - hs_clk
+     - 100, out
+     - 17.36 ns
+     - clk_core divided by two, forwarded to the SRAM, rising shortly after
+       clk_bus
+   * - eg_clk
+     - 28, out
+     - 17.36 ns
+     - as hs_clk, forwarded with the egress port
+   * - clk_sens
+     - none
+     - 555.52 ns (1.8 MHz)
+     - clk_core divided by 64, to the sensor
+   * - ig_clk
+     - 2, in
+     - 17.36 ns at least (57.6 MHz)
+     - asynchronous to clk_core, from the ingress source
+   * - spi_sck
+     - 15, in
+     - 100 ns at least (10 MHz)
+     - asynchronous, runs only during a transfer
+
+The port budgets count from the named clock at its own pin. Data between
+ig_clk, spi_sck and clk_core cross inside the chip through Gray-coded
+pointers or synchronized flags, so the board need not relate the three
+clocks. In test mode every divided clock is clk_core through its test mux.
+
+4 History SRAM
+==============
+
+The history bus needs a synchronous SRAM of 262,144 words of 16 bits
+(hs_addr[17:0], hs_data[15:0]) with chip enable, write enable and output
+enable, all low-active, clocked by hs_clk. It samples address, controls and
+write data on a rising hs_clk edge and drives the read data for that edge
+before the next one. The bus cycles are given in the interface
+specification, section 6.1.
+
+The port budgets assume the SRAM and board timing listed below, counted at
+the chip's pins from hs_clk at its pad. Board flight of hs_clk and of the
+signals is part of each figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Figure
+     - Budget
+     - Meaning for the SRAM and board
+   * - hs_addr, hs_ce_n, hs_we_n, hs_oe_n, hs_data out, max
+     - 7.5 ns
+     - the SRAM's setup plus the board delay must not exceed 7.5 ns
+   * - the same, min
+     - 0.0 ns
+     - the SRAM's hold must not exceed the board delay
+   * - hs_data in, max
+     - 8.5 ns
+     - read data valid at most 8.5 ns after hs_clk
+   * - hs_data in, min
+     - 1.5 ns
+     - read data held at least 1.5 ns after hs_clk
+   * - hs_data edge at the pad
+     - 2.0 ns
+     - transition time of the read data as the chip receives it
+
+The read data of the address sampled at one hs_clk edge is captured on the
+clk_bus edge that follows, so a read takes two bus cycles from address to
+data. The chip leaves an idle cycle between a write and a read in either
+order, so the SRAM needs no turnaround of its own. The slacks of these
+budgets in run chip-final-4 are in the timing report, section 3.
+
+5 Ingress, egress and SPI
+=========================
+
+The other port budgets are listed below. Every output drives 9.5 pF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 23 23
+
+   * - Ports
+     - Clock
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ig_data, ig_valid, ig_sof, ig_eof
+     - ig_clk
+     - 1.0, 8.0 ns
+     -
+   * - ig_ready
+     - ig_clk
+     -
+     - -1.0, 7.0 ns
+   * - eg_data, eg_valid, eg_sof, eg_eof
+     - eg_clk
+     -
+     - -1.0, 7.0 ns
+   * - eg_ready
+     - eg_clk
+     - 1.0, 8.0 ns
+     -
+   * - spi_cs_n, spi_mosi, spi_miso
+     - spi_sck
+     - 0.0, 40 ns
+     - 0.0, 40 ns
+
+rst_n and irq are asynchronous. The egress port carries one byte per
+eg_clk cycle, and the sustained workload keeps it 98.21% busy (run
+chip-final-4, sign-off bench).
+
+6 Test mode and scan
+====================
+
+The design has full scan with eight chains, multiplexed onto the ingress
+and egress data pads. A test is run as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - With rst_n low, raise test_mode (pin 21). Every internal reset is
+       then rst_n itself, the root clock gates are forced open, each
+       divided clock is clk_core, the sensor's clock is held low, hs_ce_n,
+       hs_we_n and hs_oe_n are held high and hs_data is not driven.
+   * - 2
+     - Raise rst_n and hold it high through shift and capture.
+   * - 3
+     - Raise scan_en (pin 22) and shift with clk_core, ig_clk and spi_sck
+       at 25 MHz (40 ns) at most. Chain i enters on ig_data[i] and leaves on
+       eg_data[i].
+   * - 4
+     - Lower scan_en for the capture pulses, at the shift clock. Capture is
+       not timed as a mode of its own.
+   * - 5
+     - Lower rst_n before lowering test_mode. scan_en must never be high
+       while test_mode is low.
+
+The chains of run chip-final-4 are listed below, with the cycles that the
+scan flush simulation needed to return a pattern. Chains 0 to 2 end in a
+copy unit's own chain of 812 flip-flops. A chain returns one cycle sooner
+than its length for each run of falling-edge flip-flops that follows a
+rising-edge one, so chains 4, 5 and 7 return one cycle early.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 16 14 14 16
+
+   * - Chain
+     - Shift clock
+     - In (pin)
+     - Out (pin)
+     - Flip-flops
+     - Falling edge
+     - Cycles to return
+   * - 0
+     - clk_core
+     - ig_data[0] (3)
+     - eg_data[0] (29)
+     - 1,139
+     - 0
+     - 1,139
+   * - 1
+     - clk_core
+     - ig_data[1] (4)
+     - eg_data[1] (30)
+     - 1,139
+     - 0
+     - 1,139
+   * - 2
+     - clk_core
+     - ig_data[2] (5)
+     - eg_data[2] (31)
+     - 1,139
+     - 0
+     - 1,139
+   * - 3
+     - clk_core
+     - ig_data[3] (6)
+     - eg_data[3] (32)
+     - 1,139
+     - 0
+     - 1,139
+   * - 4
+     - clk_core
+     - ig_data[4] (7)
+     - eg_data[4] (33)
+     - 1,139
+     - 3
+     - 1,138
+   * - 5
+     - clk_core
+     - ig_data[5] (8)
+     - eg_data[5] (34)
+     - 1,137
+     - 10
+     - 1,136
+   * - 6
+     - ig_clk
+     - ig_data[6] (9)
+     - eg_data[6] (35)
+     - 275
+     - 0
+     - 275
+   * - 7
+     - spi_sck
+     - ig_data[7] (10)
+     - eg_data[7] (36)
+     - 63
+     - 16
+     - 62
+
+The chains hold 4,734 scan flip-flops in all. A full load at 25 MHz takes
+1,139 cycles, or 45.6 us. The SPI arming flip-flop (clocked by spi_cs_n),
+the sensor and the SRAMs are outside the chains. The SRAMs' BIST ports are
+tied off in the design, so the SRAMs are tested neither through scan nor
+by BIST.
+
+7 Known risks
+=============
+
+The requirements name four risks. The figures that close each one or keep
+it open are listed below. They come from run chip-final-4 (commit a23c054)
+and from its sign-off bench on RTL.
+
+7.1 Slot strips and routing over them
+-------------------------------------
+
+The eight slot SRAM strips block Metal1 to Metal4, so the crossbar and the
+copy units' buses must pass over them on Metal5 or around them. In run
+chip-final-4 the final global route has no overflow on any layer, with
+Metal2 at 16.7%, Metal3 at 20.2% and Metal4 at 9.3% of their resources. The
+detailed route has 0 router violations, 0 opens and 0 shorts, and antenna
+rules pass. The KLayout deck passes every rule but three density rules:
+M2.j (global Metal2 density under 35%) and M2Fil.h and M3Fil.h in 4 windows
+of 800 um over the copy unit column. The routing risk is closed, and DRC
+stays open on density until the later fill (e06bc16) is in a signed-off
+layout.
+
+7.2 Crossbar buses and the 5-cycle history latency
+--------------------------------------------------
+
+The history read pipeline uses 4 of the 5 cycles that the requirements
+allow (``HR_LATENCY`` = 3) and keeps the fifth for a wire stage. In run
+chip-final-4 the only setup failure is on this bus. Slot 3's SRAM read data
+reaches its crossbar read register 0.062 ns late at func, slow (2 endpoints,
+TNS -0.097 ns), because the clock net repair put four buffers into that
+SRAM's own clock chain and clocked it 0.85 ns after the capturing
+registers. The flow now leaves those chains alone (76cdc62), which is not
+yet in a layout. The risk stays open.
+
+No testbench asserts the latency of each history read, and no largest
+latency seen is recorded. The chip testbench checks the decoded bytes at
+the pins against its reference model, so a read returned in the wrong cycle
+would show as wrong data, not as a latency. The copy unit's testbench
+returns every read at a fixed latency by construction. The latency is
+fixed by the pipeline registers, and only static timing shows that the
+buses meet it.
+
+7.3 Short-offset copy loop
+--------------------------
+
+A copy with an offset of one to three bytes closes a one-cycle loop from
+the copy unit's window through a byte select back to the window. The rate
+run of the sign-off bench printed the FIGURE lines listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Line
+     - Value (core cycles)
+     - Bound of the run
+   * - FIGURE rate_release_cycles
+     - 1,865.1
+     - at most 1,990
+   * - FIGURE rate_latency_cycles
+     - 3,664.1
+     - none
+   * - FIGURE rate_egress_cycles
+     - 3,620.0
+     - at most 3,662
+   * - FIGURE rate_window_load_cycles
+     - 13.2
+     - at least 4.5
+
+These runs decode literal runs, so they show one byte per cycle through the
+unit's output path but do not exercise a short-offset copy at full rate. No
+run measures the rate of such a copy. In the copy unit's own sign-off the
+worst setup into the window registers is +3.020 ns at slow (from
+``ring_read[1]_reg`` to ``window[0][3]_reg``), and the unit's worst late
+slack is +0.152 ns at an output. The loop meets its single cycle with
+margin, and its rate is measured only for literals.
+
+7.4 Gate enables near the clock root
+------------------------------------
+
+The idle limit needs clock gates near the root, whose enables share timing
+with the scheduler and the crossbar. In run chip-final-4 every enable of
+the ten gates at the root meets setup and hold at every corner of func. The
+least setup slack is +2.082 ns (``u_core.g_copy_gate[0]``, from
+``u_core.u_clkrst.engine_sync_reg``, slow), and the least hold slack is
++0.454 ns (``u_core.u_gate_ingress``, fast). The enable timing is closed.
+The idle figure is not. Idle standard-cell power is 5.043 mW, or 26.4% of
+the full load's 19.067 mW at typical, against 15%. The gating unit
+``lzs_root`` (81452e1), which moves the gates to the root region, is not in
+a layout yet, so the risk stays open.
+
+8 Open items
+============
+
+The chip is not signed off. Every item that run chip-final-4 missed stands
+in signoff/pending with its figure and cause, and the pending list, not this
+section, is the record. The items at the time of writing are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Key
+     - Item
+   * - sweetgale:slack
+     - setup -0.062 ns at func, slow on slot 3's read data (section 7.2)
+   * - sweetgale:clocks
+     - port skew of clk_bus 0.569 ns against 0.52 at func, slow, and of
+       clk_core 1.208 ns against 1.2 at shift, slow
+   * - sweetgale:electrical
+     - the hs_data pads at 10.39 pF against the 10 pF of their tables
+   * - sweetgale:crossings
+     - a synchronizer's first stage drives copy unit 1's scan input
+   * - sweetgale:drc
+     - three density rules (section 7.1)
+   * - sweetgale:routing
+     - 76 pad ports counted above Metal5, each a signal pad's bond pad on
+       TopMetal2; no signal wire runs above Metal5
+   * - lzs_copy:gatesim
+     - run regs from two random starts, fixed in the controller and not
+       yet in a sign-off run
+   * - flat_timing
+     - the setup miss of sweetgale:slack, seen flat
+   * - idle_power
+     - 26.4% against 15% (section 7.4)

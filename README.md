@@ -115,6 +115,7 @@ sign-off and the floorplan check. Other targets:
 | `make own-flat`, `own-utilization`, `own-power`, `own-skew` and each `-bad` | flat timing in sta across both levels' netlists and SPEF (each mode and corner alone), core utilization against 53%, idle against full-load standard-cell power, clock arrivals at SRAMs and copy units |
 | `make gate-workload` | the workload bench on the final netlists in Verilator, with VCDs of the load and idle windows |
 | `make handoff RUN=name`, `handoff-bad` | the hand-off in build/handoff/ from both levels' final files (chip GDS with seal ring and fill, netlists with and without supply pins, SPEF per corner, SDC per mode, the copy unit's and the sensor's views), checked against the RTL ports and the LEF pins, and its manifest doc/handoff_manifest.rst; the bad case must fail |
+| `make reports RUN=name REPORTS_COMMIT=commit [REPORTS_FROM=folder]`, `reports-bad` | timing and power reports (doc/timing_report.rst, doc/power_report.rst) from a run's sign-off and own-check outputs, with clock sessions at three corners on the run's commit; the bad case must fail |
 | `make model` | the Murphi models (outside CI, needs the Debian package rumur) |
 | `make bench`, `make copytb`, `make xcheck` | the benches and the four-state check |
 | `make picture LEVEL=... PICTURE_STAGE=...` | a layout picture, with `PICTURE_CONGESTION=1` also the global router's congestion map |
@@ -140,5 +141,5 @@ PDK in `$PDK_ROOT/ihp-sg13g2`. `make model` also needs rumur.
 | flow/, mk/, scripts/ | Yosys and OpenROAD stages, make fragments, flow checks |
 | views/ | the sensor's LEF, Liberty and simulation model |
 | signoff/ | sign-off configurations, locked limits, pending items |
-| doc/ | specification, interface, review table, model check, verification |
+| doc/ | specification, interface, review table, model check, verification, integration notes, timing and power reports |
 | runs/ | table of runs and their records |
