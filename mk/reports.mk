@@ -37,7 +37,7 @@ REPORTS = $(PYTHON) scripts/handoff_reports.py --run $(RUN) --commit $$(cat $(RE
 
 reports-skew:
 	@test -n "$(RUN)" || { echo "reports: RUN must name the run that built $(REPORTS_FROM)"; exit 1; }
-	rm -rf $(REPORTS_SOURCE)
+	rm -rf $(REPORTS_SOURCE) $(REPORTS_DIR)/skew $(REPORTS_DIR)/commit.txt
 	mkdir -p $(REPORTS_SOURCE) $(REPORTS_DIR)/skew
 	git archive $(REPORTS_COMMIT) | tar -x -C $(REPORTS_SOURCE)
 	git rev-parse --short $(REPORTS_COMMIT) > $(REPORTS_DIR)/commit.txt

@@ -99,7 +99,10 @@ class Timing:
                 if len(fields) < 7:
                     raise Missing(f"{path}:{number}: slack row with {len(fields)} fields")
                 side, check, _, value, endpoint, startpoint = fields[1:7]
-                self.rows.append((check, float(value), endpoint, startpoint, side))
+                try:
+                    self.rows.append((check, float(value), endpoint, startpoint, side))
+                except ValueError:
+                    raise Missing(f"{path}:{number}: unparsed slack '{value}'")
             elif fields[0] == "worst" and len(fields) >= 3:
                 self.worst[fields[1]] = float(fields[2])
             elif fields[0] == "port":
