@@ -402,6 +402,65 @@ full sign-off of the copy unit.
 rate_window_load_cycles is the mean delay of the first byte of a frame that
 loads the window, less that of a reset frame.
 
+4.1 Idle power by part
+----------------------
+
+``make own-power`` reads the load and idle windows of the workload run on the
+final netlists and SPEF at the typical corner. It holds the idle
+standard-cell power to 15% of full load, and it also splits both figures by
+part so that each part can be set against the idle budget of the
+specification, section 11. The parts are given for information only, and the
+check passes or fails on the total alone.
+
+The parts come from the netlist, not from instance names. Every clock of the
+functional SDC is traced from its source pins through wires, pads, buffers,
+inverters, delay cells and the data inputs of clock multiplexers. The first
+clock gate on a path opens a part that holds every cell below it: clock
+buffers, synthesis gates, registers and SRAM clock chains. That part is
+named after the gate, except that gates with names given by synthesis are
+pooled as the clock's synthesis gates. Ungated cells of a clock are split
+into the trunk (buffers on the way to a gate or to a generated clock), the
+ungated tree and the ungated registers. A generated clock's source part
+holds the cell that drives it, the divider register behind that cell and
+the buffers that clock nothing but that register. An antenna diode goes with
+the driver of its net, every other cell is data logic, and the leakage of
+all cells is a line of its own, so the other lines are internal and
+switching power. The share of a part is its idle power over the full-load
+total.
+
+The parts add up to the budget lines of section 11 as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Parts of the check
+     - Budget line
+   * - clk_core trunk, clk_core ungated tree
+     - clk_core trunk and the always-on tree
+   * - clk_core and clk_bus ungated registers
+     - always-on registers
+   * - ig_clk trunk, ungated tree and ungated registers
+     - ig_clk trunk and its ungated registers
+   * - clk_bus source, trunk and ungated tree, clk_bus_pin source and
+       ungated tree
+     - bus divider and the forwarded clocks
+   * - every spi_sck, spi_cs and clk_sens part, leakage
+     - spi_sck and clk_sens trees, leakage
+   * - the parts of the root gates, synthesis gates and data logic
+     - margin
+
+The breakdown fails when a clock reaches no register, macro clock pin or
+clocked port, when an output clock (hs_clk, eg_clk) is reached from no
+other clock, or when a cell lies on two trees. ``make own-power-bad`` takes
+the clk_sens source pin off its net (``tests/cases/own_power_bad.tcl``) and
+must see the breakdown fail, besides the swapped windows and the misread
+time stamp.
+
+Note that spi_sck and spi_cs_n do not toggle in either window, and sta then
+takes their activity from the SDC clocks (10 MHz and 57.6 MHz). Their trees
+therefore show the same power, about 0.10 mW, in both windows.
+
 5 Coverage
 ==========
 

@@ -118,7 +118,8 @@ own-power:
 # The two windows swapped: full load taken as idle must come out above
 # 100% of the idle window taken as full load. A real value written halfway
 # through the idle window, with the identifier #4! that read_vcd takes for
-# a time stamp, must stop the session on the duty range.
+# a time stamp, must stop the session on the duty range. The sensor clock
+# cut off at its source must fail the breakdown by part.
 own-power-bad:
 	@mkdir -p $(OWN_DIR)/power_bad
 	@! $(OWN_POWER) POWER_LOAD_VCD=$(OWN_IDLE_VCD) POWER_IDLE_VCD=$(OWN_LOAD_VCD) \
@@ -134,7 +135,11 @@ own-power-bad:
 	  $(call own_session,idle_power.tcl,func,typ,power_bad/real_value,,$(OWN_BLOCKS))
 	@$(call OWN_LINES,power_bad/real_value)
 	@grep -q '^FAIL  activity load .* with a duty outside 0 to 1 ' $(OWN_DIR)/power_bad/real_value.log
-	@echo "idle power check failed the swapped windows and the misread time stamp, as it must"
+	@! $(OWN_POWER) POWER_LOAD_VCD=$(OWN_LOAD_VCD) POWER_IDLE_VCD=$(OWN_IDLE_VCD) \
+	  $(call own_session,idle_power.tcl,func,typ,power_bad/no_sensor_clock,tests/cases/own_power_bad.tcl,$(OWN_BLOCKS))
+	@$(call OWN_LINES,power_bad/no_sensor_clock)
+	@grep -q '^FAIL  breakdown .* none traced from clk_sens' $(OWN_DIR)/power_bad/no_sensor_clock.log
+	@echo "idle power check failed the swapped windows, the misread time stamp and the cut sensor clock, as it must"
 
 # ---- Clock skew -------------------------------------------------------------
 
