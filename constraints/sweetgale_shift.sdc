@@ -64,6 +64,16 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_cells {u_pad_sens_aout u_pad_sens_avdd u_pad_sens_avss}]
 set_timing_derate -late  1.10 -cell_delay [get_cells {u_pad_sens_aout u_pad_sens_avdd u_pad_sens_avss}]
 
+# ---- Scan flops --------------------------------------------------------------
+
+# With scan_en high every scan flop takes SCD, and its D setup and hold arcs
+# have no scan enable condition either. Left on, they timed the functional
+# paths between clock domains at the shift clocks, and shift hold repair put
+# about 6 ns of delay cells on the event FIFO's crossing into the scheduler,
+# which then missed its func budget by 2.1 ns. Capture through D is timed in
+# func mode, and shift mode times the chains alone.
+set_disable_timing -from CLK -to D [get_lib_cells */sg13g2_sdfrbp*]
+
 # ---- Board: drive and load --------------------------------------------------
 
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports -filter "direction == input"]
