@@ -235,8 +235,9 @@ edge.
    * - n+2
      - slot read register
      - slot channel, beside the SRAM pins
-     - SRAM clock to output, 6.6 ns at the slow corner, which leaves about
-       1.8 ns for the wire and setup
+     - SRAM clock to output, 7.06 ns at the slow corner with its load and
+       the late derate, which leaves about 0.8 ns for skew and wire (see
+       below)
    * - n+3
      - client read register
      - beside the copy unit
@@ -246,6 +247,21 @@ edge.
      - hr_data, copy unit input register
      - inside ``lzs_copy``
      - short wire into the block
+
+The slot read register has the tightest budget of the pipeline. Of the
+8.68 ns period, the SRAM's clock to output takes 7.06 ns at slow (6.6 ns in
+its Liberty view, with the 5% late derate and the load of its read
+register), the setup uncertainty 0.26 ns and the register's own setup about
+0.1 ns. The 5% on-chip variation on the roughly 4 ns of clock insertion
+delay takes about 0.4 ns more between the SRAM's clock pin and the
+register's. About 0.8 ns is left for the skew between the two and the wire.
+The flow therefore places every register that takes an SRAM output into its
+D pin beside that pin, outside the SRAM's halo, and hangs the SRAM's clock
+pins on the tree one stage above the leaf nearest the SRAM, so that the SRAM
+is clocked a little ahead of its read registers. The write side (address,
+data and enables into the SRAM) is launched by registers of the same gated
+tree and has the whole period less the SRAM's setup, so clocking the SRAM
+early costs it only that skew.
 
 If the placed timing needs the spare cycle, a register is added on the
 request or the return wire and ``HR_LATENCY`` becomes 4. The copy unit is
