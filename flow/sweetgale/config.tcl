@@ -283,8 +283,9 @@ set HOLD_MARGIN       0.05
 set ECO_SETUP_MARGIN  0.20
 
 # Shift at fast comes again after the main mode's last setup session, which
-# left 0.032 ns of scan hold open in run chip-final-3.
-set ECO_SESSIONS      {func:slow func:fast shift:slow shift:fast func:slow shift:fast}
+# left 0.032 ns of scan hold open in run chip-final-3. Shift at slow has
+# more than 1.9 ns of setup slack from the tree on, so it has no session.
+set ECO_SESSIONS      {func:slow func:fast shift:fast func:slow shift:fast}
 
 # After the tree, hold repair may take every delay cell. With the shortest
 # alone it needed 2,587 cells, a third of them at the copy units' inputs
