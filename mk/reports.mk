@@ -19,7 +19,7 @@ REPORTS_DOCS     := --timing-doc doc/timing_report.rst --power-doc doc/power_rep
 
 # Enable pins of the gates at the clock root, before and after the gating
 # unit took them over
-REPORTS_GATES    := ^u_core\.(u_gate_[a-z]+|g_copy_gate\[[0-9]\]\.u_gate|u_clkrst\.u_gate_bus|u_root\.u_gate_[a-z]+)\.u_cell/GATE$$
+REPORTS_GATES    := ^u_core\.(u_gate_[a-z]+|g_copy_gate\[[0-9]\]\.u_gate|u_clkrst\.u_gate_bus|u_root\.u_gate_[a-z]+[^.]*)\.u_cell/GATE$$
 
 REPORTS_FROM_ABS  = $(abspath $(REPORTS_FROM))
 
