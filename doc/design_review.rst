@@ -115,9 +115,11 @@ A row that names no run is not covered by a test.
      - Every register bank is gated on its own enable, the ingress domain has
        a root gate on ig_clk, and only about 300 registers stay clocked in
        idle.
-     - idle window of ``workload`` (no bus or egress activity). On the
-       final netlists of run chip-final-1 the own idle power check reads
-       22.8% of full load, against 15%, and the item is open.
+     - idle window of ``workload`` (no bus or egress activity). The own
+       idle power check read 22.8% (chip-final-1) and 26.4% (chip-final-4)
+       of full load against 15%, which led to the gating of section 7.1
+       (DR-22 to DR-28). Its figure with that gating has not been measured
+       on a layout, and the item is open.
    * - DR-8
      - In shift mode clk_sens is clk_core at 40 ns, but the sensor result is
        valid only 150 ns after its clock. The scan flip-flop's data setup

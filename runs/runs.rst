@@ -162,6 +162,16 @@ record of its own in this folder.
      - 0
      - density only (M2.j, M2Fil.h, M3Fil.h); LVS passes
      - 52.7%
+   * - chip-final-5
+     - both
+     - 501d4bf (chip layout), e04b31a (copy unit sign-off)
+     - copy unit signed off (PASS); chip through detailed routing, eco not finished
+     - -1.878 (routed, extracted)
+     - -35.913 (routed, extracted)
+     - -0.337 (placement estimate)
+     - 0
+     - 0 router
+     - 56% (flow)
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

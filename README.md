@@ -26,47 +26,53 @@ runs/copy-route-1.png.
 
 ## Status
 
-The design is not signed off. RTL freeze was declared at commit fe4b3c6.
-Since then the RTL has changed twice, each with its reason from a sign-off
-check: the ingress activity flag is registered on ig_clk ahead of its
-synchronizer (b7d4547, crossings), and the copy units' clock gates stay
-open through the engine reset (b94df34, gatesim from a random start).
+The design is not signed off. The copy unit is: its full `signoff run`
+ends SIGNOFF PASS on the layout of run chip-final-5 (commit e04b31a). The
+chip's last complete sign-off is still chip-final-4 (commit a23c054, SIGNOFF
+FAIL), whose figures stand in the table of targets below. That layout has
+the earlier clock gating.
 
-The latest chip layout through the full `signoff run` is chip-final-4
-(runs/chip-final-4.rst), built from synthesis at a23c054. Gatesim, LVS,
-IR drop, power, hold at every corner, the ig_clk port skew and every DRC
-rule but density now pass. It ends SIGNOFF FAIL on these items, each
-listed in signoff/pending with its figure and cause:
+Since chip-final-4 the RTL has changed twice after freeze, each for a
+failing check:
 
-- setup -0.062 ns at func, slow, on slot 3's SRAM read data (the SRAM's
-  clock chain had taken four buffers from the clock net repair);
-- crossings: a synchronizer's first stage drives copy unit 1's scan input;
-- port skew on clk_bus (0.569 ns against 0.52) and on clk_core in shift
-  (1.208 ns against 1.2);
-- Metal2 and Metal3 density over the copy unit column (M2.j, M2Fil.h,
-  M3Fil.h);
-- the hs_data pads' load, 10.39 pF against their tables' 10 pF;
-- the 76 bond pads on TopMetal2 against the locked top layer, a limit that
-  misstates the requirement;
-- the copy unit's gatesim row (sensor model start), which leaves the
-  levels check open;
-- own checks: flat timing misses as sign-off's setup does, and idle power
-  is 26.4% of full load against 15%.
+- idle clock gating around one clock root (`rtl/lzs_root.sv`,
+  specification section 7.1), for the own idle check's 26.4% against 15%;
+  the gating was reviewed before its RTL (doc/design_review.rst, DR-22 to
+  DR-28) and is covered by the gating runs of `make bench-gating`;
+- the sensor controller ignores a conversion that it did not start and is
+  cleared by rst_n at once, for the copy unit's gatesim misses from random
+  starts.
 
-Fixes for the setup, crossings, port skew and density items are committed
-(46c8b8b, 76cdc62, cd13783, e06bc16) and not yet in a signed-off layout.
-Idle power needs an architectural change (signoff/pending gives the
-breakdown). The copy unit ends SIGNOFF OPEN (gatesim only) and repeats its
-recorded figures.
+The flow gained a fenced root region, SRAM read registers beside their
+pins, wire RC fitted to the routed extraction (runs/rc-correlation.rst),
+a hold guard for setup-critical endpoints, slew repair in every eco
+session, and shift constraints without the scan flops' D arcs. The locked
+limits now give a 9.5 pF board load and TopMetal2 as the chip's top layer.
+
+The chip run with all of this, chip-final-5 (runs/chip-final-5.rst), was
+built from synthesis through detailed routing (no overflow, 0 router
+violations; -1.878 ns of setup at slow on the routed extraction, -2.143 ns
+estimated after global route) but had not finished its eco, fill, GDS and
+sign-off when this state was recorded. So
+the idle power of the new gating, and whether the fixes close the open
+items of signoff/pending, are not yet measured on a layout. Open items
+are listed in signoff/pending with their figures and causes. One more is
+not a sign-off check: the sensor's AVDD and AVSS reach it through the
+analog pads' padres pin, which has about 587 ohm in series (doc/sensor.rst).
+
+The hand-off scripts exist and have been run on chip-final-4: `make
+handoff` (doc/handoff_manifest.rst), `make reports` (doc/timing_report.rst,
+doc/power_report.rst), `make pads` (doc/pads.rst, doc/bonding.png) and `make
+sensor-check`. Release 1.0 has not been made.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
-| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, two changes since (b7d4547, b94df34); bench passes |
+| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, four changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9); bench and gating runs pass |
 | Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs) | pass; coverage 99.03% of lines, 98.04% of branches, in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
-| Copy unit to GDS and sign-off | SIGNOFF OPEN: gatesim (one run, sensor model) |
+| Copy unit to GDS and sign-off | SIGNOFF PASS (chip-final-5, e04b31a) |
 | Chip clock tree, global and detailed route | done (runs chip-route-2 to chip-final-4): no overflow, 0 router violations, LVS passes in chip-final-4 |
 | Chip eco stage on the routed database | done: six sessions; chip-final-4 meets hold and misses setup by 0.062 ns on one SRAM path |
 | Chip fill, GDS with seal ring | done; chip-final-4 fails only the density rules; the fill of e06bc16 clears them on chip-final-3's layout, not yet signed off |
@@ -82,7 +88,7 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip -0.062 ns (func, 2 endpoints), +0.942 ns (shift), open | chip-final-4, a23c054 (lzs_copy the same run) |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns (signed off); chip -0.062 ns (func, 2 endpoints), +0.942 ns (shift), open | chip-final-5, e04b31a (lzs_copy); chip-final-4, a23c054 (chip) |
 | Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.019 ns (fast) | chip-final-4, a23c054 |
 | Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 |
 | One miss in four | 25.00% | bench workload, 529c4f7 |
