@@ -6,7 +6,7 @@
 source flow/common.tcl
 
 read_corners {slow fast}
-read_db $FLOW_DIR/5_4_eco.odb
+read_db $FLOW_DIR/5_5_fix.odb
 
 # The level's part may define finish_before_fill.
 if {[file exists flow/$LEVEL/finish.tcl]} {

@@ -3,7 +3,7 @@
 # Yosys and OpenROAD stages of one level
 # -----------------------------------------------------------------------------
 
-# make synth|floorplan|pdn|place|cts|grt|route|eco|finish|gds|views|early LEVEL=lzs_copy|sweetgale
+# make synth|floorplan|pdn|place|cts|grt|route|eco|fix|finish|gds|views|early LEVEL=lzs_copy|sweetgale
 # make signoff-lzs_copy
 #
 # Each stage reads flow/LEVEL/config.tcl and writes build/LEVEL/:
@@ -15,6 +15,7 @@
 #   grt        5_2_grt.odb, reports/grt_congestion.rpt
 #   route      5_3_route.odb, reports/route_drc.rpt
 #   eco        5_4_eco.odb, reports/eco_MODE_CORNER_*.rpt
+#   fix        5_5_fix.odb, reports/fix_ROUND_*.rpt
 #   finish     6_final.odb, .def, .v, .spef and _slow, _typ, _fast.spef
 #   gds        6_final.gds
 #   views      views/TOP.lef, views/TOP_slow.lib, _typ.lib, _fast.lib
@@ -42,7 +43,7 @@ VIEW_ROLES  := slow typ fast
 BLOCKS_sweetgale := lzs_copy
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts grt route eco finish gds views early block-views block-gds FORCE
+.PHONY: synth floorplan pdn place cts grt route eco fix finish gds views early block-views block-gds FORCE
 
 synth:     $(LEVEL_BUILD)/1_synth.v
 floorplan: $(LEVEL_BUILD)/2_floorplan.odb
@@ -52,6 +53,7 @@ cts:       $(LEVEL_BUILD)/5_1_cts.odb
 grt:       $(LEVEL_BUILD)/5_2_grt.odb
 route:     $(LEVEL_BUILD)/5_3_route.odb
 eco:       $(LEVEL_BUILD)/5_4_eco.odb
+fix:       $(LEVEL_BUILD)/5_5_fix.odb
 finish:    $(LEVEL_BUILD)/6_final.odb
 gds:       $(LEVEL_BUILD)/6_final.gds
 views:     $(LEVEL_BUILD)/views/stamp
@@ -97,7 +99,10 @@ $(STAMPS)/route.hash: $(LEVEL_BUILD)/5_2_grt.odb FORCE
 $(STAMPS)/eco.hash: $(LEVEL_BUILD)/5_3_route.odb FORCE
 	@$(STAMP) eco
 
-$(STAMPS)/finish.hash: $(LEVEL_BUILD)/5_4_eco.odb FORCE
+$(STAMPS)/fix.hash: $(LEVEL_BUILD)/5_4_eco.odb FORCE
+	@$(STAMP) fix
+
+$(STAMPS)/finish.hash: $(LEVEL_BUILD)/5_5_fix.odb FORCE
 	@$(STAMP) finish
 
 $(STAMPS)/gds.hash: $(LEVEL_BUILD)/6_final.def block-gds FORCE
@@ -198,6 +203,29 @@ $(LEVEL_BUILD)/5_4_eco.odb: $(STAMPS)/eco.hash
 	  fi; \
 	done
 	mv $(LEVEL_BUILD)/5_4_eco_work.odb $@
+
+# Rounds of flow/fix.tcl on the eco database, each after an extraction and
+# a session that lists the clock nets over the clock slew limit, until a
+# round finds nothing to repair or FIX_ROUNDS have run; the round after the
+# last only reports. A layout with nothing to repair passes through
+# unchanged.
+FIX_RUN = $(OPENROAD_RUN) -log $(LOGS)/5_5_fix_$$round.log flow/fix.tcl >/dev/null \
+	  && $(LOG_CHECK) $(LOGS)/5_5_fix_$$round.log || { tail -20 $(LOGS)/5_5_fix_$$round.log; exit 1; }
+
+$(LEVEL_BUILD)/5_5_fix.odb: $(STAMPS)/fix.hash
+	@mkdir -p $(LEVEL_BUILD)/scratch
+	cp $(LEVEL_BUILD)/5_4_eco.odb $(LEVEL_BUILD)/5_5_fix_work.odb
+	@round=0; while [ $$round -lt 10 ]; do \
+	  round=$$((round + 1)); rm -f $(LEVEL_BUILD)/scratch/fix_changed; \
+	  FIX_STEP=extract $(OPENROAD_RUN) -log $(LOGS)/5_5_fix_extract.log flow/fix.tcl >/dev/null \
+	    && $(LOG_CHECK) $(LOGS)/5_5_fix_extract.log || { tail -20 $(LOGS)/5_5_fix_extract.log; exit 1; }; \
+	  FIX_STEP=clocks FIX_INDEX=$$round $(OPENROAD_RUN) -log $(LOGS)/5_5_fix_clocks.log flow/fix.tcl >/dev/null \
+	    && $(LOG_CHECK) $(LOGS)/5_5_fix_clocks.log || { tail -20 $(LOGS)/5_5_fix_clocks.log; exit 1; }; \
+	  FIX_STEP=repair FIX_INDEX=$$round $(FIX_RUN); \
+	  grep -h "^fix:" $(LEVEL_BUILD)/reports/fix_$${round}_clocks.rpt $(LEVEL_BUILD)/reports/fix_$${round}_before.rpt; \
+	  [ -f $(LEVEL_BUILD)/scratch/fix_changed ] || break; \
+	done
+	mv $(LEVEL_BUILD)/5_5_fix_work.odb $@
 
 # The DEF, netlist and parasitics come with the final database.
 $(LEVEL_BUILD)/6_final.odb: $(STAMPS)/finish.hash

@@ -74,10 +74,17 @@ STAGES = {
         "own":      ["ECO_"],
         "uses":     ["SETUP_MARGIN", "HOLD_MARGIN", "HOLD_DONT_USE", "DRT_END_ITERATION", "DRT_ANTENNA_ROUNDS", "ANTENNA_DIODE", "ANTENNA_MARGIN", "GRT_ADJUSTMENTS", "GRT_ALLOW_CONGESTION"],
     },
+    "fix": {
+        "scripts":  ["flow/common.tcl", "flow/fix.tcl", "flow/extract.tcl"],
+        "config":   ["SDC", "EXTRA_LIBS"],
+        "previous": "5_4_eco.odb",
+        "own":      ["FIX_"],
+        "uses":     ["DRT_END_ITERATION", "DRT_ANTENNA_ROUNDS", "ANTENNA_DIODE", "ANTENNA_MARGIN", "GRT_ADJUSTMENTS", "GRT_ALLOW_CONGESTION"],
+    },
     "finish": {
         "scripts":  ["flow/common.tcl", "flow/finish.tcl", "flow/check_sdc.tcl"],
         "config":   ["SDC", "EXTRA_LIBS"],
-        "previous": "5_4_eco.odb",
+        "previous": "5_5_fix.odb",
         "own":      ["FILL_", "RCX_"],
     },
     "gds": {
