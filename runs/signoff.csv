@@ -33,16 +33,16 @@ sweetgale,bench_rate_egress_cycles,3620
 sweetgale,bench_rate_latency_cycles,3664.1
 sweetgale,bench_rate_release_cycles,1865.1
 sweetgale,bench_rate_window_load_cycles,13.2
-sweetgale,cell_area_um2,641751
+sweetgale,cell_area_um2,642120
 sweetgale,core_area_um2,5.32406e+06
 sweetgale,die_area_um2,9.256e+06
 sweetgale,excepted_endpoints,1118
 sweetgale,exceptions,22
-sweetgale,hold_slack_ns,0.036642
+sweetgale,hold_slack_ns,0.035681
 sweetgale,max_delays_ns,8.68
 sweetgale,period_ns,8.68
-sweetgale,power_mw,66.8246
-sweetgale,setup_slack_ns,-0.167539
+sweetgale,power_mw,66.8141
+sweetgale,setup_slack_ns,0.201205
 sweetgale,synth_cells,21772
 sweetgale,timed_endpoints,14086
-sweetgale,wire_length_um,4.19412e+06
+sweetgale,wire_length_um,4.17873e+06
