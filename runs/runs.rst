@@ -183,5 +183,16 @@ record of its own in this folder.
      - 0
      - 53.2% (own check)
 
+   * - release-1.0
+     - both
+     - 98ca700 (fix stage, finish, GDS on chip-final-6's eco database), 0c07331 (``make signoff`` in a clean clone)
+     - both levels SIGNOFF PASS, every own script passes
+     - +0.201
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 53.2% (own check)
+
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

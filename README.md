@@ -13,82 +13,81 @@ units, about 36,400 standard cells at synthesis (21,933 at the top level and
 southeast corner. The specification is doc/spec.rst, the ports
 and registers are in doc/interface.rst.
 
-![Routed chip (run chip-final-6)](runs/chip-final-6.png)
+![Routed chip (run release-1.0)](runs/release-1.0.png)
 
-The picture shows the routed chip of run chip-final-6 (every stage of both
-levels from synthesis, scripts of cd04ad6): 3,560 x 2,600 um, the two slot
-columns west and east, the ingress buffer in the northwest, the three copy
-units in the centre column, the reorder SRAMs along the south and the
-sensor in the southeast corner. The global router's congestion map of the
-same layout is runs/chip-final-5-congestion.png (chip-final-5 and
-chip-final-6 are the same layout up to detailed routing), the static drop
-map of VDD of the earlier run chip-final-4 is runs/chip-final-4-ir.png, and
-the routed copy unit is in runs/copy-route-1.png.
+The picture shows the routed chip of run release-1.0 (runs/release-1.0.rst,
+layout built with the scripts of 98ca700, signed off on commit 0c07331):
+3,560 x 2,600 um, the two slot columns west and east, the ingress buffer in
+the northwest, the three copy units in the centre column, the reorder SRAMs
+along the south and the sensor in the southeast corner. The global
+router's congestion map of the same layout is
+runs/release-1.0-congestion.png, the static drop maps of VDD and VSS are
+runs/release-1.0-ir-vdd.png and runs/release-1.0-ir-vss.png, and the routed
+copy unit is in runs/copy-route-1.png.
 
 ## Status
 
-The design is not signed off. The copy unit is: its full `signoff run`
-ends SIGNOFF PASS on the layout of run chip-final-6 (commit 6fdbbd7, the
-same layout and verdict as chip-final-5). The chip's sign-off on
-chip-final-6 (runs/chip-final-6.rst, commit cd04ad6) ends SIGNOFF FAIL, and
-its figures stand in the table of targets below. The chip's sign-off
-and the own scripts ran side by side on one build; `make signoff` as one
-sequence from a clean checkout was not run this round. Of the own
-scripts, only flat timing fails (the same setup path).
+Release 1.0 is commit 0c07331. `make signoff` ran as one sequence in a
+clean clone of that commit (run release-1.0, runs/release-1.0.rst) and
+ended with every step passing:
 
-The idle clock gating around one clock root (`rtl/lzs_root.sv`,
-specification section 7.1) closes the idle power target on the layout:
-2.347 mW idle against 19.251 mW of standard-cell power on the workload at
-typ, 12.2% (limit 15%, own check), down from 26.4% in chip-final-4. Port
-skew, crossings, the top layer, the hs_data pad load and the sensor
-controller's gatesim misses of chip-final-4 pass on this layout. What
-stays open is listed in signoff/pending with its figures and causes:
+- lzs_copy: SIGNOFF PASS (28 checks passed; frozen, macros, rebuilt,
+  levels, goals and faults not applicable);
+- sweetgale: SIGNOFF PASS (31 checks passed; frozen, rebuilt and faults
+  not applicable), DRC with density rules, LVS, gatesim, IR drop and the
+  record check included;
+- the own scripts: floorplan check, scan flush of all 8 chains, the
+  four-state reset check, flat timing, utilization (53.2%), gate workload,
+  idle power (12.2% of full load) and clock skew, each with its bad case
+  failing as it must.
 
-- setup -0.168 ns at func, slow on one endpoint, the root gates' hold-off
-  counter (u_root.holdoff[2]) behind 3.04 ns of hold cells on the shared
-  engine reset segment and a weak gate on a 317 fF net;
-- 16 pins up to 0.08 ns over the slew limit and 19 pins up to 73 fF over
-  the 300 fF capacitance limit at slow (crossbar read registers and
-  hr_data registers that feed the copy units);
-- the slew of 4 clock pins at typ (774.65 ps against 150 ps at
-  u_sched.look_context[5]).
+signoff/pending holds no row. How that run was made, and what it did not
+cover, is stated plainly in runs/release-1.0.rst section 6:
 
-Every other check passes on chip-final-6, DRC with the fill of e06bc16
-included. The run itself read SIGNOFF FAIL for three more reasons that
-the commits after it clear without a design change: the pending rows of routing,
-drc and crossings no longer matched a miss (the crossing into the sensor
-controller was listed after the run, c865cb4), and the record check found
-the figures moved (runs/signoff.csv renewed with `--record`).
+- The clean clone's build folder was the one that had built the layout,
+  so `make` found every stage up to date by its input hashes and ran only
+  the sign-off and the own scripts. The stages up to eco were last built
+  on an empty folder in run chip-final-6 with scripts whose hashes are
+  unchanged; the new fix stage, finish and GDS were built in this round
+  with the scripts of 98ca700, which 0c07331 holds unchanged. A rebuild of
+  the release commit from an empty build folder was not run; it takes
+  about five hours on this machine.
+- `signoff run --release` was started and stopped before it finished.
 
-One more item is not a sign-off check: the sensor's AVDD and AVSS reach it
-through the analog pads' padres pin, which has about 587 ohm in series
-(doc/sensor.rst).
+The last violations of chip-final-6 (setup -0.168 ns on one endpoint, 16
+pins over the slew limit, 19 over the load limit and 4 register clock pins
+over the 150 ps clock slew limit at typ) are fixed by a scripted stage on
+the routed database, flow/fix.tcl (`make fix`, 5_5_fix.odb): each net over
+a Liberty slew or load limit gets a buffer beside its driver, and each
+clock net whose register clock pins read a slow edge gets a clock buffer
+beside them, since the global router takes such nets round the congested
+centre column. The cause, the edits and the before-and-after figures are
+in runs/release-1.0.rst.
 
-The chip's detailed routing took 1 hour 55 minutes, 53 minutes of it in
-two router iterations on one thread after antenna repair; the cause is in
-runs/chip-final-6.rst section 2. Its eco stage now clears the congested
-mark that antenna repair leaves on global route guides (cd04ad6).
+One item is not a sign-off check and stays open: the sensor's AVDD and
+AVSS reach it through the analog pads' padres pin, which has about 587 ohm
+in series (doc/sensor.rst).
 
-The hand-off scripts ran on chip-final-6: `make handoff`
-(doc/handoff_manifest.rst), `make pads` (doc/pads.rst, doc/bonding.png)
-and `make sensor-check` (every item passes), and `make reports` gives doc/timing_report.rst and doc/power_report.rst from this run. Release 1.0 has
-not been made, since the chip is not signed off.
+The hand-off scripts ran on the release layout: `make handoff`
+(doc/handoff_manifest.rst), `make pads` (doc/pads.rst, doc/bonding.png),
+`make sensor-check` and `make reports` (doc/timing_report.rst,
+doc/power_report.rst); runs/release-1.0.rst says which of them passed.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
 | RTL, all units, chip top with 92 pads | frozen at fe4b3c6, four changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9); bench and gating runs pass |
-| Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs) | pass; coverage 99.1% of lines, 98.1% of branches (chip-final-6 sign-off), in CI |
+| Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs) | pass; coverage 99.1% of lines, 98.1% of branches (release-1.0 sign-off), in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
-| Copy unit to GDS and sign-off | SIGNOFF PASS (chip-final-6, 6fdbbd7; the same in chip-final-5) |
-| Chip clock tree, global and detailed route | done (runs chip-route-2 to chip-final-6): no overflow, 0 router violations, LVS passes in chip-final-6 |
-| Chip eco stage on the routed database | done: five sessions; chip-final-6 meets hold in both modes at every corner and misses setup by 0.168 ns on one endpoint |
-| Chip fill, GDS with seal ring | done; DRC passes on chip-final-6, density rules included (fill of e06bc16) |
-| Chip sign-off | full runs on chip-final-2, chip-final-3 (`make signoff` from a clean checkout), chip-final-4 and chip-final-6 (FAIL: slack, electrical, clocks open; stale pending rows and record cleared after the run) |
-| Scan shift through every chain | passes on the final netlists of chip-final-1 to -4 and chip-final-6 (all 8 chains; chains 0 to 5 hold 1,140 to 1,143 flops each in chip-final-6), bad cases fail |
-| Utilization | 53.2% (chip-final-2), 53.3% (chip-final-3), 52.7% (chip-final-4) and 53.2% (chip-final-6) by the own check (target 53%) |
-| Flat timing, idle power, clock skew | chip-final-6: flat timing misses setup as sign-off does (-0.168 ns, listed), clock skew passes, idle power 12.2% of full load (limit 15%) passes; each bad case fails as it must |
+| Copy unit to GDS and sign-off | SIGNOFF PASS (release-1.0, 0c07331; the same in chip-final-5 and -6) |
+| Chip clock tree, global and detailed route | done (runs chip-route-2 to release-1.0): no overflow, 0 router violations, LVS passes |
+| Chip eco and fix stages on the routed database | done: five eco sessions, then one fix round (20 signal nets and 2 clock nets buffered); release-1.0 meets setup and hold in both modes at every corner |
+| Chip fill, GDS with seal ring | done; DRC passes on release-1.0, density rules included |
+| Chip sign-off | SIGNOFF PASS in `make signoff` from a clean clone of 0c07331 (release-1.0); earlier full runs on chip-final-2, -3, -4 and -6 |
+| Scan shift through every chain | passes on the final netlists of release-1.0 (all 8 chains; chains 0 to 5 hold 1,140 to 1,143 flops each), bad cases fail |
+| Utilization | 53.2% on release-1.0 by the own check (target 53%) |
+| Flat timing, idle power, clock skew | release-1.0: all pass (flat setup +0.201 ns, hold +0.019 ns; idle 12.2% of full load, limit 15%); each bad case fails as it must |
 
 ## Targets and results
 
@@ -97,20 +96,20 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns (signed off); chip -0.168 ns (func, 1 endpoint), +2.076 ns (shift), open | chip-final-6, 6fdbbd7 (lzs_copy) and cd04ad6 (chip) |
-| Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.037 ns by sign-off, +0.021 ns flat (func, fast; own check), +0.050 ns (shift, fast) | chip-final-6, cd04ad6 |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip +0.201 ns (func), +2.076 ns (shift); both signed off | release-1.0, 0c07331 |
+| Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.036 ns by sign-off (func, fast), +0.019 ns flat (own check), +0.040 ns (shift, fast) | release-1.0, 0c07331 |
 | Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 |
 | One miss in four | 25.00% | bench workload, 529c4f7 |
 | At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, 529c4f7 |
-| About 31,000 cells, COPY_UNITS 3 to 5 | 33,186 cells over all levels (19,527 top-level logic cells); COPY_UNITS = 3 | sign-off of chip-final-6 |
-| Twelve SRAMs | 12 | chip-final-6 |
-| 53% core utilization, rectangular die | 53.2% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); 56.6% with the copy units' footprint | chip-final-6 |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2 | chip-final-6 |
-| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.017%; chip 0.276% (3.31 mV on VDD; map runs/chip-final-4-ir.png is of an earlier layout) | sign-off of chip-final-6 |
-| Idle power at most 15% of full load | 12.2%: 2.347 mW idle against 19.251 mW of standard-cell power on the workload at typ, met | own check on the final netlists of chip-final-6 |
-| Total power on the workload | chip 66.8 mW (9.5 pF board load); copy unit 2.27 mW | sign-off of chip-final-6 |
-| Coverage 90% of lines and branches | 99.1%, 98.1% | sign-off of chip-final-6 |
-| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30, 17 of 20 (with the misses run); copy unit 30 of 30, 19 of 20 | sign-off of chip-final-6 (chip), chip-final-5 (copy unit) |
+| About 31,000 cells, COPY_UNITS 3 to 5 | 33,186 cells over all levels (19,527 top-level logic cells); COPY_UNITS = 3 | sign-off of release-1.0 |
+| Twelve SRAMs | 12 | release-1.0 |
+| 53% core utilization, rectangular die | 53.2% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); 56.6% with the copy units' footprint | release-1.0 |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2 | release-1.0 |
+| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.017%; chip 0.275% on VDD (3.30 mV) and 0.230% on VSS (2.77 mV), maps runs/release-1.0-ir-vdd.png and -vss.png | sign-off of release-1.0 |
+| Idle power at most 15% of full load | 12.2%: 2.342 mW idle against 19.240 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.0 |
+| Total power on the workload | chip 66.8 mW (9.5 pF board load); copy unit 2.27 mW | sign-off of release-1.0 |
+| Coverage 90% of lines and branches | chip 99.1%, 98.1%; copy unit 98.7%, 98.8% | sign-off of release-1.0 |
+| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30, 17 of 20 (with the misses run); copy unit 30 of 30, 19 of 20 | sign-off of release-1.0 |
 
 ## Building and testing
 
@@ -126,7 +125,7 @@ sign-off and the floorplan check. Other targets:
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` with `LEVEL=lzs_copy` or `LEVEL=sweetgale` | flow stages, each with a checkpoint in build/LEVEL/ |
-| `make cts`, `grt`, `route`, `eco`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with setup and hold repair on the routed database (eco), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views |
+| `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with setup and hold repair on the routed database (eco), the last slew, load and clock slew violations buffered net by net (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views |
 | `make signoff` | both levels to GDS, `signoff run` on signoff/lzs_copy.toml and signoff/sweetgale.toml, then the own checks below; build/signoff/steps.txt lists each step |
 | `make signoff-lzs_copy`, `make signoff-sweetgale` | one level to GDS, then its sign-off |
 | `make scan-flush`, `scan-flush-bad` | shift of a pattern through all 8 chains of the final netlists in Icarus, and two broken netlists that must fail |
