@@ -14,11 +14,12 @@ numbers, pad positions and the bonding are in the pad list and bonding
 diagram. The chip connects to one synchronous SRAM on the history bus, to
 the ingress and egress links, and to a host on SPI.
 
-Every output is timed into a board load of 9.5 pF. Note that run
-chip-final-4, whose reports are in the timing report and the power report,
-was timed into 10 pF, and the 9.5 pF load has not yet been timed in a
-layout. The 16 hs_data pads then came to 10.39 pF with their own input and
-wire, above the 10 pF of the pad's delay tables (section 8).
+Every output is timed into a board load of 9.5 pF. Run chip-final-4,
+whose figures sections 2 to 7 quote, was timed into 10 pF, where the 16
+hs_data pads came to 10.39 pF with their own input and wire, above the
+10 pF of the pad's delay tables. From run chip-final-6 on, and in release
+1.0, every output is timed into 9.5 pF and every pad load lies inside its
+tables.
 
 2 Power-up and reset
 ====================
@@ -408,34 +409,24 @@ a layout yet, so the risk stays open.
 8 Open items
 ============
 
-The chip is not signed off. Every item that run chip-final-4 missed stands
-in signoff/pending with its figure and cause, and the pending list, not this
-section, is the record. The items at the time of writing are listed below.
+Release 1.0 (commit 0c07331, run release-1.0) is signed off: ``make
+signoff`` ended SIGNOFF PASS at both levels with every own script passing,
+and signoff/pending holds no row. The pending list, not this section, is
+the record of open sign-off items. Sections 1 to 7 still quote the figures
+of run chip-final-4 where they name it; the figures of the release run are
+in the timing report, the power report and runs/release-1.0.rst.
+
+Open outside the sign-off checks:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
-   * - Key
-     - Item
-   * - sweetgale:slack
-     - setup -0.062 ns at func, slow on slot 3's read data (section 7.2)
-   * - sweetgale:clocks
-     - port skew of clk_bus 0.569 ns against 0.52 at func, slow, and of
-       clk_core 1.208 ns against 1.2 at shift, slow
-   * - sweetgale:electrical
-     - the hs_data pads at 10.39 pF against the 10 pF of their tables
-   * - sweetgale:crossings
-     - a synchronizer's first stage drives copy unit 1's scan input
-   * - sweetgale:drc
-     - three density rules (section 7.1)
-   * - sweetgale:routing
-     - 76 pad ports counted above Metal5, each a signal pad's bond pad on
-       TopMetal2; no signal wire runs above Metal5
-   * - lzs_copy:gatesim
-     - run regs from two random starts, fixed in the controller and not
-       yet in a sign-off run
-   * - flat_timing
-     - the setup miss of sweetgale:slack, seen flat
-   * - idle_power
-     - 26.4% against 15% (section 7.4)
+   * - Item
+     - State
+   * - sensor supplies
+     - AVDD and AVSS reach the sensor through the analog pads' padres
+       pin, about 587 ohm in series (doc/sensor.rst)
+   * - root gate mutants
+     - two mutants that hold a root gate open survive; a gate stuck open
+       changes power, not function
