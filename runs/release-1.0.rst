@@ -221,8 +221,9 @@ Hand-off on the release layout, built into build/handoff/:
 ``make handoff RUN=release-1.0`` (doc/handoff_manifest.rst), ``make pads``
 (doc/pads.rst; every bonding rule met) and ``make sensor-check`` (every
 layout, view and timing item passes, and the own slack on the sensor's
-arcs agrees with sign-off). ``make reports RUN=release-1.0`` is recorded
-in section 6.
+arcs agrees with sign-off), and ``make reports RUN=release-1.0
+REPORTS_COMMIT=0c07331`` (doc/timing_report.rst with the worst paths per
+mode, corner and check, doc/power_report.rst).
 
 6 What was not run or stays open
 ================================
