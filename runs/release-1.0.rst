@@ -244,3 +244,7 @@ mode, corner and check, doc/power_report.rst).
   and not function, and the sign-off bench may not probe inside the design.
 * The sensor's AVDD and AVSS reach it through the analog pads' padres pin,
   about 587 ohm in series (doc/sensor.rst).
+* flow/fix.tcl repeats three helpers of flow/eco.tcl (find_inst,
+  clear_congested_guides and the guides made around a net's pins). Moving
+  them into a shared file would change the eco stage's input hash and run
+  that stage again, so they stay repeated until the eco stage next changes.
