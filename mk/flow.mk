@@ -293,6 +293,32 @@ $(LEVEL_BUILD)/views/stamp: $(STAMPS)/views.hash
 	done
 	@touch $@
 
+# ---- Thread counts ----------------------------------------------------------
+
+# The placer, the detailed router and the repairs give results that depend
+# on the thread count, so every stage runs at a pinned count, whatever
+# THREADS says: those of release 1.0's run (runs/release-1.0.rst), so that
+# a rebuild repeats its layout. FLOW_THREADS=N runs every stage at N
+# instead, which gives another layout. THREADS still sets sign-off, the
+# benches and the own checks.
+FLOW_THREADS ?=
+STAGE_THREADS_lzs_copy  := synth:8 floorplan:8 pdn:8 place:8 cts:8 grt:8 route:8 eco:8 fix:7 finish:7 gds:7 views:8
+STAGE_THREADS_sweetgale := synth:8 floorplan:8 pdn:8 place:8 cts:8 grt:8 route:12 eco:14 fix:7 finish:7 gds:7 views:8
+stage_threads = $(or $(FLOW_THREADS),$(patsubst $(1):%,%,$(filter $(1):%,$(STAGE_THREADS_$(LEVEL)))),$(THREADS))
+
+$(LEVEL_BUILD)/1_synth.v:       override THREADS := $(call stage_threads,synth)
+$(LEVEL_BUILD)/2_floorplan.odb: override THREADS := $(call stage_threads,floorplan)
+$(LEVEL_BUILD)/3_pdn.odb:       override THREADS := $(call stage_threads,pdn)
+$(LEVEL_BUILD)/4_place.odb:     override THREADS := $(call stage_threads,place)
+$(LEVEL_BUILD)/5_1_cts.odb:     override THREADS := $(call stage_threads,cts)
+$(LEVEL_BUILD)/5_2_grt.odb:     override THREADS := $(call stage_threads,grt)
+$(LEVEL_BUILD)/5_3_route.odb:   override THREADS := $(call stage_threads,route)
+$(LEVEL_BUILD)/5_4_eco.odb:     override THREADS := $(call stage_threads,eco)
+$(LEVEL_BUILD)/5_5_fix.odb:     override THREADS := $(call stage_threads,fix)
+$(LEVEL_BUILD)/6_final.odb:     override THREADS := $(call stage_threads,finish)
+$(LEVEL_BUILD)/6_final.gds:     override THREADS := $(call stage_threads,gds)
+$(LEVEL_BUILD)/views/stamp:     override THREADS := $(call stage_threads,views)
+
 # ---- Sign-off ---------------------------------------------------------------
 
 early: $(LEVEL_BUILD)/4_place.odb

@@ -143,6 +143,21 @@ sign-off and the floorplan check. Other targets:
 
 build/ holds every result and is never committed.
 
+Each flow stage runs at a pinned thread count, set in mk/flow.mk: 8 for
+the copy unit and for the chip up to global routing, 12 for the chip's
+detailed route, 14 for its eco stage and 7 for fix, finish and GDS at both
+levels, the counts of release 1.0's run. The placer, the detailed router
+and the repairs give results that depend on the thread count, so only these
+counts repeat the release layout; `FLOW_THREADS=N` runs every stage at N
+and gives another layout. `THREADS` sets sign-off, the benches and the own
+checks. To rebuild the release from a clean checkout:
+
+    git clone <repository> sweetgale-lzs && cd sweetgale-lzs
+    make signoff THREADS=14
+
+which takes about five and a half hours on 15 cores and needs about 20 GB
+of disk in build/.
+
 ## Tools
 
 The project needs the installed `signoff` command (version 1.6d), which is
