@@ -10,7 +10,7 @@ box in the southeast corner of the core, instance ``u_core.u_sensor``,
 placed R0 with its digital pins facing west and its analog pins facing south
 to their pads. The floorplan places it one ring width (30 um) inside the
 core's east edge and a whole number of rows above its south edge, rounded to
-the 0.48 um site grid and the 3.78 um row. In run chip-final-4 its lower left
+the 0.48 um site grid and the 3.78 um row. In run release-1.0 its lower left
 corner is at (2849.28, 393.12) um in die coordinates, 30.40 um from the
 core's east edge and 30.24 um from its south edge. The die is 3560 x 2600 um
 and the core runs from (360.00, 362.88) to (3199.68, 2237.76) um.
@@ -39,7 +39,7 @@ The analog team's layout replaces that cell by name at the same origin.
 ======
 
 The sensor's pins are listed below with their layer and their place, both
-in the macro's own frame and in die coordinates for chip-final-4. The
+in the macro's own frame and in die coordinates for run release-1.0. The
 digital pins are 0.26 um high and reach 1 um into the macro from its west
 edge, at x 0 to 1 um (die x 2849.28 to 2850.28 um). The analog pins are
 2 um deep on the south edge, at y 0 to 2 um (die y 393.12 to 395.12 um).
@@ -109,7 +109,7 @@ strip along the west edge.
 The three sensor pads are sg13g2_IOPadAnalog cells, the last three pads at
 the east end of the south side and directly below the sensor. From west to
 east they are sens_avss, sens_aout and sens_avdd. Their connections in
-chip-final-4 are listed below.
+run release-1.0 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -144,16 +144,25 @@ wires add about 39 ohm to AVDD and 22 ohm to AVSS.
 
 Note that padres is the resistive side of the pad's secondary protection.
 In the kit's netlist it is joined to the bond pad through a 586.9 ohm
-resistor, with diodes to IOVDD and IOVSS. Every sensor pin therefore sees
-about 0.6 kohm in series, supplies included, and AVDD must stay between
-IOVSS and IOVDD. The sheet gives no supply current, so this resistance is
-not checked against a limit. The analog team must confirm it, or the supply
-wires must be moved to the pad pin, which has no series resistor.
+resistor, with diodes to IOVDD and IOVSS. In the release, AVDD and AVSS are
+joined to padres like aout, so every sensor pin sees about 587 ohm in series,
+supplies included, and AVDD must stay between IOVSS and IOVDD. The sheet
+gives no supply current, so this resistance is not checked against a limit.
+
+The kit's LEF of sg13g2_IOPadAnalog also gives the pad pin a port on the
+core side, with no series resistor. It lies on Metal2 at x 26.105 to 50.875
+um and y 179 to 180 um in the cell's frame, with Metal3 over its top 0.29
+um. In the release layout it is at die x 2888.105 to 2912.875 um on
+u_pad_sens_avss and x 3152.105 to 3176.875 um on u_pad_sens_avdd, y 319 to
+320 um, beside padres at x 2919.46 and 3183.46 um. A later layout can take
+the supply wires to that port instead. This stays open in the release, and
+until it is done the analog team must confirm that the sensor works with the
+series resistance.
 
 4 Keep-out
 ==========
 
-A 30 um ring surrounds the sensor. In chip-final-4 the sensor and its ring
+A 30 um ring surrounds the sensor. In run release-1.0 the sensor and its ring
 cover (2819.28, 363.12) to (3199.28, 683.12) um, which reaches the core's
 south and east edges. The ring has no rows and a placement blockage, so it
 holds no cells and no supply rails follow rows into it.
@@ -200,7 +209,7 @@ clk_sens, half a period (277.76 ns) away from the sensor's rising edge. The
 enable has 277.76 - 20 = 257.76 ns of margin against its setup, and the
 result 277.76 - 150 = 127.76 ns after its output delay, before the 5% late
 derate of the sign-off constraints takes 7.5 ns of it. The chip's slack on
-each arc in chip-final-4 is listed below, in ns. Each figure is the worst
+each arc in run release-1.0 is listed below, in ns. Each figure is the worst
 path through the sensor pin, with result[9:0] the worst of its ten bits.
 
 .. list-table::
@@ -214,34 +223,34 @@ path through the sensor pin, with result[9:0] the worst of its ten bits.
      - func fast
    * - en
      - setup
-     - 255.939
-     - 256.510
-     - 256.844
+     - 255.550
+     - 256.227
+     - 256.599
    * - en
      - hold
-     - 278.342
-     - 277.927
-     - 277.690
+     - 278.550
+     - 278.098
+     - 277.858
    * - done
      - setup
-     - 115.508
-     - 159.314
-     - 270.550
+     - 117.700
+     - 160.676
+     - 271.479
    * - done
      - hold
-     - 421.198
-     - 382.732
-     - 282.761
+     - 420.314
+     - 382.208
+     - 282.371
    * - result[9:0]
      - setup
-     - 118.879
-     - 161.375
-     - 271.907
+     - 118.445
+     - 161.150
+     - 271.837
    * - result[9:0]
      - hold
-     - 420.179
-     - 382.112
-     - 282.342
+     - 420.344
+     - 382.209
+     - 282.376
    * - clk
      - min period
      - 0.520
@@ -249,20 +258,21 @@ path through the sensor pin, with result[9:0] the worst of its ten bits.
      - 0.520
    * - clk
      - pulse width high
-     - 77.740
-     - 77.750
-     - 77.750
+     - 77.580
+     - 77.630
+     - 77.700
    * - clk
      - pulse width low
-     - 77.780
-     - 77.770
-     - 77.770
+     - 77.920
+     - 77.880
+     - 77.810
 
-The worst setup of done ends at a result register, because done enables
-the capture. In shift mode no path through the sensor is timed at any
-corner. The period slack is small because the SDC's clk_core period of 8.68
-ns makes clk_sens 0.04 ns shorter than the sheet's 1.8 MHz, and the view
-allows 555.0 ns. Clock jitter from the board is not part of these figures.
+The worst setup of done ends at the result toggle register
+(``u_core.sensor_toggle_reg``), because done enables the capture. In shift
+mode no path through the sensor is timed at any corner. The period slack is
+small because the SDC's clk_core period of 8.68 ns makes clk_sens 0.04 ns
+shorter than the sheet's 1.8 MHz, and the view allows 555.0 ns. Clock jitter
+from the board is not part of these figures.
 
 6 Test mode
 ===========
@@ -359,7 +369,7 @@ fail on its bad cases in tests/cases/. Their rules are listed below.
        none timed in shift mode, and the en slack within 0.01 ns of the
        sign-off run's endpoint table.
 
-All three passed on chip-final-4, and the bad cases failed as required. The
+All three passed on run release-1.0, and the bad cases failed as required. The
 sign-off timing reports list the en arc and, where it is the worst path to
 an endpoint, done, but not the result bits, so the figures in section 5
 come from the own sessions. The en figures agree with sign-off to 1 ps.
