@@ -14,12 +14,9 @@ numbers, pad positions and the bonding are in the pad list and bonding
 diagram. The chip connects to one synchronous SRAM on the history bus, to
 the ingress and egress links, and to a host on SPI.
 
-Every output is timed into a board load of 9.5 pF. Run chip-final-4,
-whose figures sections 2 to 7 quote, was timed into 10 pF, where the 16
-hs_data pads came to 10.39 pF with their own input and wire, above the
-10 pF of the pad's delay tables. From run chip-final-6 on, and in release
-1.0, every output is timed into 9.5 pF and every pad load lies inside its
-tables.
+Every output is timed into a board load of 9.5 pF. With their own input
+and wire, the 16 hs_data pads come to 9.89 pF in run release-1.0, so every
+pad load lies inside the 10 pF of the pad's delay tables.
 
 2 Power-up and reset
 ====================
@@ -155,7 +152,7 @@ The read data of the address sampled at one hs_clk edge is captured on the
 clk_bus edge that follows, so a read takes two bus cycles from address to
 data. The chip leaves an idle cycle between a write and a read in either
 order, so the SRAM needs no turnaround of its own. The slacks of these
-budgets in run chip-final-4 are in the timing report, section 3.
+budgets in run release-1.0 are in the timing report, section 3.
 
 5 Ingress, egress and SPI
 =========================
@@ -193,7 +190,7 @@ The other port budgets are listed below. Every output drives 9.5 pF.
 
 rst_n and irq are asynchronous. The egress port carries one byte per
 eg_clk cycle, and the sustained workload keeps it 98.21% busy (run
-chip-final-4, sign-off bench).
+release-1.0, sign-off bench).
 
 6 Test mode and scan
 ====================
@@ -225,11 +222,11 @@ and egress data pads. A test is run as listed below.
      - Lower rst_n before lowering test_mode. scan_en must never be high
        while test_mode is low.
 
-The chains of run chip-final-4 are listed below, with the cycles that the
+The chains of run release-1.0 are listed below, with the cycles that the
 scan flush simulation needed to return a pattern. Chains 0 to 2 end in a
 copy unit's own chain of 812 flip-flops. A chain returns one cycle sooner
 than its length for each run of falling-edge flip-flops that follows a
-rising-edge one, so chains 4, 5 and 7 return one cycle early.
+rising-edge one, so chains 3, 4 and 7 return one cycle early.
 
 .. list-table::
    :header-rows: 1
@@ -246,44 +243,44 @@ rising-edge one, so chains 4, 5 and 7 return one cycle early.
      - clk_core
      - ig_data[0] (3)
      - eg_data[0] (29)
-     - 1,139
+     - 1,143
      - 0
-     - 1,139
+     - 1,143
    * - 1
      - clk_core
      - ig_data[1] (4)
      - eg_data[1] (30)
-     - 1,139
+     - 1,143
      - 0
-     - 1,139
+     - 1,143
    * - 2
      - clk_core
      - ig_data[2] (5)
      - eg_data[2] (31)
-     - 1,139
+     - 1,143
      - 0
-     - 1,139
+     - 1,143
    * - 3
      - clk_core
      - ig_data[3] (6)
      - eg_data[3] (32)
-     - 1,139
-     - 0
-     - 1,139
+     - 1,143
+     - 2
+     - 1,142
    * - 4
      - clk_core
      - ig_data[4] (7)
      - eg_data[4] (33)
-     - 1,139
-     - 3
-     - 1,138
+     - 1,143
+     - 14
+     - 1,142
    * - 5
      - clk_core
      - ig_data[5] (8)
      - eg_data[5] (34)
-     - 1,137
-     - 10
-     - 1,136
+     - 1,140
+     - 0
+     - 1,140
    * - 6
      - ig_clk
      - ig_data[6] (9)
@@ -299,63 +296,71 @@ rising-edge one, so chains 4, 5 and 7 return one cycle early.
      - 16
      - 62
 
-The chains hold 4,734 scan flip-flops in all. A full load at 25 MHz takes
-1,139 cycles, or 45.6 us. The SPI arming flip-flop (clocked by spi_cs_n),
-the sensor and the SRAMs are outside the chains. The SRAMs' BIST ports are
+The chains hold 7,193 flip-flops, 4,757 of the chip and 2,436 of the three
+copy units. A full load at 25 MHz takes 1,143 cycles, or 45.7 us. The SPI
+arming flip-flop (clocked by spi_cs_n), the sensor and the SRAMs are outside
+the chains. The SRAMs' BIST ports are
 tied off in the design, so the SRAMs are tested neither through scan nor
 by BIST.
 
 7 Known risks
 =============
 
-The requirements name four risks. The figures that close each one or keep
-it open are listed below. They come from run chip-final-4 (commit a23c054)
-and from its sign-off bench on RTL.
+The requirements name four risks. The figures that close each one are
+given below. They come from run release-1.0 (commit 0c07331) and its
+sign-off bench on RTL, except where another run is named.
 
 7.1 Slot strips and routing over them
 -------------------------------------
 
 The eight slot SRAM strips block Metal1 to Metal4, so the crossbar and the
-copy units' buses must pass over them on Metal5 or around them. In run
-chip-final-4 the final global route has no overflow on any layer, with
-Metal2 at 16.7%, Metal3 at 20.2% and Metal4 at 9.3% of their resources. The
-detailed route has 0 router violations, 0 opens and 0 shorts, and antenna
-rules pass. The KLayout deck passes every rule but three density rules:
-M2.j (global Metal2 density under 35%) and M2Fil.h and M3Fil.h in 4 windows
-of 800 um over the copy unit column. The routing risk is closed, and DRC
-stays open on density until the later fill (e06bc16) is in a signed-off
-layout.
+copy units' buses must pass over them on Metal5 or around them. The
+global route of the release layout, made in the build of run chip-final-6
+that release-1.0 continues, has no overflow on any layer, with Metal2 at
+17.34%, Metal3 at 23.56% and Metal4 at 10.23% of their resources. In run
+release-1.0 the detailed route has 0 router violations, 0 opens and 0
+shorts, and antenna rules pass. With the fill of e06bc16 the KLayout deck
+passes every rule, the density rules included (Metal2 at 36.91% against
+the 35% minimum). The column between the copy units and the slot columns
+stays congested, and a few nets detour around it. The fix stage buffers
+those that break a slew or load limit beside their drivers. The risk is
+closed.
 
 7.2 Crossbar buses and the 5-cycle history latency
 --------------------------------------------------
 
 The history read pipeline uses 4 of the 5 cycles that the requirements
 allow (``HR_LATENCY`` = 3) and keeps the fifth for a wire stage. In run
-chip-final-4 the only setup failure is on this bus. Slot 3's SRAM read data
-reaches its crossbar read register 0.062 ns late at func, slow (2 endpoints,
-TNS -0.097 ns), because the clock net repair put four buffers into that
-SRAM's own clock chain and clocked it 0.85 ns after the capturing
-registers. The flow now leaves those chains alone (76cdc62), which is not
-yet in a layout. The risk stays open.
+release-1.0 every path of the bus meets setup. The least slack is +1.570 ns
+at func, slow, from slot 7's SRAM read data into its crossbar read register
+(``u_core.u_xbar.g_slot[7].read_word[9]_reg``). Slot 3's read data, which
+was 0.062 ns late in run chip-final-4, now has +2.018 ns. In that run the
+clock net repair had put four buffers into the SRAM's clock chain, so the
+SRAM was clocked 0.85 ns after the capturing registers. The flow takes such
+buffers out again (76cdc62), and in the release the SRAM is clocked at 4.43
+ns and its read register at 4.88 ns. The risk is closed.
 
-The latency of every history read of a copy unit is asserted in the
-gating build of the chip testbench, which counts it at the copy unit's
-port as the verification record defines in section 1.2. Each read must
-return ``HR_LATENCY`` cycles after its request. The largest latency seen is 3 core cycles, in every run that reads history, which is
-4 cycles from the copy unit's issue register to its input register
-against the 5 allowed. The largest read count comes from the workload
-run, 37,649 reads of which 13,183 were timed, and the same figure holds
-with egress back-pressure. Over the sixteen runs of ``make bench-gating``
-on commit bebaa06 the monitor saw 133,658 reads, of which 44,397 were
-timed. A read that repeats the word already on hr_data cannot be timed.
-With one more register on the crossbar's read return the monitor reports
-4 cycles and fails the run (``make bench-latency-bad``).
+The latency of every history read of a copy unit is asserted in the gating
+build of the chip testbench, which counts it at the copy unit's port as the
+verification record defines in section 1.2. Each read must return
+``HR_LATENCY`` cycles after its request. The largest latency seen is 3 core
+cycles, in every run that reads history, which is 4 cycles from the copy
+unit's issue register to its input register against the 5 allowed. The
+largest read count comes from the workload run, 37,649 reads of which 13,183
+were timed, and the same figure holds with egress back-pressure. Over the
+sixteen runs of ``make bench-gating`` on commit bebaa06 the monitor saw
+133,658 reads, of which 44,397 were timed. Release 1.0 keeps the RTL and
+testbench of that commit unchanged. The gating build is not part of ``make
+signoff``, so it did not run in run release-1.0. A read that repeats the
+word already on hr_data cannot be timed. With one more register on the
+crossbar's read return the monitor reports 4 cycles and fails the run
+(``make bench-latency-bad``).
 
 This covers the RTL in Verilator with zero-delay models of the SRAMs and
 clock gates. No netlist has been run with the monitor, and the spill/fill
 engine's reads are not watched. The figure shows the cycle count of the
 pipeline. It does not show that the buses meet their clock, which only
-static timing shows, and the setup miss above is in that part.
+static timing shows, as above.
 
 7.3 Short-offset copy loop
 --------------------------
@@ -386,25 +391,26 @@ run of the sign-off bench printed the FIGURE lines listed below.
 
 These runs decode literal runs, so they show one byte per cycle through the
 unit's output path but do not exercise a short-offset copy at full rate. No
-run measures the rate of such a copy. In the copy unit's own sign-off the
-worst setup into the window registers is +3.020 ns at slow (from
-``ring_read[1]_reg`` to ``window[0][3]_reg``), and the unit's worst late
-slack is +0.152 ns at an output. The loop meets its single cycle with
+run measures the rate of such a copy. In the copy unit's own sign-off of run
+release-1.0 the worst setup into the window registers is +3.020 ns at slow
+(from ``ring_read[1]_reg`` to ``window[0][3]_reg``), and the unit's worst
+late slack is +0.152 ns at an output. The loop meets its single cycle with
 margin, and its rate is measured only for literals.
 
 7.4 Gate enables near the clock root
 ------------------------------------
 
 The idle limit needs clock gates near the root, whose enables share timing
-with the scheduler and the crossbar. In run chip-final-4 every enable of
-the ten gates at the root meets setup and hold at every corner of func. The
-least setup slack is +2.082 ns (``u_core.g_copy_gate[0]``, from
-``u_core.u_clkrst.engine_sync_reg``, slow), and the least hold slack is
-+0.454 ns (``u_core.u_gate_ingress``, fast). The enable timing is closed.
-The idle figure is not. Idle standard-cell power is 5.043 mW, or 26.4% of
-the full load's 19.067 mW at typical, against 15%. The gating unit
-``lzs_root`` (81452e1), which moves the gates to the root region, is not in
-a layout yet, so the risk stays open.
+with the scheduler and the crossbar. The gating unit ``lzs_root``
+(81452e1) places these gates in the root region. In run release-1.0 every
+enable of the twelve gates near the root, the bus gate in
+``u_core.u_clkrst`` and eleven gates in ``u_core.u_root``, meets setup and
+hold at every corner of func (timing report, section 5). The least setup
+slack is +5.392 ns (``u_core.u_root.u_gate_control``, from
+``u_core.u_root.control_enable_reg``, slow), and the least hold slack is
++0.091 ns (``u_core.u_root.u_gate_west``, fast). Idle standard-cell power is
+2.342 mW, or 12.2% of the full load's 19.240 mW at typical, against 15%
+(power report, section 2). The risk is closed.
 
 8 Open items
 ============
@@ -412,9 +418,10 @@ a layout yet, so the risk stays open.
 Release 1.0 (commit 0c07331, run release-1.0) is signed off: ``make
 signoff`` ended SIGNOFF PASS at both levels with every own script passing,
 and signoff/pending holds no row. The pending list, not this section, is
-the record of open sign-off items. Sections 1 to 7 still quote the figures
-of run chip-final-4 where they name it; the figures of the release run are
-in the timing report, the power report and runs/release-1.0.rst.
+the record of open sign-off items. Sections 1 to 7 quote run release-1.0
+except where another run or commit is named, and the run's full figures
+are in the timing report, the power report and
+runs/release-1.0.rst.
 
 Open outside the sign-off checks:
 
@@ -426,7 +433,8 @@ Open outside the sign-off checks:
      - State
    * - sensor supplies
      - AVDD and AVSS reach the sensor through the analog pads' padres
-       pin, about 587 ohm in series (doc/sensor.rst)
+       pin, about 587 ohm in series. The pad pin's core-side port has no
+       series resistor and is not used yet (doc/sensor.rst, section 3)
    * - root gate mutants
      - two mutants that hold a root gate open survive; a gate stuck open
        changes power, not function
