@@ -18,49 +18,24 @@
     "sync": false
   },
   "bench": {
-    "top": "sweetgale_tb",
+    "top": "lzs_copy_tb",
     "files": [
-      "rtl/lzs_sync.sv",
-      "rtl/lzs_clkgate.sv",
-      "rtl/lzs_clkmux.sv",
-      "rtl/lzs_sram_2p.sv",
-      "rtl/lzs_afifo.sv",
-      "rtl/lzs_clkrst.sv",
-      "rtl/lzs_spi.sv",
-      "rtl/lzs_regs.sv",
-      "rtl/lzs_sensor_ctl.sv",
-      "rtl/lzs_ingress.sv",
-      "rtl/lzs_ibread.sv",
-      "rtl/lzs_xbar.sv",
-      "rtl/lzs_sched.sv",
-      "rtl/lzs_spill.sv",
-      "rtl/lzs_reorder.sv",
-      "rtl/lzs_egress.sv",
-      "rtl/lzs_core.sv",
-      "rtl/sweetgale.sv",
-      "tb/history_sram.sv",
-      "tb/sweetgale_tb.sv"
+      "tests/copy/lzs_copy_tb.sv"
     ],
-    "inc": [],
-    "data": [
-      "tests/cases/*.hex"
-    ],
-    "instance": "dut.u_core.g_copy[0].u_copy",
     "plusargs": [
-      "+test=workload",
-      "+test=rst_ingress",
-      "+test=rst_core",
-      "+test=rst_egress",
-      "+test=rst_chip",
-      "+test=errors",
-      "+test=ordering",
-      "+test=testmode",
-      "+test=rate",
-      "+test=regs",
-      "+test=mix",
-      "+test=slots"
-    ],
-    "seconds": 10
+      "+case=tokens +seed=1",
+      "+case=tokens +seed=2 +grant=30 +ready=40",
+      "+case=errors +seed=3",
+      "+case=errors +seed=4 +grant=10 +wait=1000",
+      "+case=near +seed=5 +ready=50",
+      "+case=full +seed=6",
+      "+case=full +seed=7 +grant=70 +ready=60",
+      "+case=window +seed=8 +grant=60 +ready=60",
+      "+case=resets +seed=9",
+      "+case=resets +seed=10 +grant=5 +wait=1000 +ready=50",
+      "+case=mix +seed=11 +grant=60 +ready=70",
+      "+case=mix +seed=12 +grant=20 +wait=1000 +ready=20"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/lzs_model.py",

@@ -392,10 +392,15 @@ is not repeated on the netlists.
 =====================
 
 ``lzs_copy`` has a testbench of its own, ``tests/copy/lzs_copy_tb.sv``,
-which drives one unit at its ports. It is registered as the extra bench of
-the unit's sign-off configuration (``[[extra_bench]]`` in
-``signoff/lzs_copy.toml``), so it counts towards the unit's coverage and
-mutants. ``make copytb`` runs its twelve runs. The neighbours of the unit
+which drives one unit at its ports. It is the bench of the unit's sign-off
+(``bench`` in ``designs/lzs_copy.json``), so its twelve runs give the
+unit's coverage, mutants, netlist simulation and power. Sign-off counts
+no extra bench at a release, and the chip bench alone caught only 25 of
+the unit's 30 mutants, so the unit bench replaced it there. The power of
+the first run (tokens, seed 1) keeps the unit busy without back-pressure,
+so the chip's power, which counts each copy unit at its own sign-off's
+figure, is an upper bound for the copy units. ``make copytb`` runs the
+twelve runs. The neighbours of the unit
 are behavioural models, listed below.
 
 .. list-table::
@@ -788,8 +793,9 @@ issued.
 The code coverage of the testbench runs is listed below. The chip figures
 come from ``signoff run signoff/sweetgale.toml --only
 lock,design,bench,coverage`` on the RTL and bench of commit a338315, and
-the copy unit's from its full sign-off, where the unit bench adds to the
-chip bench.
+the copy unit's from its full sign-off with the unit bench alone, which
+reaches the same lines and branches as the unit bench and chip bench
+together did.
 
 .. list-table::
    :header-rows: 1
@@ -923,9 +929,10 @@ so an idle slot always exists.
 6.2 Copy unit
 -------------
 
-``signoff run signoff/lzs_copy.toml`` runs the chip bench and the unit
-bench on each of the copy unit's mutants. The result is listed below, with
-what the chip bench alone catches.
+``signoff run signoff/lzs_copy.toml`` runs the unit bench on each of the
+copy unit's mutants. The result is listed below, with what the chip bench
+alone caught when it was the unit's bench (``signoff run --release`` on
+release 1.0, which left the unit bench out).
 
 .. list-table::
    :header-rows: 1

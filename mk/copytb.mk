@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 COPYTB_DIR  := $(BUILD)/copybench
-COPYTB_TOML := signoff/lzs_copy.toml
+COPYTB_JSON := designs/lzs_copy.json
 COPYTB_SRC  := rtl/lzs_pkg.sv rtl/lzs_copy.sv tests/copy/lzs_copy_tb.sv
 
 .PHONY: copy-cases copytb-build copytb copytb-bad
@@ -18,9 +18,9 @@ copytb-build:
 	  --top-module lzs_copy_tb --Mdir $(COPYTB_DIR)/obj -o copytb $(COPYTB_SRC) > $(COPYTB_DIR)/build.log 2>&1 \
 	  || { grep -m 20 '%Error' $(COPYTB_DIR)/build.log; exit 1; }
 
-# The runs of the copy unit's extra bench in its sign-off configuration
+# The runs of the copy unit's sign-off bench
 copytb: copytb-build
-	@$(PYTHON) -c 'import tomllib; [print(run) for run in tomllib.load(open("$(COPYTB_TOML)", "rb"))["extra_bench"][0]["plusargs"]]' | \
+	@$(PYTHON) -c 'import json; [print(run) for run in json.load(open("$(COPYTB_JSON)"))["bench"]["plusargs"]]' | \
 	{ failed=0; while read -r args; do \
 	    name=$$(echo $$args | tr -c 'a-z0-9_=\n' '_'); \
 	    $(COPYTB_DIR)/obj/copytb $$args +period_ns=8.68 > $(COPYTB_DIR)/run.$$name.log 2>&1; \

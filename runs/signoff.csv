@@ -1,15 +1,4 @@
 name,figure,value
-lzs_copy,bench_egress_busy_pct,98.21
-lzs_copy,bench_idle_end_ns,2.38337e+06
-lzs_copy,bench_idle_start_ns,2.37837e+06
-lzs_copy,bench_load_end_ns,2.37235e+06
-lzs_copy,bench_load_start_ns,1.31035e+06
-lzs_copy,bench_miss_bus_cycles,4096
-lzs_copy,bench_miss_pct,25
-lzs_copy,bench_rate_egress_cycles,3620
-lzs_copy,bench_rate_latency_cycles,3664.1
-lzs_copy,bench_rate_release_cycles,1865.1
-lzs_copy,bench_rate_window_load_cycles,13.2
 lzs_copy,cell_area_um2,100220
 lzs_copy,core_area_um2,153600
 lzs_copy,die_area_um2,160400
@@ -17,7 +6,7 @@ lzs_copy,excepted_endpoints,0
 lzs_copy,exceptions,2
 lzs_copy,hold_slack_ns,0.051479
 lzs_copy,period_ns,8.68
-lzs_copy,power_mw,2.2739
+lzs_copy,power_mw,6.20575
 lzs_copy,setup_slack_ns,0.151777
 lzs_copy,synth_cells,4907
 lzs_copy,timed_endpoints,3624
