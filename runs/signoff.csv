@@ -30,7 +30,7 @@ sweetgale,exceptions,22
 sweetgale,hold_slack_ns,0.035681
 sweetgale,max_delays_ns,8.68
 sweetgale,period_ns,8.68
-sweetgale,power_mw,66.8141
+sweetgale,power_mw,78.6097
 sweetgale,setup_slack_ns,0.201205
 sweetgale,synth_cells,21772
 sweetgale,timed_endpoints,14086
