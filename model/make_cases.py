@@ -189,6 +189,10 @@ def resets(name, seed, trigger_at=8):
     if name == "rst_chip":
         for context in (240, 241):
             case.frame(context, 200, reset=True, flags=LATER, ratio=1.5)
+
+    # a short frame between two core resets on an idle chip
+    if name == "rst_core":
+        case.frame(242, 24, reset=True, flags=LATER, ratio=1.5)
     case.write()
 
 

@@ -999,6 +999,21 @@ module sweetgale_tb;
     expect_register(REG_STATUS, 16'h0007, 16'h0000, "after the core reset");
   endtask
 
+  // The host holds CTRL bit 1 until STATUS shows the core in reset. With no
+  // frame in the chip, the first STATUS read after the release must show it
+  // idle, which also needs the ingress release pointers back at zero.
+  task automatic idle_core_reset(string what);
+    spi_write(REG_CTRL, 16'h0002);
+    ig_quiet       = 1'b1;
+    bus_idle_check = 1'b1;
+    expect_register(REG_STATUS, 16'h0002, 16'h0002, {"STATUS during the core reset ", what});
+    bus_idle_check = 1'b0;
+    spi_quiet_ends = 1'b1;
+    spi_write(REG_CTRL, 16'h0000);
+    expect_register(REG_STATUS, 16'h000f, 16'h0008, {"STATUS right after the core reset ", what});
+    expect_register(REG_FRAMES_IN, 16'hffff, 16'h0000, {"FRAMES_IN after the core reset ", what});
+  endtask
+
   task automatic chip_reset_in_traffic();
     logic [15:0] value;
     wait_egress_of(trigger_frame, 120);
@@ -1089,6 +1104,20 @@ module sweetgale_tb;
       end
       default: check_counters(which);
     endcase
+
+    // Two core resets on an idle chip. Only the short frame between them
+    // releases ingress words, so the second reset finds the release
+    // pointers a few words above zero.
+    if (which == "rst_core") begin
+      idle_core_reset("on an idle chip");
+      later_phase = 1'b1;
+      send_frames(frame_count - 1, frame_count - 1);
+      check_all_delivered(200000.0);
+      #2000;
+      expect_register(REG_FRAMES_IN, 16'hffff, 16'h0001, "FRAMES_IN after the frame between the idle core resets");
+      idle_core_reset("after one short frame");
+    end
+
     if (which == "rst_chip") begin
       logic [15:0] value;
 
