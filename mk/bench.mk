@@ -24,7 +24,7 @@ BENCH_MACRO = views/lzs_sensor.v
 # Model and cases
 # -----------------------------------------------------------------------------
 
-.PHONY: model-test cases bench bench-build bench-signoff bench-gating bench-gating-bad bench-latency-bad
+.PHONY: model-test cases bench bench-build bench-signoff bench-gating bench-gating-bad bench-gating-open-bad bench-latency-bad
 
 model-test:
 	$(PYTHON) model/lzs_model.py selftest
@@ -103,6 +103,23 @@ bench-gating-bad:
 	@grep -q '^BENCH FAIL' $(GATING_BAD_DIR)/run.log \
 	  || { echo "bench did not fail on tests/cases/gating_bad.patch"; exit 1; }
 	@echo "bench-gating-bad: the gate monitor failed the patched design as it must"
+
+# The gate monitor must also report a gated clock that runs with its enable
+# low, which costs only power and loses no transfer.
+GATING_OPEN_DIR := $(BENCH_DIR)/gating_open
+
+bench-gating-open-bad:
+	rm -rf $(GATING_OPEN_DIR)
+	mkdir -p $(GATING_OPEN_DIR)
+	cp -r rtl $(GATING_OPEN_DIR)/rtl
+	patch -s -d $(GATING_OPEN_DIR) -p1 < tests/cases/gating_open.patch
+	$(call gating_build,$(GATING_OPEN_DIR),$(addprefix $(GATING_OPEN_DIR)/,$(BENCH_RTL)))
+	$(GATING_OPEN_DIR)/obj/bench +test=sleep +period_ns=8.68 > $(GATING_OPEN_DIR)/run.log 2>&1 || true
+	@grep -m 1 'ERROR gate monitor: spill clock ran at an edge with its enable at 0' $(GATING_OPEN_DIR)/run.log \
+	  || { echo "gate monitor reported nothing on tests/cases/gating_open.patch"; exit 1; }
+	@grep -q '^BENCH FAIL' $(GATING_OPEN_DIR)/run.log \
+	  || { echo "bench did not fail on tests/cases/gating_open.patch"; exit 1; }
+	@echo "bench-gating-open-bad: the gate monitor failed the patched design as it must"
 
 # The history latency monitor must report late reads when the crossbar's
 # read return has one register more than HR_LATENCY allows.

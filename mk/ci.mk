@@ -25,6 +25,7 @@ ci-function:
 	$(MAKE) -j1 copytb-bad
 	$(MAKE) -j1 bench-gating
 	$(MAKE) -j1 bench-gating-bad
+	$(MAKE) -j1 bench-gating-open-bad
 	$(MAKE) -j1 bench-latency-bad
 
 # ---- Four-state reset check, and its bad input ------------------------------

@@ -187,10 +187,38 @@ module gate_monitor;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Enables of the root gates
+  // ---------------------------------------------------------------------------
+
+  // Sampled in the low phase of clk_core, in which the gate latches are open,
+  // so each sample decides the next edge of its gated clock.
+  bit [CLOCKS-1:0] enabled         = '0;
+  bit              history_enabled = 1'b0;
+  bit              egress_enabled  = 1'b0;
+  bit              enables_seen    = 1'b0;
+
+  task automatic sample_enables();
+    enabled[CONTROL] = on(sweetgale_tb.dut.u_core.u_root.control_enable);
+    enabled[REORDER] = on(sweetgale_tb.dut.u_core.u_root.control_enable);
+    enabled[WEST]    = on(sweetgale_tb.dut.u_core.u_root.west_enable);
+    enabled[EAST]    = on(sweetgale_tb.dut.u_core.u_root.east_enable);
+    enabled[SPILL]   = on(sweetgale_tb.dut.u_core.u_root.spill_enable);
+    for (int unit = 0; unit < UNITS; unit++) enabled[1 + unit] = on(sweetgale_tb.dut.u_core.u_root.copy_enable[unit]);
+    history_enabled = on(sweetgale_tb.dut.u_core.u_root.history_enable);
+    egress_enabled  = on(sweetgale_tb.dut.u_core.u_root.control_enable);
+    enables_seen    = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Check at every root edge
   // ---------------------------------------------------------------------------
 
   bit active = 1'b0;
+
+  function automatic string edge_fault(bit enable);
+    if (enable) return "stopped at an edge with its enable at 1";
+    return "ran at an edge with its enable at 0";
+  endfunction
 
   initial begin
     string source;
@@ -203,8 +231,25 @@ module gate_monitor;
         bus_history   = 1'b0;
         bus_egress    = 1'b0;
         wake_deadline = 0;
+        enables_seen  = 1'b0;
         continue;
       end
+
+      // A gated clock passes exactly the edges that its enable allows. An
+      // extra edge costs only power, so no transfer check would see it.
+      if (enables_seen) begin
+        for (int index = 0; index < CLOCKS; index++) begin
+          if ((gated_edge_ns[index] == core_edge_ns) != enabled[index])
+            fail($sformatf("%s clock %s", clock_name(index), edge_fault(enabled[index])));
+        end
+        if (bus_edge_ns == core_edge_ns) begin
+          if ((history_edge_ns == bus_edge_ns) != history_enabled)
+            fail($sformatf("history clock %s", edge_fault(history_enabled)));
+          if ((egress_edge_ns == bus_edge_ns) != egress_enabled)
+            fail($sformatf("egress clock %s", edge_fault(egress_enabled)));
+        end
+      end
+      sample_enables();
 
       // the edge that ended this cycle against what the cycles before asked
       for (int index = 0; index < CLOCKS; index++) begin
