@@ -21,9 +21,10 @@ history read ports and the slot SRAMs. The sign-off bench takes twelve
 runs at most and may not reach inside the design, so these build apart
 with GATING_PROBES in ``make bench-gating``, which runs the twelve runs
 again with both monitors on, then the three gating runs and the workload
-under egress back-pressure. CI runs it with ``make bench-gating-bad`` and
-``make bench-latency-bad``. The gating build is therefore not part of
-sign-off's netlist simulation, coverage or mutants.
+under egress back-pressure. CI runs it with ``make bench-gating-bad``,
+``make bench-gating-open-bad`` and ``make bench-latency-bad``. The gating
+build is therefore not part of sign-off's netlist simulation, coverage or
+mutants.
 
 The expected egress of each run comes from the reference model
 ``model/lzs_model.py``, which decodes frames as the interface specification
@@ -65,8 +66,10 @@ The checks below are made in every run.
      - every frame that must leave does so within the run's time limit, and
        a watchdog ends a run that hangs
    * - clock gates
-     - no transfer is lost or repeated behind a stopped root clock, and a
-       wake source opens the control gate in time (section 1.1)
+     - no transfer is lost or repeated behind a stopped root clock, a
+       wake source opens the control gate in time, and every root gated
+       clock passes exactly the edges that its enable register allows
+       (section 1.1)
    * - history reads
      - every history read of a copy unit returns at its port in the cycle
        that ``HR_LATENCY`` sets, and no other word reaches the port
@@ -160,6 +163,20 @@ passes only when the monitor reports a lost transfer and the run ends with
 BENCH FAIL. Its first report is::
 
   ERROR gate monitor: reorder clock stopped at an edge that a beat into egress needs, at 7092.6 ns
+
+A gate that stays open loses no transfer and only costs power, so the
+transfer checks cannot see it. The monitor therefore also samples the
+enable registers of ``u_core.u_root`` in the low phase of clk_core, while
+the gate latches are open, and each gated clock must pass the next edge
+if and only if its enable was high. The control, reorder and copy, west,
+east and spill clocks are judged at every core edge, and the history and
+egress clocks (history_enable and control_enable) at every clk_bus edge.
+``make bench-gating-open-bad`` applies ``tests/cases/gating_open.patch``,
+which ties the enable pin of the spill gate high, runs sleep and passes
+only when the monitor reports the spill clock running with its enable low
+and the run ends with BENCH FAIL. Its first report is::
+
+  ERROR gate monitor: spill clock ran at an edge with its enable at 0, at 322.2 ns
 
 1.2 History latency monitor
 ---------------------------
@@ -290,7 +307,10 @@ beyond section 1 are listed below.
        Frames in flight may be dropped or cut but never changed. The first
        reads after the reset give FRAMES_IN of at most 1 and FRAMES_OUT and
        ERRORS of 0, and the counters then match the frames that arrived
-       after the reset.
+       after the reset. Two core resets on the idle chip follow, with one
+       17-byte frame (context 242, clear flag) between them. The first
+       STATUS read after each release must read 0x0008 (idle, no domain in
+       reset) and FRAMES_IN 0.
    * - rst_egress
      - an egress soft reset while a frame is 120 bytes into egress.
        eg_valid stays low during the reset, the cut frame does not leave
@@ -817,27 +837,169 @@ for the control logic.
 6.1 Chip
 --------
 
-``signoff run signoff/sweetgale.toml --only mutants -j 6`` on the RTL of
-commit 85c1a5d gives the result listed below. Beside the twelve runs it
-uses the misses run, a second bench of the same testbench
-(``[[extra_bench]]`` with ``+test=misses``). Both sets meet their bars.
+The release run (``make signoff`` on commit 0c07331, sign-off configuration
+``signoff/sweetgale.toml``) gives the result listed below. Beside the
+twelve runs the check uses the misses run, a second bench of the same
+testbench (``[[extra_bench]]`` with ``+test=misses``). A second bench does
+not count at a release, so the report also gives the share that the twelve
+runs catch alone. Two more control mutants (``lzs_copy.sv:129`` and
+``lzs_ibread.sv:107``) were proved equivalent and replaced, so the csv
+holds 22 control rows for the 20 counted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 22 20 26 14 18
 
    * - Set
      - Caught
+     - Twelve runs alone
      - Bar
      - Result
    * - all mutants
      - 26 of 30
+     - 25 of 30 (83.3%)
      - 26
      - passes
    * - control logic
      - 17 of 20
+     - 17 of 20 (85.0%)
      - 14
      - passes
+
+Only the misses run caught the mutant that holds bit 12 of MISSES at 0
+(``lzs_regs.sv:153``), so at a release the twelve runs alone would have
+missed the bar for all mutants by one. The survivors of that run, and what
+sees each of them now, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Line
+     - Mutation
+     - Outcome
+   * - ``lzs_ibread.sv:87``
+     - round-robin pointer of the ingress buffer read port cleared after a
+       cycle without requests
+     - survives. Only the grant order changes and no output pin changes.
+   * - ``lzs_root.sv:72``
+     - enable pin of the spill gate held at 1
+     - survives the sign-off bench. The gate monitor catches it in every
+       run of ``make bench-gating``.
+   * - ``lzs_sram_2p.sv:38``
+     - bit 16 of the write mask of reorder bank 2 held at 1
+     - survives. It writes only bytes past the end of a frame, which are
+       never read.
+   * - ``lzs_ingress.sv:409``
+     - ingress release follower (rel_word_follow) without reset
+     - caught by rst_core, which now resets the core on an idle chip
+   * - ``lzs_root.sv:107`` (control)
+     - copy term of the control gate's work flag held at 1
+     - survives the sign-off bench. The sleep and sleep_status runs of
+       ``make bench-gating`` catch it.
+   * - ``lzs_sched.sv:887`` (control)
+     - spill gate hold counter never reaches 0
+     - as ``lzs_root.sv:107``
+   * - ``lzs_sched.sv:877`` (control)
+     - copy gate hold counters never reach 0
+     - as ``lzs_root.sv:107``
+
+Each survivor was applied by hand to a copy of the RTL outside the
+repository and run there.
+
+The release follower steps one word per control clock edge toward the
+scheduler's release pointer and carries it into the ingress domain as a
+Gray count. Without its reset it keeps its count through a core reset,
+which clears the release pointer, and then steps on through 1,023 to 0,
+which takes up to 1,024 core cycles. Until it arrives the release flag
+holds STATUS bit 3 low on an idle chip. The mid-traffic core reset of
+rst_core lasts about 9 us, and the follower, which keeps stepping during
+the reset, arrived before the release, so the run passed. The run now ends
+with two core resets on the idle chip. Between them only one frame of 5
+ingress words is decoded, so the second reset finds the follower 5 words
+above zero. That reset lasts about 7 us, the follower is still short of
+zero at the release, and the first STATUS read after it must show the chip
+idle. On the changed RTL it fails with::
+
+  ERROR STATUS right after the core reset after one short frame: register 02 reads 0000, expected 0008 under mask 000f, at 211068.1 ns
+
+The four gate survivors only keep a root clock running. The registers
+behind a gate hold their values while their unit is idle, so only power
+changes. The three control survivors also keep the control clock from
+stopping (``lzs_sched.sv:887`` from the first miss on), so a chip that
+would be asleep acts on a wake source one
+clk_core cycle sooner (interface section 7.2). The interface specification
+gives only upper bounds for these delays, so no check at the pins may
+require the later cycle. The gating build watches the gating unit itself,
+and ``make bench-gating`` on each changed RTL gives the result listed
+below. Before the gate monitor checked edges against the enables, all
+sixteen runs passed with the spill gate held open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Line
+     - Runs that fail
+     - First report
+   * - ``lzs_root.sv:72``
+     - all sixteen
+     - ``ERROR gate monitor: spill clock ran at an edge with its enable at
+       0, at 322.2 ns`` (sleep)
+   * - ``lzs_root.sv:107``
+     - sleep, sleep_status
+     - ``ERROR a gate still open 20000 ns after the first frame, at
+       25607.0 ns`` (sleep). sleep_status ends on its watchdog.
+   * - ``lzs_sched.sv:887``
+     - sleep, sleep_status
+     - as ``lzs_root.sv:107``
+   * - ``lzs_sched.sv:877``
+     - sleep, sleep_status
+     - as ``lzs_root.sv:107``
+
+For ``lzs_ibread.sv:87`` and ``lzs_sram_2p.sv:38`` a copy of the
+testbench that prints every change of an output pin, eg_clk and hs_clk
+aside, ran the twelve runs on the unchanged RTL and on each mutant. The
+logs matched line for line, times included. The arbiter mutant does act
+inside the chip. Against the unchanged RTL, 65 changes of ib_grant differ
+in mix and 416 in workload, and rb_valid moves by a cycle twice in mix,
+but as in the unchanged design a waiting unit waits for at most the two
+others, and no byte leaves egress at another time. The interface
+specification fixes no decode latency, so no check at the pins can tell
+the orders apart. The
+mask mutant writes bit 16 only in the partial last word of a frame whose
+lane 2 is masked off, that is past the frame's last byte, and egress never
+reads past a frame's length.
+
+The run made for this record, ``signoff run signoff/sweetgale.toml --only
+mutants -j 2`` on commit 9a89841, whose RTL is that of 0c07331, draws the
+same mutants and gives the result listed below. It took 1,353 s, because
+every mutant that passes the twelve runs also runs the misses run to its
+end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 26 14 18
+
+   * - Set
+     - Caught
+     - Twelve runs alone
+     - Bar
+     - Result
+   * - all mutants
+     - 27 of 30
+     - 26 of 30 (86.7%)
+     - 26
+     - passes
+   * - control logic
+     - 17 of 20
+     - 17 of 20 (85.0%)
+     - 14
+     - passes
+
+rst_core catches ``lzs_ingress.sv:409`` with the report shown above, so the
+twelve runs alone now meet the bar for all mutants. The six other
+survivors of the release run survive again.
 
 The misses run applies a core reset and sends 4,100 frames. Each frame
 holds a header with the clear flag and an end marker alone, the contexts
@@ -846,73 +1008,22 @@ misses, the ninth and every later one spills the context of the frame
 eight before it, and no frame fills. MISSES must read 0x0FFF after 4,095
 frames and 0x1004 after 4,100, when FRAMES_IN and FRAMES_OUT read 0x1004
 and ERRORS 0. The mutant that holds bit 12 of MISSES at 0
-(``lzs_regs.sv:149``) fails it with the lost carry::
+(``lzs_regs.sv:153``) fails it with the lost carry::
 
-  ERROR MISSES after 4,100 misses: register 07 reads 0004, expected 1004 under mask ffff, at 91779435.7 ns
+  ERROR MISSES after 4,100 misses: register 07 reads 0004, expected 1004 under mask ffff, at 91491511.4 ns
 
 No legal traffic reaches 4,096 misses cheaply. Only rst_n and a core reset
 empty the slots, and both clear MISSES, so every miss after the first eight
 spills a slot for 1,024 bus cycles (2,048 core cycles). A frame with the
 clear flag skips the fill and clears its slot in 512 core cycles instead,
-which is the cheapest outcome of a miss. The 4,100 misses took 10,539,655
-core cycles, 2,570 per miss, or 91.5 ms of simulated time, and the run
-takes 45 to 60 s of wall time. That is too long for the twelve runs,
-which gate-level simulation repeats from four starts on two netlists, so
-the run stands in a bench of its own, which counts for coverage and
-mutants only. With it, the mutant check took 597 s at ``-j 6``, since
-the mutants that pass every other run also run it to its end. The run
-slows ig_clk to 2.5 MHz for the misses, and the SRAM model skips its read
-data delay in cycles without read data. Together they save about 29% of
-the simulation's instructions.
-
-The seven survivors and the reason each one goes unseen are listed below.
-Three of them are in control logic.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 26 50
-
-   * - Line
-     - Mutation
-     - Reason it survives
-   * - ``lzs_ibread.sv:87``
-     - round-robin pointer after an idle cycle
-     - only the grant order changes, and no output pin changes
-   * - ``lzs_sram_2p.sv:38``
-     - mask bit of reorder bank 2
-     - it writes lane 2 only in the partial last word of a frame, past the
-       frame's end, which is never read
-   * - ``lzs_clkgate.sv:13``
-     - test enable of the spill gate inverted
-     - the spill clock runs in every cycle. The registers of
-       ``lzs_spill`` keep their values in idle, so only power changes.
-   * - ``lzs_sched.sv:360``
-     - dispatch choice between queue entries 5 and 7
-     - when both are ready and entry 6 is not, entry 7 starts first. In
-       every case found, older frames then hold units, and their egress
-       hides the later start of entry 5.
-   * - ``lzs_sched.sv:827`` (control)
-     - first context byte after idle
-     - the byte leaves one eg_clk cycle later, and no latency is specified
-   * - ``lzs_sched.sv:875`` (control)
-     - hold counter of a copy unit's clock gate
-     - it only keeps the gate open longer
-   * - ``lzs_sched.sv:885`` (control)
-     - hold counter of the spill clock gate
-     - it only keeps the gate open longer
-
-Stronger tests were looked for at the pins, which are all the testbench
-may check. A copy of the testbench that logs every change of an output pin
-ran each survivor in the twelve runs, and ``lzs_ibread.sv:87`` and
-``lzs_sched.sv:360`` also in eight random cases of 90 frames over 6 to 20
-contexts. Every log matched that of the unchanged design, except for
-``lzs_sched.sv:827``, where the context byte moved by one eg_clk cycle. A
-directed case for ``lzs_sched.sv:360`` holds all three units with older
-frames of 2,048 bytes while entries 5 and 7 become ready. Entry 5 then
-starts about 150 core cycles later, while about 10,000 core cycles of
-egress of the older frames still come before it, so no pin changes. The
-specification gives no latency for the context byte, for a dispatch or
-for a clock gate, so no test was added for these seven survivors.
+which is the cheapest outcome of a miss. The 4,100 misses take 10,539,678
+core cycles, 2,571 per miss, or 91.5 ms of simulated time, and the run
+took 119 to 146 s of wall time in the mutant check at ``-j 2``. That is
+too long for the twelve runs, which gate-level simulation repeats from four
+starts on two netlists, so the run stands in a bench of its own, which
+counts for coverage and mutants only. The run slows ig_clk to 2.5 MHz for the misses, and the SRAM
+model skips its read data delay in cycles without read data. Together they
+save about 29% of the simulation's instructions.
 
 The figures are from the RTL with the idle clock enables of the scheduler,
 crossbar and register file. The victim search of the unchanged design never
@@ -1092,6 +1203,14 @@ and ``make xcheck-bad`` pass. Coverage and mutants were run as above. The
 models of the slot protocol pass (``make model``). No netlist of the chip
 has been simulated, and the idle power figure has not been measured.
 
+On commit 9a89841, which adds the idle core resets of rst_core and the
+edge check of the gate monitor to the release's testbench, ``make bench``
+and ``make bench-gating`` pass on the unchanged RTL, ``make
+bench-gating-open-bad`` fails the patched design as it must, and the
+mutant check gives the figures of section 6.1. The new rst_core steps have
+not been run on the netlists or in coverage, and the misses run has not
+been repeated with the new gate monitor check.
+
 CI (``mk/ci.mk``) runs on every landing the checks listed below.
 
 .. list-table::
@@ -1103,7 +1222,8 @@ CI (``mk/ci.mk``) runs on every landing the checks listed below.
    * - chip
      - sign-off lock, design, bench, coverage and mutants. The gating
        build with both monitors (``make bench-gating``) and its bad cases
-       (``make bench-gating-bad``, ``make bench-latency-bad``). Synthesis,
+       (``make bench-gating-bad``, ``make bench-gating-open-bad``,
+       ``make bench-latency-bad``). Synthesis,
        floorplan and grid, then ``signoff run --early`` on the grid
        database and ``scripts/check_floorplan.py``.
    * - ``lzs_copy``
