@@ -194,5 +194,16 @@ record of its own in this folder.
      - 0
      - 53.2% (own check)
 
+   * - release-1.1
+     - both
+     - e8808e9 (``make signoff`` from an empty build folder), 4fa0277 (``signoff run --release``)
+     - layout equal to release-1.0's byte for byte; both levels SIGNOFF PASS at the release bars
+     - +0.201
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 53.2% (own check)
+
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

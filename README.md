@@ -15,79 +15,81 @@ and registers are in doc/interface.rst.
 
 ![Routed chip (run release-1.0)](runs/release-1.0.png)
 
-The picture shows the routed chip of run release-1.0 (runs/release-1.0.rst,
-layout built with the scripts of 98ca700, signed off on commit 0c07331):
-3,560 x 2,600 um, the two slot columns west and east, the ingress buffer in
-the northwest, the three copy units in the centre column, the reorder SRAMs
-along the south and the sensor in the southeast corner. The global
-router's congestion map of the same layout is
+The picture shows the routed chip of run release-1.0 (runs/release-1.0.rst),
+whose layout run release-1.1 built again from an empty folder, equal byte
+for byte (runs/release-1.1.rst): 3,560 x 2,600 um, the two slot columns
+west and east, the ingress buffer in the northwest, the three copy units in
+the centre column, the reorder SRAMs along the south and the sensor in the
+southeast corner. The global router's congestion map of the same layout is
 runs/release-1.0-congestion.png, the static drop maps of VDD and VSS are
 runs/release-1.0-ir-vdd.png and runs/release-1.0-ir-vss.png, and the routed
 copy unit is in runs/copy-route-1.png.
 
 ## Status
 
-Release 1.0 is commit 0c07331. `make signoff` ran as one sequence in a
-clean clone of that commit (run release-1.0, runs/release-1.0.rst) and
-ended with every step passing:
+Release 1.1 is commit 4fa0277 (run release-1.1, runs/release-1.1.rst). Its
+layout was built from an empty build folder by following this README, and
+it is signed off at the release bars:
 
-- lzs_copy: SIGNOFF PASS (28 checks passed; frozen, macros, rebuilt,
-  levels, goals and faults not applicable);
-- sweetgale: SIGNOFF PASS (31 checks passed; frozen, rebuilt and faults
-  not applicable), DRC with density rules, LVS, gatesim, IR drop and the
-  record check included;
-- the own scripts: floorplan check, scan flush of all 8 chains, the
+- The rebuild. `make signoff THREADS=14` in a clean clone of e8808e9 with
+  no build folder ran both levels from synthesis to GDS and then sign-off
+  and the own scripts, in one sequence of 5 hours 30 minutes. Every database,
+  netlist, DEF, SPEF and GDS equals release 1.0's, byte for byte apart from
+  time stamps, since each flow stage runs at a pinned thread count. Its
+  verdicts: lzs_copy SIGNOFF PASS (27 passed), sweetgale
+  SIGNOFF PASS (31 passed, DRC with density rules, LVS, gatesim, IR drop
+  and the record check among them).
+- The release bars. `signoff run --release` at 4fa0277 on the rebuilt
+  layout: lzs_copy SIGNOFF PASS (28 passed), sweetgale SIGNOFF PASS (31
+  passed), the lock and record checks included.
+- The own scripts of that `make signoff`: floorplan check, scan flush of all 8 chains, the
   four-state reset check, flat timing, utilization (53.2%), gate workload,
-  idle power (12.2% of full load) and clock skew, each with its bad case
-  failing as it must.
+  idle power (12.2% of full load) and clock skew all pass, each with its
+  bad case failing as it must.
 
-signoff/pending holds no row. How that run was made, and what it did not
-cover, is stated plainly in runs/release-1.0.rst section 6:
+4fa0277 differs from e8808e9 only in benches, sign-off configuration and
+records, so the rebuilt layout is its layout. Release 1.0 (0c07331) failed
+the release bars on mutants: a release counts no extra bench, and the copy
+unit's own bench and the chip's misses run were both extra benches. The
+copy unit is now signed off on its own bench, and the chip's rst_core run
+catches one more mutant (runs/release-1.1.rst section 3). signoff/pending
+holds no row.
 
-- The clean clone's build folder was the one that had built the layout,
-  so `make` found every stage up to date by its input hashes and ran only
-  the sign-off and the own scripts. The stages up to eco were last built
-  on an empty folder in run chip-final-6 with scripts whose hashes are
-  unchanged; the new fix stage, finish and GDS were built in this round
-  with the scripts of 98ca700, which 0c07331 holds unchanged. A rebuild of
-  the release commit from an empty build folder was not run; it takes
-  about five hours on this machine.
-- `signoff run --release` was started and stopped before it finished.
-
-The last violations of chip-final-6 (setup -0.168 ns on one endpoint, 16
-pins over the slew limit, 19 over the load limit and 4 register clock pins
-over the 150 ps clock slew limit at typ) are fixed by a scripted stage on
-the routed database, flow/fix.tcl (`make fix`, 5_5_fix.odb): each net over
-a Liberty slew or load limit gets a buffer beside its driver, and each
-clock net whose register clock pins read a slow edge gets a clock buffer
-beside them, since the global router takes such nets round the congested
-centre column. The cause, the edits and the before-and-after figures are
-in runs/release-1.0.rst.
+The last violations of chip-final-6 are fixed by a scripted stage on the
+routed database, flow/fix.tcl (`make fix`, 5_5_fix.odb): each net over a
+Liberty slew or load limit gets a buffer beside its driver, and each clock
+net whose register clock pins read a slow edge gets a clock buffer beside
+them, since the global router takes such nets round the congested centre
+column (runs/release-1.0.rst).
 
 One item is not a sign-off check and stays open: the sensor's AVDD and
 AVSS reach it through the analog pads' padres pin, which has about 587 ohm
-in series (doc/sensor.rst).
+in series. The pad pin's core-side port, which has no resistor, is the
+connection for a later layout (doc/sensor.rst section 3).
 
-The hand-off scripts ran on the release layout: `make handoff`
-(doc/handoff_manifest.rst), `make pads` (doc/pads.rst, doc/bonding.png),
-`make sensor-check` and `make reports` (doc/timing_report.rst,
-doc/power_report.rst); runs/release-1.0.rst says which of them passed.
+The hand-off of the release is doc/handoff_manifest.rst (`make handoff
+RUN=release-1.1`). The pad list, bonding diagram and sensor check
+(doc/pads.rst, doc/bonding.png, `make sensor-check`) and the timing and
+power reports (doc/timing_report.rst,
+doc/power_report.rst, `make reports RUN=release-1.1`) come from the same
+layout; the reports and the drop maps runs/release-1.1-ir-vdd.png and
+-vss.png from the release-bar sign-off of 4fa0277.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
 | RTL, all units, chip top with 92 pads | frozen at fe4b3c6, four changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9); bench and gating runs pass |
-| Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs) | pass; coverage 99.1% of lines, 98.1% of branches (release-1.0 sign-off), in CI |
+| Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.1% of lines, 98.1% of branches, copy unit 98.7%, 98.8% (release-1.1), in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
-| Copy unit to GDS and sign-off | SIGNOFF PASS (release-1.0, 0c07331; the same in chip-final-5 and -6) |
+| Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.1, 4fa0277); SIGNOFF PASS in the rebuild's `make signoff` (e8808e9) and in release-1.0 |
 | Chip clock tree, global and detailed route | done (runs chip-route-2 to release-1.0): no overflow, 0 router violations, LVS passes |
 | Chip eco and fix stages on the routed database | done: five eco sessions, then one fix round (20 signal nets and 2 clock nets buffered); release-1.0 meets setup and hold in both modes at every corner |
 | Chip fill, GDS with seal ring | done; DRC passes on release-1.0, density rules included |
-| Chip sign-off | SIGNOFF PASS in `make signoff` from a clean clone of 0c07331 (release-1.0); earlier full runs on chip-final-2, -3, -4 and -6 |
-| Scan shift through every chain | passes on the final netlists of release-1.0 (all 8 chains; chains 0 to 5 hold 1,140 to 1,143 flops each), bad cases fail |
-| Utilization | 53.2% on release-1.0 by the own check (target 53%) |
-| Flat timing, idle power, clock skew | release-1.0: all pass (flat setup +0.201 ns, hold +0.019 ns; idle 12.2% of full load, limit 15%); each bad case fails as it must |
+| Chip sign-off | SIGNOFF PASS at the release bars (release-1.1, 4fa0277); SIGNOFF PASS in the rebuild from an empty folder (e8808e9); SIGNOFF PASS in release-1.0; earlier full runs on chip-final-2, -3, -4 and -6 |
+| Scan shift through every chain | passes on the final netlists of release-1.1 (all 8 chains; chains 0 to 5 hold 1,140 to 1,143 flops each), bad cases fail |
+| Utilization | 53.2% on release-1.1 by the own check (target 53%) |
+| Flat timing, idle power, clock skew | release-1.1: all pass (flat setup +0.201 ns, hold +0.019 ns; idle 12.2% of full load, limit 15%); each bad case fails as it must |
 
 ## Targets and results
 
@@ -96,20 +98,20 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip +0.201 ns (func), +2.076 ns (shift); both signed off | release-1.0, 0c07331 |
-| Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.036 ns by sign-off (func, fast), +0.019 ns flat (own check), +0.040 ns (shift, fast) | release-1.0, 0c07331 |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip +0.201 ns (func), +2.076 ns (shift); both signed off at the release bars | release-1.1, 4fa0277 (layout equal to release-1.0's) |
+| Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.036 ns by sign-off (func, fast), +0.019 ns flat (own check), +0.040 ns (shift, fast) | release-1.1, 4fa0277 |
 | Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 |
 | One miss in four | 25.00% | bench workload, 529c4f7 |
 | At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, 529c4f7 |
-| About 31,000 cells, COPY_UNITS 3 to 5 | 33,186 cells over all levels (19,527 top-level logic cells); COPY_UNITS = 3 | sign-off of release-1.0 |
-| Twelve SRAMs | 12 | release-1.0 |
+| About 31,000 cells, COPY_UNITS 3 to 5 | 33,186 cells over all levels (19,527 top-level logic cells); COPY_UNITS = 3 | sign-off of release-1.0 (the same layout as release-1.1) |
+| Twelve SRAMs | 12 | release-1.1 |
 | 53% core utilization, rectangular die | 53.2% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); 56.6% with the copy units' footprint | release-1.0 |
 | Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2 | release-1.0 |
-| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.017%; chip 0.275% on VDD (3.30 mV) and 0.230% on VSS (2.77 mV), maps runs/release-1.0-ir-vdd.png and -vss.png | sign-off of release-1.0 |
-| Idle power at most 15% of full load | 12.2%: 2.342 mW idle against 19.240 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.0 |
-| Total power on the workload | chip 66.8 mW (9.5 pF board load); copy unit 2.27 mW | sign-off of release-1.0 |
-| Coverage 90% of lines and branches | chip 99.1%, 98.1%; copy unit 98.7%, 98.8% | sign-off of release-1.0 |
-| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30, 17 of 20 (with the misses run); copy unit 30 of 30, 19 of 20 | sign-off of release-1.0 |
+| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.047% (VSS), 0.041% (VDD); chip 0.400% on VDD (4.80 mV) and 0.337% on VSS (4.04 mV) with each copy unit at its own bench's 6.206 mW; at release-1.0's 2.274 mW a copy unit the chip read 0.275% and 0.230% (maps runs/release-1.0-ir-vdd.png and -vss.png) | release-1.1 at the release bars |
+| Idle power at most 15% of full load | 12.2%: 2.342 mW idle against 19.240 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.1 |
+| Total power on the workload | chip 78.6 mW (9.5 pF board load) with each copy unit at the 6.206 mW of its own bench, an upper bound; 66.8 mW with the copy units' activity on the chip workload (release-1.0) | release-1.1 at the release bars |
+| Coverage 90% of lines and branches | chip 99.1%, 98.1%; copy unit 98.7%, 98.8% (own bench alone) | release-1.1 at the release bars |
+| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30 by the twelve runs alone, which is what a release counts (27 with the misses run), 17 of 20; copy unit 30 of 30, 19 of 20 | release-1.1 at the release bars |
 
 ## Building and testing
 
@@ -155,7 +157,7 @@ checks. To rebuild the release from a clean checkout:
     git clone <repository> sweetgale-lzs && cd sweetgale-lzs
     make signoff THREADS=14
 
-which takes about five and a half hours on 15 cores and needs about 20 GB
+which took 5 hours 30 minutes on 15 cores (run release-1.1) and needs about 5 GB
 of disk in build/.
 
 ## Tools
