@@ -415,13 +415,17 @@ slack is +5.392 ns (``u_core.u_root.u_gate_control``, from
 8 Open items
 ============
 
-Release 1.0 (commit 0c07331, run release-1.0) is signed off: ``make
-signoff`` ended SIGNOFF PASS at both levels with every own script passing,
-and signoff/pending holds no row. The pending list, not this section, is
-the record of open sign-off items. Sections 1 to 7 quote run release-1.0
-except where another run or commit is named, and the run's full figures
-are in the timing report, the power report and
-runs/release-1.0.rst.
+Release 1.1 (commit 4fa0277, run release-1.1) is signed off at the
+release bars: ``signoff run --release`` ended SIGNOFF PASS at both levels,
+on a layout that ``make signoff`` built from an empty build folder and
+that equals release 1.0's byte for byte. signoff/pending holds no row. The
+pending list, not this section, is the record of open sign-off items.
+Sections 1 to 7 quote run release-1.0, whose layout release 1.1 keeps,
+except where another run or commit is named. The power report and the
+drop figures of release 1.1 count each copy unit at the power of its own
+bench (6.206 mW), so the chip reads 78.6 mW against 66.8 mW in release
+1.0. The full figures are in the timing report, the power report,
+runs/release-1.0.rst and runs/release-1.1.rst.
 
 Open outside the sign-off checks:
 
@@ -436,5 +440,6 @@ Open outside the sign-off checks:
        pin, about 587 ohm in series. The pad pin's core-side port has no
        series resistor and is not used yet (doc/sensor.rst, section 3)
    * - root gate mutants
-     - two mutants that hold a root gate open survive; a gate stuck open
-       changes power, not function
+     - four mutants that hold a root gate open survive the sign-off bench;
+       a gate stuck open changes power, not function. The gate monitor of
+       ``make bench-gating`` catches all four
