@@ -1037,6 +1037,11 @@ fails. A miss is taken only while no spill or fill runs, and with a queue
 of 8 and 8 slots at most seven slots are then held by other queued frames,
 so an idle slot always exists.
 
+``signoff run signoff/sweetgale.toml --release`` on commit 4fa0277 (run
+release-1.1), which counts the twelve runs alone, caught 26 of 30 (86.7%,
+bar 85%) and 17 of 20 in control logic, with the same survivors as the
+mutant check above, ``lzs_regs.sv:153`` added.
+
 6.2 Copy unit
 -------------
 
