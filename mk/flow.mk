@@ -60,14 +60,17 @@ views:     $(LEVEL_BUILD)/views/stamp
 
 # ---- Hardened blocks --------------------------------------------------------
 
+# A block is always built in its own folder, whatever build folder the
+# level's own call was given.
+
 block-views:
 	@for block in $(BLOCKS_$(LEVEL)); do \
-	  $(MAKE) --no-print-directory views LEVEL=$$block || exit 1; \
+	  $(MAKE) --no-print-directory views LEVEL=$$block LEVEL_BUILD=$(BUILD)/$$block LEVEL_START= || exit 1; \
 	done
 
 block-gds:
 	@for block in $(BLOCKS_$(LEVEL)); do \
-	  $(MAKE) --no-print-directory gds LEVEL=$$block || exit 1; \
+	  $(MAKE) --no-print-directory gds LEVEL=$$block LEVEL_BUILD=$(BUILD)/$$block LEVEL_START= || exit 1; \
 	done
 
 # ---- Stamps -----------------------------------------------------------------
@@ -99,8 +102,12 @@ $(STAMPS)/route.hash: $(LEVEL_BUILD)/5_2_grt.odb FORCE
 $(STAMPS)/eco.hash: $(LEVEL_BUILD)/5_3_route.odb FORCE
 	@$(STAMP) eco
 
+# A level that starts from another build's final database (LEVEL_START,
+# an ECO layout) gets its fix-stage database from mk/sensor_eco.mk.
+ifeq ($(LEVEL_START),)
 $(STAMPS)/fix.hash: $(LEVEL_BUILD)/5_4_eco.odb FORCE
 	@$(STAMP) fix
+endif
 
 $(STAMPS)/finish.hash: $(LEVEL_BUILD)/5_5_fix.odb FORCE
 	@$(STAMP) finish
@@ -212,6 +219,7 @@ $(LEVEL_BUILD)/5_4_eco.odb: $(STAMPS)/eco.hash
 FIX_RUN = $(OPENROAD_RUN) -log $(LOGS)/5_5_fix_$$round.log flow/fix.tcl >/dev/null \
 	  && $(LOG_CHECK) $(LOGS)/5_5_fix_$$round.log || { tail -20 $(LOGS)/5_5_fix_$$round.log; exit 1; }
 
+ifeq ($(LEVEL_START),)
 $(LEVEL_BUILD)/5_5_fix.odb: $(STAMPS)/fix.hash
 	@mkdir -p $(LEVEL_BUILD)/scratch
 	cp $(LEVEL_BUILD)/5_4_eco.odb $(LEVEL_BUILD)/5_5_fix_work.odb
@@ -226,6 +234,7 @@ $(LEVEL_BUILD)/5_5_fix.odb: $(STAMPS)/fix.hash
 	  [ -f $(LEVEL_BUILD)/scratch/fix_changed ] || break; \
 	done
 	mv $(LEVEL_BUILD)/5_5_fix_work.odb $@
+endif
 
 # The DEF, netlist and parasitics come with the final database.
 $(LEVEL_BUILD)/6_final.odb: $(STAMPS)/finish.hash

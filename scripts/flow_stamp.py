@@ -93,6 +93,12 @@ STAGES = {
         "previous": "6_final.def",
         "own":      ["EXTRA_GDS", "GDS_"],
     },
+    "sensor_eco": {
+        "scripts":  ["flow/common.tcl", "flow/sensor_eco.tcl"],
+        "config":   [],
+        "previous": None,
+        "own":      [],
+    },
     "views": {
         "scripts":  ["flow/common.tcl", "flow/views.tcl"],
         "config":   ["SDC", "EXTRA_LIBS"],
@@ -142,7 +148,7 @@ def sourced(path, level, seen):
         sourced(name.replace("$LEVEL", level).replace("${LEVEL}", level), level, seen)
 
 
-def stage_files(level, stage, build, config):
+def stage_files(level, stage, build, config, start=None):
     table = STAGES[stage]
     files = []
     for path in list(table["scripts"]) + [f"flow/{level}/{part}.tcl" for part in [stage] + table.get("parts", [])]:
@@ -157,6 +163,8 @@ def stage_files(level, stage, build, config):
             files.extend(json.load(handle)["files"])
     if table["previous"]:
         files.append(os.path.join(build, table["previous"]))
+    if start:
+        files.append(start)
     return files
 
 
@@ -197,6 +205,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--print", dest="variable", help="print a config variable instead")
+    parser.add_argument("--start", help="database of another build that the stage starts from")
     parser.add_argument("stage", nargs="?", choices=sorted(STAGES))
     args = parser.parse_args()
 
@@ -205,7 +214,7 @@ def main():
         print(" ".join(config.get(args.variable, [])))
         return
 
-    files = stage_files(args.level, args.stage, args.build, config)
+    files = stage_files(args.level, args.stage, args.build, config, args.start)
     stamp = os.path.join(args.build, "stamps", f"{args.stage}.hash")
     values = stage_values(args.stage, config)
     text = digest(files, values) + "\n" + "\n".join(files + values) + "\n"
