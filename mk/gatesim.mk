@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 GATESIM_DIR          ?= $(BUILD)/gatesim
-GATESIM_CHIP_NETLIST ?= $(BUILD)/sweetgale/6_final.v
+GATESIM_CHIP_NETLIST ?= $(CHIP_BUILD)/6_final.v
 GATESIM_COPY_NETLIST ?= $(BUILD)/lzs_copy/6_final.v
 GATESIM_LOAD_US      ?=
 

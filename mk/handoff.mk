@@ -3,12 +3,12 @@
 # Hand-off views of both levels, manifest and check
 # -----------------------------------------------------------------------------
 
-# make handoff RUN=name [HANDOFF_SOURCE=checkout]
+# make handoff RUN=name [HANDOFF_SOURCE=checkout] [CHIP_LAYOUT=folder]
 #
-# The hand-off is taken from the final files in build/ and never runs the
-# flow. HANDOFF_SOURCE is the checkout that the build came from, which
-# gives the constraints, the sensor views, the RTL for the port check and
-# the commit in the manifest.
+# The hand-off is taken from the final files in build/, the chip's from
+# the layout CHIP_LAYOUT, and never runs the flow. HANDOFF_SOURCE is the
+# checkout that the build came from, which gives the constraints, the
+# sensor views, the RTL for the port check and the commit in the manifest.
 
 RUN              ?=
 HANDOFF_SOURCE   ?= .
@@ -17,7 +17,7 @@ HANDOFF_BAD_DIR  := $(BUILD)/handoff_bad
 HANDOFF_MANIFEST := doc/handoff_manifest.rst
 HANDOFF_SUPPLIES := VDD VSS IOVDD IOVSS
 HANDOFF_CORNERS  := slow typ fast
-CHIP_FINAL       := $(BUILD)/sweetgale
+CHIP_FINAL       := $(CHIP_BUILD)
 COPY_FINAL       := $(BUILD)/lzs_copy
 
 # ---- Contents ---------------------------------------------------------------
@@ -43,6 +43,16 @@ HANDOFF_COPIES := \
 HANDOFF_POWER_NETLIST := chip/sweetgale_power.v
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_COPIES),$(firstword $(subst =, ,$(entry)))) $(HANDOFF_POWER_NETLIST)
 
+# An ECO build writes its own netlist with supply pins beside its final
+# database, and the hand-off copies that one. Without it, handoff.tcl
+# writes the netlist from the final database.
+HANDOFF_LAYOUT_POWER = $(wildcard $(CHIP_FINAL)/6_final_power.v)
+HANDOFF_POWER_FROM   = $(if $(HANDOFF_LAYOUT_POWER),layout,handoff)
+
+HANDOFF_POWER_WRITE = LEVEL=sweetgale FLOW_DIR=$(CHIP_FINAL) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_POWER_NETLIST) \
+  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/logs/power_netlist.log flow/handoff.tcl > /dev/null \
+  && $(LOG_CHECK) $(HANDOFF_DIR)/logs/power_netlist.log
+
 # ---- Check ------------------------------------------------------------------
 
 HANDOFF_CHECK = $(PYTHON) scripts/check_handoff.py --dir $(1) \
@@ -67,10 +77,9 @@ handoff:
 	@for entry in $(HANDOFF_COPIES); do \
 	  cp $${entry#*=} $(HANDOFF_DIR)/$${entry%%=*} || exit 1; \
 	done
-	LEVEL=sweetgale FLOW_DIR=$(CHIP_FINAL) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(HANDOFF_POWER_NETLIST) \
-	  $(OPENROAD_RUN) -log $(HANDOFF_DIR)/logs/power_netlist.log flow/handoff.tcl > /dev/null \
-	  && $(LOG_CHECK) $(HANDOFF_DIR)/logs/power_netlist.log
+	$(if $(HANDOFF_LAYOUT_POWER),cp $(HANDOFF_LAYOUT_POWER) $(HANDOFF_DIR)/$(HANDOFF_POWER_NETLIST),$(HANDOFF_POWER_WRITE))
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run $(RUN) --source $(HANDOFF_SOURCE) \
+	  --chip-layout $(CHIP_LAYOUT) --power-netlist-from $(HANDOFF_POWER_FROM) \
 	  --out $(HANDOFF_DIR)/MANIFEST.rst $(HANDOFF_FILES)
 	@set -o pipefail; $(call HANDOFF_CHECK,$(HANDOFF_DIR)) 2>&1 | tee $(HANDOFF_DIR)/logs/check.log
 	cp $(HANDOFF_DIR)/MANIFEST.rst $(HANDOFF_MANIFEST)

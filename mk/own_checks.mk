@@ -15,10 +15,10 @@ OWN_STA       = $(STA) -no_splash -no_init -exit -threads $(OWN_THREADS)
 
 # % in a SPEF name stands for the corner.
 OWN_LEVEL    ?= sweetgale
-OWN_NETLIST  ?= $(BUILD)/sweetgale/6_final.v
-OWN_SPEF     ?= $(BUILD)/sweetgale/6_final_%.spef
+OWN_NETLIST  ?= $(CHIP_BUILD)/6_final.v
+OWN_SPEF     ?= $(CHIP_BUILD)/6_final_%.spef
 OWN_BLOCKS   ?= lzs_copy $(BUILD)/lzs_copy/6_final.v $(BUILD)/lzs_copy/6_final_%.spef
-OWN_ODB      ?= $(BUILD)/sweetgale/6_final.odb
+OWN_ODB      ?= $(CHIP_BUILD)/6_final.odb
 OWN_BLOCK_DB ?= lzs_copy=$(BUILD)/lzs_copy/6_final.odb
 OWN_MODES    ?= func shift
 OWN_CORNERS  ?= slow fast

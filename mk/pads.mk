@@ -5,7 +5,7 @@
 
 # doc/pads.rst and doc/bonding.png are drawn from the final database of run
 # PADS_RUN, which was built at PADS_COMMIT; both go into the list's heading.
-PADS_ODB    ?= $(BUILD)/sweetgale/6_final.odb
+PADS_ODB    ?= $(CHIP_BUILD)/6_final.odb
 PADS_RUN    ?= chip-final-4
 PADS_COMMIT ?= a23c054
 PADS_DIR    ?= $(BUILD)/pads

@@ -4,7 +4,7 @@
 # -----------------------------------------------------------------------------
 
 SCAN_DIR          := $(BUILD)/scan
-SCAN_CHIP_NETLIST ?= $(BUILD)/sweetgale/6_final.v
+SCAN_CHIP_NETLIST ?= $(CHIP_BUILD)/6_final.v
 SCAN_COPY_NETLIST ?= $(BUILD)/lzs_copy/6_final.v
 SCAN_STAGE        ?= 4_place
 SCAN_FLUSH         = $(PYTHON) scripts/scan_flush.py --chip $(SCAN_CHIP_NETLIST) --copy $(SCAN_COPY_NETLIST)

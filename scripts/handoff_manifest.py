@@ -10,6 +10,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import textwrap
 
 # What wrote each file, by its path in the hand-off folder. A file that no
 # pattern matches stops the manifest.
@@ -32,7 +33,9 @@ WRITERS = [
 ]
 
 
-def writer(name):
+def writer(name, layout, power_from):
+    if name == "chip/sweetgale_power.v" and power_from == "layout":
+        return f"build of {layout}: 6_final_power.v"
     for pattern, text in WRITERS:
         if fnmatch.fnmatchcase(name, pattern):
             return text
@@ -73,6 +76,9 @@ def main():
     parser.add_argument("--dir", required=True, help="the hand-off folder")
     parser.add_argument("--run", required=True, help="name of the run that built the databases")
     parser.add_argument("--source", required=True, help="the checkout that the build came from")
+    parser.add_argument("--chip-layout", required=True, help="build folder of the chip's files")
+    parser.add_argument("--power-netlist-from", required=True, choices=["layout", "handoff"],
+                        help="whether the netlist with supply pins was copied from the layout or written here")
     parser.add_argument("--out", required=True)
     parser.add_argument("files", nargs="+", help="every file of the hand-off, under --dir")
     args = parser.parse_args()
@@ -85,7 +91,18 @@ def main():
     rows = [("File", "Bytes", "SHA-256", "Written by")]
     for name in args.files:
         path = os.path.join(args.dir, name)
-        rows.append((name, f"{os.path.getsize(path):,}", sha256(path), writer(name)))
+        rows.append((name, f"{os.path.getsize(path):,}", sha256(path),
+                     writer(name, args.chip_layout, args.power_netlist_from)))
+
+    if args.power_netlist_from == "layout":
+        power_text = (f"The netlist with supply pins is the one that the build of {args.chip_layout} "
+                      f"wrote beside its final database (6_final_power.v), copied unchanged.")
+    else:
+        power_text = (f"The layout's folder holds no netlist with supply pins, so make handoff "
+                      f"writes it from the final database with write_verilog -include_pwr_gnd "
+                      f"(flow/handoff.tcl).")
+    layout_text = textwrap.fill(f"The chip's files are those of layout {args.chip_layout}. {power_text} "
+                                f"The table gives the run, the layout and the commits.", 74)
 
     # ---- Document -----------------------------------------------------------
 
@@ -103,10 +120,12 @@ def main():
 The hand-off holds the final databases of both levels from run {args.run}.
 The constraints and the sensor views are taken from the checkout that the
 build came from, so they are the ones that the layout was closed against.
-The table gives the commits.
+
+{layout_text}
 
 {table([("Item", "Value"),
         ("Run", args.run),
+        ("Chip layout", args.chip_layout),
         ("Build checkout", build_commit),
         ("Hand-off scripts", handoff_commit)])}
 

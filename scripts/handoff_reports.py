@@ -314,12 +314,67 @@ def idle_log(path):
     if not verdict:
         raise Missing(f"{path} has no idle_power result")
     figures["verdict"] = (verdict.group(1), verdict.group(2))
-
-    # A table by clock tree, when the session prints one, is copied as it
-    # stands: it begins at a line holding "by tree" and ends at a blank line.
-    tree = re.search(r"^.*by tree.*\n(?:.+\n)+", text, re.M)
-    figures["tree"] = tree.group(0).rstrip("\n") if tree else None
+    figures["parts"] = part_table(path, text, figures)
     return figures
+
+
+# ---- Idle power by part -------------------------------------------------------
+
+PART_HEADER = re.compile(r"^\s+power by part, for information\s+cells\s+idle mW\s+load mW\s+share$")
+PART_ROW = re.compile(r"^\s+(\S.*?)\s+(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)%$")
+
+
+def part_table(path, text, figures):
+    lines = text.splitlines()
+    starts = [index for index, line in enumerate(lines) if PART_HEADER.match(line)]
+    if not starts:
+        raise Missing(f"{path} has no table of power by part "
+                      f"(no line 'power by part, for information' from idle_power.tcl)")
+    if len(starts) > 1:
+        raise Missing(f"{path} has {len(starts)} tables of power by part")
+
+    rows = []
+    for line in lines[starts[0] + 1:]:
+        match = PART_ROW.match(line)
+        if not match:
+            raise Missing(f"{path}: unparsed line in the table of power by part: '{line}'")
+        name, cells, idle, load, share = match.groups()
+        rows.append((name, int(cells), idle, load, share))
+        if name == "total":
+            break
+    else:
+        raise Missing(f"{path}: the table of power by part ends without its total row")
+
+    # The parts, leakage among them, add up to the total row, and that row
+    # repeats the cell power lines of both windows.
+    *parts, total = rows
+    if not parts or parts[-1][0] != "leakage":
+        raise Missing(f"{path}: the table of power by part has no leakage row before its total")
+    counted = sum(row[1] for row in parts[:-1])
+    if counted != total[1] or parts[-1][1] != total[1]:
+        raise Missing(f"{path}: the parts hold {counted} cells and the leakage row {parts[-1][1]}, "
+                      f"the total row {total[1]}")
+    for column, window in ((2, "idle"), (3, "load")):
+        added = sum(float(row[column]) for row in parts)
+        if abs(added - float(total[column])) > 1e-4 * len(rows):
+            raise Missing(f"{path}: the parts add up to {added:.4f} mW {window}, "
+                          f"the total row gives {total[column]} mW")
+        if abs(float(total[column]) - figures[window][0]) > 1e-4:
+            raise Missing(f"{path}: the total row gives {total[column]} mW {window}, "
+                          f"the cell power line {figures[window][0]:.4f} mW")
+    return rows
+
+
+def idle_log_alone(path):
+    try:
+        figures = idle_log(path)
+    except Missing as error:
+        print(f"FAIL  reports  idle power: {error}")
+        return 1
+    parts = figures["parts"]
+    print(f"PASS  reports  idle power: {len(parts) - 2} parts, leakage and total read from {path}, "
+          f"idle {parts[-1][2]} mW of {parts[-1][3]} mW")
+    return 0
 
 
 IR_TEXT = re.compile(r"^(\S+) % \(at most (\S+)\), (\S+) mV at (\S+) \((\S+), (\S+)\)")
@@ -432,11 +487,16 @@ def power_text(args, chip_power, own, groups, ir, block_power):
     rows.append(["standard-cell leakage", f"{cells[0][3]:.4f}", f"{cells[1][3]:.4f}",
                  f"{100.0 * cells[1][3] / cells[0][3]:.1f}%"])
     out.append(table(["Group", "Full load (mW)", "Idle (mW)", "Idle share"], rows, [40, 20, 20, 20]))
-    if own["tree"]:
-        out.append("The idle check's table by clock tree is copied below.\n")
-        out.append(".. code-block:: text\n\n" + "\n".join("   " + line for line in own["tree"].splitlines()) + "\n")
-    else:
-        out.append("The idle check of this run prints no table by clock tree.\n")
+    out.append("The idle check also splits the standard-cell power of both windows by part, "
+               "for information, since it passes or fails on the total alone. The first clock "
+               "gate on a path opens a part that holds every cell below it, and the ungated "
+               "cells of each clock form its source, trunk, ungated tree and ungated registers. "
+               "Every other cell is data logic. Leakage of all cells is a row of its own, so the "
+               "other rows are internal and switching power. The share is a part's idle power "
+               "over the full-load total. The parts are listed below.\n")
+    rows = [[f"``{name}``" if " " not in name and name not in ("leakage", "total") else name,
+             f"{cells:,}", idle, load, f"{share}%"] for name, cells, idle, load, share in own["parts"]]
+    out.append(table(["Part", "Cells", "Idle (mW)", "Full load (mW)", "Idle share"], rows, [44, 14, 14, 14, 14]))
     out.append(title("3 Static IR drop"))
     out.append("Sign-off solves the static drop of every rail with ideal supplies at the "
                "pads, or at the block's pins for the copy unit, from the workload's "
@@ -460,7 +520,14 @@ def power_text(args, chip_power, own, groups, ir, block_power):
 # ---- Main -------------------------------------------------------------------------
 
 def main():
+    alone = argparse.ArgumentParser(add_help=False)
+    alone.add_argument("--idle-log", type=Path)
+    known, _ = alone.parse_known_args()
+    if known.idle_log:
+        return idle_log_alone(known.idle_log)
+
     parser = argparse.ArgumentParser(description="Timing and power reports of a signed-off run")
+    parser.add_argument("--idle-log", type=Path, help="read only this idle check log and stop")
     parser.add_argument("--signoff", type=Path, required=True, help="the chip's sign-off folder")
     parser.add_argument("--block-signoff", type=Path, required=True, help="the copy unit's sign-off folder")
     parser.add_argument("--own", type=Path, required=True, help="the run's own-check folder")
