@@ -53,3 +53,23 @@ eco-placed:
 	  $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) -log $(ECO_PLACED)/sensor_eco.log flow/sensor_eco.tcl > /dev/null
 	$(PYTHON) scripts/flow_log_check.py $(ECO_PLACED)/sensor_eco.log
 	@grep "^eco:" $(ECO_PLACED)/sensor_eco.log
+
+# ---- Pad node resistance ----------------------------------------------------
+
+# The bond pad to core-side port resistance inside sg13g2_IOPadAnalog, from
+# the kit's layout of the cell, and its solver on a wrong expectation.
+PAD_RESISTANCE_DIR := $(BUILD)/sensor
+
+.PHONY: pad-resistance pad-resistance-bad
+
+pad-resistance:
+	@mkdir -p $(PAD_RESISTANCE_DIR)
+	@set -o pipefail; $(PYTHON) scripts/pad_resistance.py --self-test | tee $(PAD_RESISTANCE_DIR)/pad_solver.txt
+	@set -o pipefail; $(PYTHON) scripts/pad_resistance.py | tee $(PAD_RESISTANCE_DIR)/pad_resistance.txt
+
+pad-resistance-bad:
+	@mkdir -p $(PAD_RESISTANCE_DIR)
+	$(PYTHON) scripts/pad_resistance.py --self-test > $(PAD_RESISTANCE_DIR)/pad_solver.txt
+	! $(PYTHON) scripts/pad_resistance.py --self-test --corner-squares 0.70 > $(PAD_RESISTANCE_DIR)/pad_solver_bad.txt
+	@grep -q "^self-test: FAIL" $(PAD_RESISTANCE_DIR)/pad_solver_bad.txt
+	@echo "pad resistance solver failed the wrong corner, as it must"
