@@ -34,13 +34,14 @@ ci-xcheck:
 	$(MAKE) -j1 xcheck
 	$(MAKE) -j1 xcheck-bad
 
-# ---- Pad list and sensor views, with their bad inputs -----------------------
+# ---- Pad list, sensor views and pad solver, with their bad inputs ----------
 
 ci-docs:
 	$(MAKE) -j1 pads-check
 	$(MAKE) -j1 pads-list-bad
 	$(MAKE) -j1 sensor-views
 	$(MAKE) -j1 sensor-views-bad
+	$(MAKE) -j1 pad-resistance-bad
 
 # ---- Copy unit through placement --------------------------------------------
 
@@ -56,7 +57,7 @@ ci-chip:
 	$(MAKE) synth LEVEL=sweetgale
 	signoff run signoff/sweetgale.toml --early $(BUILD)/sweetgale/1_synth.v --out $(CI_OUT)/early_sweetgale
 
-# ---- Chip placement and floorplan targets -----------------------------------
+# ---- Chip placement, floorplan and sensor supply targets --------------------
 
 # The chip's floorplan needs the copy unit's views, which come from its
 # routed database, so this step routes the copy unit first.
@@ -65,6 +66,8 @@ ci-chip-place:
 	signoff run signoff/sweetgale.toml --early $(BUILD)/sweetgale/4_place.odb --out $(CI_OUT)/early_sweetgale_place
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/sweetgale/4_place.odb
 	$(MAKE) floorplan-bad
+	$(MAKE) eco-placed
+	$(MAKE) sensor-layout-bad SENSOR_ODB=$(BUILD)/ci/eco_placed/5_5_fix.odb SENSOR_DIR=$(CI_OUT)/sensor
 
 # The floorplan check must fail each item that tests/cases/floorplan_bad.tcl
 # breaks in a copy of the placed chip.

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # signoff.mk
-# Both levels to GDS, their sign-off and the own checks
+# Both levels and the ECO layout to GDS, their sign-off and the own checks
 # -----------------------------------------------------------------------------
 
 SIGNOFF_DIR   := $(BUILD)/signoff
@@ -25,7 +25,9 @@ signoff:
 	@rm -f $(SIGNOFF_STEPS)
 	$(call signoff_step,lzs_copy,$(MAKE) --no-print-directory signoff-level LEVEL=lzs_copy)
 	$(call signoff_step,sweetgale,$(MAKE) --no-print-directory signoff-level LEVEL=sweetgale)
-	$(call signoff_step,floorplan,$(PYTHON) scripts/check_floorplan.py $(BUILD)/sweetgale/6_final.odb)
+	$(call signoff_step,sweetgale_eco1,$(MAKE) --no-print-directory signoff-sweetgale_eco1)
+	$(call signoff_step,floorplan,$(PYTHON) scripts/check_floorplan.py $(CHIP_BUILD)/6_final.odb)
+	$(call signoff_step,sensor,$(MAKE) --no-print-directory sensor-check)
 	$(call signoff_step,scan_flush,$(MAKE) --no-print-directory scan-flush)
 	$(call signoff_step,scan_flush_bad,$(MAKE) --no-print-directory scan-flush-bad)
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck xcheck-bad)

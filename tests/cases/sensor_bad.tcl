@@ -5,8 +5,8 @@
 
 # openroad -exit tests/cases/sensor_bad.tcl, with FINAL_DB, MOVED_DB and
 # BROKEN_DB set. MOVED_DB must fail sensor and sensor_orient, BROKEN_DB
-# sensor_ring, sensor_pads, avdd_joined and aout_joined while it still
-# passes sensor and sensor_orient.
+# sensor_ring, sensor_pads, avdd_port, avdd_resistance and aout_joined while
+# it still passes sensor, sensor_orient and avss_port.
 
 read_db $::env(FINAL_DB)
 set block  [ord::get_db_block]
@@ -43,8 +43,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# AVDD left without its wire
-foreach swire [[$block findNet AVDD] getSWires] {
+# the avdd supply left without its wire
+foreach swire [[[$sensor findITerm avdd] getNet] getSWires] {
   odb::dbSWire_destroy $swire
 }
 
