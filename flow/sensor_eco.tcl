@@ -143,10 +143,12 @@ foreach {pin port old type} $SENSOR_SUPPLIES {
   puts "eco: $old joined [join [lsort $joined] {, }], removed"
   odb::dbNet_destroy $old_net
 
+  # The net becomes a supply net for the sensor's pin, while its port keeps
+  # signal use, so that the netlist without supply pins keeps the port and
+  # the pad's pad pin, as the RTL has them.
   $sensor_term connect $net
   $net setSpecial
   $net setSigType $type
-  [$block findBTerm $port] setSigType $type
 
   set band_y0 [expr {$port_y1 + $ECO_PAD_CLEARANCE}]
   set boxes [list \

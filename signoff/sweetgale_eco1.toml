@@ -12,18 +12,16 @@ odb   = "build/sweetgale_eco1/6_final.odb"
 gds   = "build/sweetgale_eco1/6_final.gds"
 
 # Every metal and via layer is frozen but for the sensor's supply nets, so
-# that the check shows the straps as the only change. The two ports change
-# use, since the sensor's supply pins now share the bond pad's net. With
-# sens_avss no longer a signal port, sens_aout follows another signal port
-# on the south edge, although no pin moved. A pad pin on a supply net leaves
-# the logic netlist, which takes both pads with it.
+# that the check shows the straps as the only change. The ports keep their
+# use: the bond-pad nets become supply nets for the sensor's pins, while
+# the ports and the pads' pad pins stay in the netlist as the RTL has them.
 [frozen]
 start  = "build/sweetgale/6_final.odb"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
           "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["AVDD", "AVSS", "sens_avdd", "sens_avss", "sens_aout", "u_pad_sens_avdd", "u_pad_sens_avss"]
-reason = "The sensor's AVDD and AVSS move from the padres pin of their analog pads (nets AVDD and AVSS, removed) onto the pad pin's core-side port, so the bond-pad nets sens_avdd and sens_avss become the sensor's supplies on new Metal2 straps, their ports change from signal to power and ground use, sens_aout's neighbour among the signal ports changes, and the two pads leave the logic netlist with their pad pins"
+except = ["AVDD", "AVSS", "sens_avdd", "sens_avss", "u_pad_sens_avdd", "u_pad_sens_avss"]
+reason = "The sensor's AVDD and AVSS move from the padres pin of their analog pads onto the pad pin's core-side port: the nets AVDD and AVSS and their Metal2 wires go, the padres pins of u_pad_sens_avdd and u_pad_sens_avss are left open, and the bond-pad nets sens_avdd and sens_avss become the sensor's supplies on new Metal2 straps"
 
 [[goal]]
 figure = "cells_added"
