@@ -115,11 +115,13 @@ A row that names no run is not covered by a test.
      - Every register bank is gated on its own enable, the ingress domain has
        a root gate on ig_clk, and only about 300 registers stay clocked in
        idle.
-     - idle window of ``workload`` (no bus or egress activity). The own
-       idle power check read 22.8% (chip-final-1) and 26.4% (chip-final-4)
-       of full load against 15%, which led to the gating of section 7.1
-       (DR-22 to DR-28). Its figure with that gating has not been measured
-       on a layout, and the item is open.
+     - idle window of ``workload`` (no bus or egress activity), held to
+       15% of full load by the own idle power check. It read 22.8%
+       (chip-final-1) and 26.4% (chip-final-4), which led to the gating of
+       section 7.1 (DR-22 to DR-28). With that gating, run release-1.1
+       (commit 4fa0277) read 2.342 mW idle against 19.240 mW at full load
+       on its final netlists at typ, 12.2%, as release-1.0 did on the same
+       layout. The limit is met and the item is closed.
    * - DR-8
      - In shift mode clk_sens is clk_core at 40 ns, but the sensor result is
        valid only 150 ns after its clock. The scan flip-flop's data setup
@@ -353,3 +355,67 @@ cases through it cycle by cycle, and its faults are listed below.
      - The count is 51 registers. The two clk_core enables read by clk_bus
        gates are stated as single-cycle paths of one core period.
      - synthesis register count of the always-on set (run record)
+
+Review of the sensor supply ECO
+===============================
+
+Release 1.2 moves the sensor's AVDD and AVSS from the padres pin of their
+analog pads onto the pad pin's core-side port, as a metal-only change of
+release 1.1 (specification section 10.4). The change was reviewed by
+working an ESD discharge, the netlists that describe the layout, and the
+checks that judge the new wires through it, and its faults are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 9 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - A 2 kV HBM discharge from sens_avdd to a grounded sens_avss (about
+       1.3 A). The analog pad's node holds only diodes to IOVDD and IOVSS,
+       so the discharge runs through one pad's diode, an I/O supply clamp
+       and the other pad's diode, several volts. Release 1.1 showed the
+       sensor that voltage through both 586.9 ohm resistors; after the ECO
+       the sensor sees it through about 1 ohm, and a metal-only change
+       cannot add a clamp.
+     - high
+     - The sensor notes give each discharge path (avdd to avss, avss to
+       VSS) and ask the analog team to confirm a rail clamp inside the
+       sensor and its rating. Until it is confirmed the item stays open in
+       the README and the integration notes, and the next full layout adds
+       a clamp beside the pads if it is not.
+     - not covered by a test: `sensor integration notes <sensor.rst>`_
+       section 3.2 and the open items of runs/release-1.2.rst. Open.
+   * - DR-30
+     - The ECO moves the sensor's supply pins from the padres nets to the
+       pad nets, while the RTL and the floorplan script still draw the old
+       connection. A netlist with supply pins or an LVS reference built
+       from the unchanged flow differs from the ECO layout in two nets.
+     - medium
+     - The RTL carries no supply connection, so no RTL change is needed.
+       The ECO stage writes the netlists with and without supply pins from
+       its own database, LVS of the ECO configuration compares the GDS with
+       that database, and the hand-off takes its netlists. The floorplan
+       script takes the new connection at the next full layout.
+     - lvs in ``signoff run signoff/sweetgale_eco1.toml``, and the
+       hand-off check on the ECO layout
+   * - DR-31
+     - The sheet gives no supply current, so the sensor's Liberty has none,
+       and sign-off's IR and grid checks pass any width of strap at 0 mV. A
+       1 um corridor strap (about 3.1 ohm) would pass. Also, once the pad
+       nets become supply nets, the ports sens_avdd and sens_avss change
+       use, and a frozen check that keeps the ports fails.
+     - medium
+     - The sensor check reports the series resistance from the pad's
+       core-side port to the sensor pin against 1 ohm and fails above it.
+       The resistance inside the pad, read from the kit's layout of the
+       cell, is stated beside it. The change of the two ports' use is
+       listed in the ECO configuration's frozen table with its reason.
+     - ``make sensor-check`` on the ECO layout and its bad cases (a 1 um
+       corridor strap, a strap on padres), and its failure on the release
+       1.1 layout; frozen in the ECO's sign-off run

@@ -83,7 +83,7 @@ edge, at x 0 to 1 um (die x 2849.28 to 2850.28 um). The analog pins are
      - Metal2
      - x 95.32 to 105.32
      - x 2944.60 to 2954.60
-     - net AVSS from pad sens_avss
+     - net sens_avss from the core-side port of pad sens_avss
    * - aout
      - inout
      - Metal2
@@ -95,7 +95,7 @@ edge, at x 0 to 1 um (die x 2849.28 to 2850.28 um). The analog pins are
      - Metal2
      - x 215.32 to 225.32
      - x 3064.60 to 3074.60
-     - net AVDD from pad sens_avdd
+     - net sens_avdd from the core-side port of pad sens_avdd
 
 The sensor's outputs drive at most 0.1 pF, the last load of its delay
 tables. The LEF obstructs Metal1 and Metal4 to TopMetal2 over the whole
@@ -108,12 +108,14 @@ strip along the west edge.
 
 The three sensor pads are sg13g2_IOPadAnalog cells, the last three pads at
 the east end of the south side and directly below the sensor. From west to
-east they are sens_avss, sens_aout and sens_avdd. Their connections in
-run release-1.0 are listed below.
+east they are sens_avss, sens_aout and sens_avdd. In release 1.2 each supply
+is joined to the pad pin of its pad through the pin's core-side port, which
+has no series resistor, and aout stays on padres. The connections in run
+release-1.2 are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 20 14 38
+   :widths: 11 17 22 14 36
 
    * - Sensor pin
      - Net
@@ -121,43 +123,107 @@ run release-1.0 are listed below.
      - Pad pin
      - Wire
    * - avss
-     - AVSS, ground
+     - sens_avss, ground
      - u_pad_sens_avss (2862 to 2942)
-     - padres
-     - Metal2 special wire, 0.5 um wide, 106 um
+     - pad, core-side port
+     - Metal2 strap, 10 to 66.5 um wide
    * - aout
      - sens_aout_core
      - u_pad_sens_aout (2994 to 3074)
      - padres
      - routed on Metal2 and Metal3, 0.2 um wide, 116 um
    * - avdd
-     - AVDD, power
+     - sens_avdd, power
      - u_pad_sens_avdd (3126 to 3206)
-     - padres
-     - Metal2 special wire, 0.5 um wide, 190 um
+     - pad, core-side port
+     - Metal2 strap, 10 to 112.3 um wide
 
-AVDD and AVSS are nets of their own. They have no connection to the chip's
-VDD and VSS grid, and the router leaves them alone, so the floorplan draws
-them from the pad up to the band between pads and core, across, and up
-through the ring's corridor into the pin. At 0.103 ohm per square the Metal2
-wires add about 39 ohm to AVDD and 22 ohm to AVSS.
+3.1 Supply straps
+-----------------
 
-Note that padres is the resistive side of the pad's secondary protection.
-In the kit's netlist it is joined to the bond pad through a 586.9 ohm
-resistor, with diodes to IOVDD and IOVSS. In the release, AVDD and AVSS are
-joined to padres like aout, so every sensor pin sees about 587 ohm in series,
-supplies included, and AVDD must stay between IOVSS and IOVDD. The sheet
-gives no supply current, so this resistance is not checked against a limit.
-
-The kit's LEF of sg13g2_IOPadAnalog also gives the pad pin a port on the
-core side, with no series resistor. It lies on Metal2 at x 26.105 to 50.875
-um and y 179 to 180 um in the cell's frame, with Metal3 over its top 0.29
-um. In the release layout it is at die x 2888.105 to 2912.875 um on
+The core-side port of the pad pin lies on Metal2 at x 26.105 to 50.875 um
+and y 179 to 180 um in the cell's frame, at die x 2888.105 to 2912.875 um on
 u_pad_sens_avss and x 3152.105 to 3176.875 um on u_pad_sens_avdd, y 319 to
-320 um, beside padres at x 2919.46 and 3183.46 um. A later layout can take
-the supply wires to that port instead. This stays open in the release, and
-until it is done the analog team must confirm that the sensor works with the
-series resistance.
+320 um. The sensor pins avdd and avss share the bond pad's net, so sens_avdd
+and sens_avss are supply nets of their own, with no connection to the chip's
+VDD and VSS. The padres pins of these two pads are left open.
+
+Each strap is drawn on Metal2 by the ECO stage (flow/sensor_eco.tcl). It
+rises from the port, fills the band between pads and core from 1 um above
+the pads to the sensor ring's outer edge (y 321 to 363.12 um) across the
+span of the port and the pin, and climbs the ring's corridor at the pin's
+10 um width into the pin. The band strap stays 1 um above the pads because
+the padres stub ends at the pad's top edge beside the port. The straps lie
+under the core ring's TopMetal1 and TopMetal2 and cross no other net.
+
+The series resistance from the port to the pin is listed below, from the
+drawn shapes with the slow corner's sheet resistance (Metal2 0.103 ohm per
+square, the maximum of the SG13G2 Process Specification, section 2.13), as
+the sensor check solves it on a 0.25 um grid. The drop is at the assumed 5
+mA per rail, which the analog team must confirm, since the sheet gives no
+supply current. The narrowest section, the 10 um corridor, carries 0.5
+mA/um at that current against the technology LEF's 2 mA/um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 28
+
+   * - Rail
+     - Band
+     - Corridor
+     - Total
+     - Drop at 5 mA
+     - Inside the pad (bond pad to port)
+   * - avdd
+     - 0.345 ohm
+     - 0.309 ohm
+     - 0.655 ohm
+     - 3.3 mV
+     - 3.346 ohm, 16.7 mV
+   * - avss
+     - 0.237 ohm
+     - 0.309 ohm
+     - 0.546 ohm
+     - 2.7 mV
+     - 3.346 ohm, 16.7 mV
+
+The resistance inside the pad is not part of the 1 ohm target. The node
+climbs about 176 um from the bond pad to the port on nine Metal2 fingers of
+0.61 um, which the LEF does not show, so the figure is read from the kit's
+layout of the cell with the same sheet and via resistance
+(``make pad-resistance``, 98% of it in Metal2). From bond pad to sensor pin
+avdd therefore sees about 4.0 ohm and avss about 3.9 ohm, 20 mV at 5 mA. The
+specification states no temperature for its maximum sheet resistance. Taken
+at 25 C and heated to 125 C with Metal2's temperature coefficient of 3,500
+ppm/K, the straps would read at most 0.884 and 0.738 ohm.
+
+Release 1.1 joined both supplies to padres, like aout, through 0.5 um Metal2
+wires of 38.5 ohm (AVDD) and 21.2 ohm (AVSS) at the same sheet resistance,
+behind the kit's 586.9 ohm series resistor. The sensor check fails that
+layout on every supply item (``make sensor-base-bad``).
+
+3.2 ESD discharge paths
+-----------------------
+
+The pad node of sg13g2_IOPadAnalog holds only diodes to IOVDD and IOVSS. A
+2 kV HBM discharge (about 1.3 A) between sens_avdd and a grounded sens_avss
+runs through the diode of one pad to IOVDD, an I/O supply clamp from IOVDD
+to IOVSS, and the diode of the other pad from IOVSS, so the two pad nodes
+stand several volts apart while it lasts. In release 1.1 the sensor saw
+that voltage through two 586.9 ohm resistors. Since release 1.2 it sees it
+through about 1 ohm of strap on each rail, and a metal-only change cannot
+add a clamp.
+
+A discharge between sens_avss and a grounded VSS pad runs through the
+sens_avss pad's diode to IOVSS and from there through the supply pads to
+the core ground, and the sensor's avss and its digital pins, which are
+referred to VSS, see the difference.
+
+The analog team must confirm that the sensor holds a rail clamp between
+avdd and avss, and protection between avss and the digital ground, and
+state their ratings. Until it is confirmed this is an open item of the
+hand-off, and the next full layout places a clamp beside the pads if it is
+not.
 
 4 Keep-out
 ==========
@@ -354,9 +420,14 @@ fail on its bad cases in tests/cases/. Their rules are listed below.
        ring. No wire or grid shape of another net over them, and every
        routing layer blocked. Shapes of the sensor's own nets in the ring
        stay in their pin's corridor. The three analog pads are the last
-       three of the south side and lie below the sensor or its ring. Each
-       pad pin and sensor pin share a net of the right type, joined by
-       touching shapes.
+       three of the south side and lie below the sensor or its ring. aout
+       and padres of its pad share a net joined by touching shapes. Each
+       supply pin is on the net of its pad's pad pin, a supply net of the
+       right type, wired to the core-side port and clear of padres, with at
+       most 1 ohm from port to pin by a resistor-grid solve at the slow
+       corner (reported as band, corridor and vias) and a narrowest section
+       within the technology LEF's DC current density at 5 mA. The solver
+       first meets a bar, an L bend and a via array of known resistance.
    * - sensor-views
      - At every corner the sheet's pins and supplies, clk min_period within
        1% below 555.56 ns and not above 555.52 ns, one en setup arc of
@@ -369,7 +440,11 @@ fail on its bad cases in tests/cases/. Their rules are listed below.
        none timed in shift mode, and the en slack within 0.01 ns of the
        sign-off run's endpoint table.
 
-All three passed on run release-1.0, and the bad cases failed as required. The
+The supply items replace the single join of each supply of release 1.1,
+whose layout must fail every one of them (``make sensor-base-bad``). The
+bad cases also narrow the avdd strap to 1 um in the corridor (3.5 ohm) and
+wire both straps to padres, and CI runs them on the ECO of the placed chip.
+All three checks passed on run release-1.0, and the bad cases failed as required. The
 sign-off timing reports list the en arc and, where it is the worst path to
 an endpoint, done, but not the result bits, so the figures in section 5
 come from the own sessions. The en figures agree with sign-off to 1 ps.

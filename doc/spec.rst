@@ -1134,7 +1134,7 @@ Every layer is blocked over the sensor and its ring, except a corridor on
 each pin's own layer from the ring's outer edge to the pin, so no routing or
 grid other than the sensor's own pin connections enters the sensor or its
 ring. AVDD and AVSS run on Metal2 from their analog pads to the sensor's
-supply pins.
+supply pins (section 10.4).
 
 10.3 Routing layers
 -------------------
@@ -1164,6 +1164,51 @@ signal is routed on TopMetal1, and run chip-place-2 routes globally with no
 overflow. The capacity is reduced by 65% on Metal2, which detailed routing
 finds most crowded, by 50% on Metal3 and by 15% on Metal4 and Metal5.
 
+10.4 Sensor supplies
+--------------------
+
+Each sensor supply is joined to the pad pin of its sg13g2_IOPadAnalog pad
+through that pin's core-side port, which lies on Metal2 at the top edge of
+the cell (x 26.105 to 50.875 um, y 179 to 180 um in the cell's frame) and
+has no series resistor. The sensor pins avdd and avss therefore share the
+bond pad's net, sens_avdd or sens_avss, which is a supply net of its own
+with no connection to VDD or VSS. aout stays on the pad's padres pin,
+behind the kit's 586.9 ohm series resistor, because an observe output into
+a high-impedance probe loses nothing to it and keeps the pad's secondary
+protection.
+
+Each supply runs from the port up into the band between pads and core,
+across the band at the band's full height, and up the ring's corridor on
+Metal2 at the sensor pin's 10 um width. The targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Target
+   * - Series resistance, core-side port to sensor pin
+     - at most 1 ohm per rail, from the drawn shapes with the slow
+       corner's sheet and via resistance (SG13G2 Process Specification,
+       sections 2.13 and 2.14, maximum values)
+   * - Current the wires are sized for
+     - 5 mA per rail within the technology LEF's DC current density
+       (Metal2 2 mA/um, so at least 2.5 um)
+   * - Drop at that current
+     - at most 5 mV per rail
+
+The sensor's sheet gives no supply current, so the 5 mA is an assumption
+that the analog team must confirm. Inside the pad the node climbs 176 um
+from the bond pad to the core-side port on nine Metal2 fingers of 0.61 um,
+which the LEF does not show. Read from the kit's layout of the cell with
+the same sheet and via resistance (``scripts/pad_resistance.py``), it adds
+3.35 ohm per rail, 17 mV at 5 mA, outside the 1 ohm target. The fingers
+carry 11 mA at the LEF's current density.
+
+Release 1.2 makes this change on the metal layers of release 1.1 alone,
+whose base layers are kept as after a base-layer tape-out, and the
+floorplan takes it at the next full layout.
+
 11 Power
 ========
 
@@ -1171,7 +1216,7 @@ Each side has one core supply pair. The chip grid uses Metal5, TopMetal1 and
 TopMetal2, and its Metal5 stripes cross the upright Metal4 supply pins of
 every SRAM. Each ``lzs_copy`` has its own grid on Metal1, Metal4 and
 TopMetal1, with its supply pins on TopMetal1 joined from the chip's
-TopMetal2. The sensor has its own AVDD and AVSS nets from its pads.
+TopMetal2. The sensor's supplies come from its own analog pads (section 10.4).
 
 The static IR drop limit of 3% per rail applies from the pad to every cell.
 Inside a copy unit the drop of the block grid adds to the chip grid's drop

@@ -35,3 +35,14 @@ sweetgale,setup_slack_ns,0.201205
 sweetgale,synth_cells,21772
 sweetgale,timed_endpoints,14086
 sweetgale,wire_length_um,4.17873e+06
+sweetgale_eco1,bench_egress_busy_pct,98.21
+sweetgale_eco1,bench_idle_end_ns,2.38337e+06
+sweetgale_eco1,bench_idle_start_ns,2.37837e+06
+sweetgale_eco1,bench_load_end_ns,2.37235e+06
+sweetgale_eco1,bench_load_start_ns,1.31035e+06
+sweetgale_eco1,bench_miss_bus_cycles,4096
+sweetgale_eco1,bench_miss_pct,25
+sweetgale_eco1,bench_rate_egress_cycles,3620
+sweetgale_eco1,bench_rate_latency_cycles,3664.1
+sweetgale_eco1,bench_rate_release_cycles,1865.1
+sweetgale_eco1,bench_rate_window_load_cycles,13.2
