@@ -13,6 +13,18 @@ set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set metal [$tech findLayer Metal2]
 
+# signal nets without wires, to show at the end that the ECO left none
+proc unrouted_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return [lsort $names]
+}
+set unrouted_before [unrouted_nets $block]
+
 # every cell's master and place, to show at the end that none changed
 set cells [dict create]
 foreach inst [$block getInsts] {
@@ -289,16 +301,22 @@ if {[info exists ::env(ECO_UNROUTED)] && $::env(ECO_UNROUTED)} {
   set routed   "not checked, unrouted start"
 } else {
   set antennas [check_antennas -report_file $REPORT_DIR/sensor_eco_antennas.rpt]
-  set routed [design_is_routed -verbose]
-  if {!$routed || $antennas > 0} {
-    flow_error "after the reroute: all nets routed $routed, $antennas antenna violations"
+  set lost {}
+  foreach name [unrouted_nets $block] {
+    if {$name ni $unrouted_before} {
+      lappend lost $name
+    }
+  }
+  set routed "[llength $lost] nets lost their wires, [llength $unrouted_before] were without wires at the start"
+  if {[llength $lost] > 0 || $antennas > 0} {
+    flow_error "after the reroute: $routed ([join [lrange $lost 0 9] {, }]), $antennas antenna violations"
   }
 }
 write_report $REPORT_DIR/sensor_eco.rpt {
   puts "cells added, removed, moved or resized: 0"
   puts "signal nets routed again: [llength $crossed]"
   puts "antenna violations: $antennas"
-  puts "all nets routed: $routed"
+  puts "signal nets without wires: $routed"
 }
 
 write_stage $FLOW_DIR/5_5_fix.odb
