@@ -42,6 +42,12 @@ set ECO_PAD_CLEARANCE 1.0
 # 10 um and wider, parallel run of 10 um and more).
 set ECO_WIDE_SPACING  0.6
 
+# Metal2 wider than 30 um needs slits (Slt.c.M2), so the band is drawn as
+# strips of at most this width, apart by more than the wide-metal spacing,
+# and joined at both ends by the riser from the port and the corridor.
+set ECO_STRIP_WIDTH   25.0
+set ECO_STRIP_GAP     1.2
+
 # ---- Shapes -----------------------------------------------------------------
 
 proc um {value} {
@@ -108,9 +114,9 @@ set ring_y0   [expr {$sensor_y0 - $SENSOR_RING}]
 
 # ---- Straps -----------------------------------------------------------------
 
-# Each rail leaves the port up into the band between pads and core, runs
-# across the band at the band's full height, and climbs the ring's corridor
-# at the sensor pin's own width. A strap stays in its pad's and pin's span,
+# Each rail rises from the port through the band between pads and core at
+# the port's width, runs across the band in strips that fill its height,
+# and climbs the ring's corridor at the sensor pin's own width. A strap stays in its pad's and pin's span,
 # so the two rails never meet.
 set straps {}
 foreach {pin port old type} $SENSOR_SUPPLIES {
@@ -163,10 +169,16 @@ foreach {pin port old type} $SENSOR_SUPPLIES {
   $net setSigType $type
 
   set band_y0 [expr {$port_y1 + $ECO_PAD_CLEARANCE}]
+  set strips  [expr {int(ceil(($ring_y0 - $band_y0 + $ECO_STRIP_GAP) / ($ECO_STRIP_WIDTH + $ECO_STRIP_GAP)))}]
+  set strip   [expr {($ring_y0 - $band_y0 - ($strips - 1) * $ECO_STRIP_GAP) / $strips}]
   set boxes [list \
-    [list $port_x0 $port_y0 $port_x1 $band_y0] \
-    [list [expr {min($port_x0, $pin_x0)}] $band_y0 [expr {max($port_x1, $pin_x1)}] $ring_y0] \
+    [list $port_x0 $port_y0 $port_x1 $ring_y0] \
     [list $pin_x0 $band_y0 $pin_x1 $pin_y1]]
+  for {set index 0} {$index < $strips} {incr index} {
+    set y0 [expr {$band_y0 + $index * ($strip + $ECO_STRIP_GAP)}]
+    set y1 [expr {$index == $strips - 1 ? $ring_y0 : $y0 + $strip}]
+    lappend boxes [list [expr {min($port_x0, $pin_x0)}] $y0 [expr {max($port_x1, $pin_x1)}] $y1]
+  }
   set wire [odb::dbSWire_create $net ROUTED]
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
