@@ -126,7 +126,7 @@ release-1.2 are listed below.
      - sens_avss, ground
      - u_pad_sens_avss (2862 to 2942)
      - pad, core-side port
-     - Metal2 strap, 10 to 66.5 um wide
+     - Metal2 straps, 10 to 24.77 um wide
    * - aout
      - sens_aout_core
      - u_pad_sens_aout (2994 to 3074)
@@ -136,7 +136,7 @@ release-1.2 are listed below.
      - sens_avdd, power
      - u_pad_sens_avdd (3126 to 3206)
      - pad, core-side port
-     - Metal2 strap, 10 to 112.3 um wide
+     - Metal2 straps, 10 to 24.77 um wide
 
 3.1 Supply straps
 -----------------
@@ -149,12 +149,15 @@ and sens_avss are supply nets of their own, with no connection to the chip's
 VDD and VSS. The padres pins of these two pads are left open.
 
 Each strap is drawn on Metal2 by the ECO stage (flow/sensor_eco.tcl). It
-rises from the port, fills the band between pads and core from 1 um above
-the pads to the sensor ring's outer edge (y 321 to 363.12 um) across the
-span of the port and the pin, and climbs the ring's corridor at the pin's
-10 um width into the pin. The band strap stays 1 um above the pads because
-the padres stub ends at the pad's top edge beside the port. The straps lie
-under the core ring's TopMetal1 and TopMetal2 and cross no other net.
+rises from the port at the port's 24.77 um width to the sensor ring's outer
+edge (y 363.12 um), crosses the band between pads and core in two strips
+of 20.46 um with a 1.2 um gap (y 321 to 341.46 and 342.66 to 363.12 um)
+over the span of the port and the pin, and climbs the ring's corridor at
+the pin's 10 um width into the pin. Metal2 wider than 30 um needs slits
+(rule Slt.c.M2), so the band is not one plate. The strips stay 1 um above
+the pads because the padres stub ends at the pad's top edge beside the
+port. The straps lie under the core ring's TopMetal1 and TopMetal2 and
+cross no other net.
 
 The series resistance from the port to the pin is listed below, from the
 drawn shapes with the slow corner's sheet resistance (Metal2 0.103 ohm per
@@ -175,16 +178,16 @@ mA/um at that current against the technology LEF's 2 mA/um.
      - Drop at 5 mA
      - Inside the pad (bond pad to port)
    * - avdd
-     - 0.345 ohm
+     - 0.375 ohm
      - 0.309 ohm
-     - 0.655 ohm
-     - 3.3 mV
+     - 0.684 ohm
+     - 3.4 mV
      - 3.346 ohm, 16.7 mV
    * - avss
-     - 0.237 ohm
+     - 0.258 ohm
      - 0.309 ohm
-     - 0.546 ohm
-     - 2.7 mV
+     - 0.567 ohm
+     - 2.8 mV
      - 3.346 ohm, 16.7 mV
 
 The resistance inside the pad is not part of the 1 ohm target. The node
@@ -195,7 +198,7 @@ layout of the cell with the same sheet and via resistance
 avdd therefore sees about 4.0 ohm and avss about 3.9 ohm, 20 mV at 5 mA. The
 specification states no temperature for its maximum sheet resistance. Taken
 at 25 C and heated to 125 C with Metal2's temperature coefficient of 3,500
-ppm/K, the straps would read at most 0.884 and 0.738 ohm.
+ppm/K, the straps would read at most 0.924 and 0.766 ohm.
 
 Release 1.1 joined both supplies to padres, like aout, through 0.5 um Metal2
 wires of 38.5 ohm (AVDD) and 21.2 ohm (AVSS) at the same sheet resistance,

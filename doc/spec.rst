@@ -1178,7 +1178,8 @@ a high-impedance probe loses nothing to it and keeps the pad's secondary
 protection.
 
 Each supply runs from the port up into the band between pads and core,
-across the band at the band's full height, and up the ring's corridor on
+across the band in strips that fill its height, each narrower than the
+30 um above which Metal2 needs slits, and up the ring's corridor on
 Metal2 at the sensor pin's 10 um width. The targets are listed below.
 
 .. list-table::

@@ -128,7 +128,8 @@ sign-off and the floorplan check. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` with `LEVEL=lzs_copy` or `LEVEL=sweetgale` | flow stages, each with a checkpoint in build/LEVEL/ |
 | `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with setup and hold repair on the routed database (eco), the last slew, load and clock slew violations buffered net by net (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views |
-| `make signoff` | both levels to GDS, `signoff run` on signoff/lzs_copy.toml and signoff/sweetgale.toml, then the own checks below; build/signoff/steps.txt lists each step |
+| `make signoff` | both levels to GDS and the ECO layout, `signoff run` on signoff/lzs_copy.toml, signoff/sweetgale.toml and signoff/sweetgale_eco1.toml, then the own checks below on the ECO layout; build/signoff/steps.txt lists each step |
+| `make eco-layout`, `make signoff-sweetgale_eco1` | the chip to GDS, then the sensor supply ECO (flow/sensor_eco.tcl) on its final database and the flow's finish and GDS stages in build/sweetgale_eco1/, with the netlist with supply pins; then its sign-off |
 | `make signoff-lzs_copy`, `make signoff-sweetgale` | one level to GDS, then its sign-off |
 | `make scan-flush`, `scan-flush-bad` | shift of a pattern through all 8 chains of the final netlists in Icarus, and two broken netlists that must fail |
 | `make own-flat`, `own-utilization`, `own-power`, `own-skew` and each `-bad` | flat timing in sta across both levels' netlists and SPEF (each mode and corner alone), core utilization against 53%, idle against full-load standard-cell power, clock arrivals at SRAMs and copy units |
@@ -137,11 +138,18 @@ sign-off and the floorplan check. Other targets:
 | `make reports RUN=name REPORTS_COMMIT=commit [REPORTS_FROM=folder]`, `reports-bad` | timing and power reports (doc/timing_report.rst, doc/power_report.rst) from a run's sign-off and own-check outputs, with clock sessions at three corners on the run's commit; the bad case must fail |
 | `make bench-gating`, `bench-gating-bad`, `bench-latency-bad` | the twelve bench runs again with the gate monitor and the history latency monitor, then the gating runs sleep, sleep_status and sensor_start and the workload under egress back-pressure, which watch units inside the design and so stay outside the sign-off bench. Each run prints its largest history read latency, and the bad cases must fail |
 | `make pads`, `pads-check`, `pads-list-bad`, `bonding-bad` | the pad list doc/pads.rst and bonding diagram doc/bonding.png from the final database, the list held to the specification's pad table, and their bad cases |
-| `make sensor-check SENSOR_RUN=folder`, `sensor-bad` | the sensor's placement, ring, keep-out, pads and views on the final layout, its Liberty arcs against the sheet and the chip's slack on them, and their bad cases |
+| `make sensor-check SENSOR_RUN=folder`, `sensor-bad` | the sensor's placement, ring, keep-out, pads, supply straps (join at the pad pin's core-side port, series resistance against 1 ohm, width at 5 mA) and views on the final layout, its Liberty arcs against the sheet and the chip's slack on them, and their bad cases, with `sensor-base-bad` failing the base layout's supplies |
+| `make pad-resistance`, `pad-resistance-bad` | the resistance inside sg13g2_IOPadAnalog from the bond pad to the pad pin's core-side port, from the kit's layout of the cell, and its solver on a wrong expectation |
+| `make corner-picture` | the sensor corner of the base and the ECO GDS side by side |
 | `make model` | the Murphi models (outside CI, needs the Debian package rumur) |
 | `make bench`, `make copytb`, `make xcheck` | the benches and the four-state check |
 | `make picture LEVEL=... PICTURE_STAGE=...` | a layout picture, with `PICTURE_CONGESTION=1` also the global router's congestion map |
 | `scripts/ir_map.py` | a static drop map from sign-off's node voltages (ir/NET.voltage.csv) |
+
+The own checks, hand-off, pads, reports and sensor check read the chip
+layout that `CHIP_LAYOUT` names, the ECO layout sweetgale_eco1 unless
+`CHIP_LAYOUT=sweetgale`. Their output folders are not named by layout, so
+a run on the other layout overwrites them.
 
 build/ holds every result and is never committed.
 
