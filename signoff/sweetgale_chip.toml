@@ -138,8 +138,8 @@ lib  = { slow = "$copy_views/lzs_copy_slow.lib", typical = "$copy_views/lzs_copy
 
 # pads and sensor pins
 [[timing.analog_port]]
-name   = ["sens_aout", "sens_avdd", "sens_avss"]
-reason = "Analog pads of the sensor: the observe output and the sensor's own supply, joined pad to pin with no digital timing"
+name   = ["sens_aout"]
+reason = "Analog pad of the sensor's observe output, joined pad to pin with no digital timing"
 
 [[timing.macro_pin]]
 name   = [
