@@ -435,10 +435,29 @@ Open outside the sign-off checks:
 
    * - Item
      - State
-   * - sensor supplies
-     - AVDD and AVSS reach the sensor through the analog pads' padres
-       pin, about 587 ohm in series. The pad pin's core-side port has no
-       series resistor and is not used yet (doc/sensor.rst, section 3)
+   * - sensor supply ESD (DR-29)
+     - since release 1.2 the sensor's supplies come from the pad pin's
+       core-side port through 0.684 ohm (avdd) and 0.567 ohm (avss) of
+       strap, no longer through the pads' 586.9 ohm resistors. A discharge
+       between sens_avdd and sens_avss, or between sens_avss and VSS,
+       reaches the sensor almost unlimited (doc/sensor.rst, section 3.2).
+       The analog team must confirm a rail clamp between avdd and avss
+       inside the sensor, and its rating. Until then this stays open, and
+       the next full layout places a clamp beside the pads if it is not
+       confirmed
+   * - sensor supply current
+     - the straps are sized for an assumed 5 mA per rail, which the sheet
+       does not give and the analog team must confirm
+   * - centre-column congestion
+     - clock nets that detour round the congested column between the copy
+       units and the slot columns are patched by the fix stage's clock
+       buffers at their sinks; the congestion itself waits for the next
+       full layout
+   * - estimate-to-routed correlation
+     - with the fitted wire RC the global route read -2.555 ns WNS against
+       -1.598 ns routed and extracted on chip-final-4, against a target of
+       0.15 ns (runs/rc-correlation.rst); this waits for the next full
+       layout
    * - root gate mutants
      - four mutants that hold a root gate open survive the sign-off bench;
        a gate stuck open changes power, not function. The gate monitor of
