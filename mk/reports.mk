@@ -22,6 +22,10 @@ REPORTS_DOCS     := --timing-doc doc/timing_report.rst --power-doc doc/power_rep
 # unit took them over
 REPORTS_GATES    := ^u_core\.(u_gate_[a-z]+|g_copy_gate\[[0-9]\]\.u_gate|u_clkrst\.u_gate_bus|u_root\.u_gate_[a-z]+[^.]*)\.u_cell/GATE$$
 
+# The sensor's supplies are the nets AVDD and AVSS in the base layout and
+# the bond-pad nets in the ECO layout.
+REPORTS_RAILS    ?= VDD VSS $(if $(filter sweetgale,$(CHIP_LAYOUT)),AVDD AVSS,sens_avdd sens_avss)
+
 REPORTS_FROM_ABS  = $(abspath $(REPORTS_FROM))
 
 # The sign-off and own-check folders of the run, $(2) the chip's sign-off
@@ -30,7 +34,7 @@ REPORTS_INPUTS = --signoff $(1)/signoff/$(2) --block-signoff $(1)/signoff/lzs_co
   --own $(1)/own --skew $(REPORTS_DIR)/skew
 
 REPORTS = $(PYTHON) scripts/handoff_reports.py --run $(RUN) --commit $$(cat $(REPORTS_DIR)/commit.txt) \
-  --gates '$(REPORTS_GATES)'
+  --gates '$(REPORTS_GATES)' --rails $(REPORTS_RAILS)
 
 .PHONY: reports reports-skew reports-bad reports-idle-bad
 
