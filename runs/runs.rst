@@ -205,5 +205,16 @@ record of its own in this folder.
      - 0
      - 53.2% (own check)
 
+   * - release-1.2
+     - both
+     - 544bdd1 (base layout, ``make gds`` from an empty build folder), 904750e (ECO stage), 41a30f4 (``signoff run --release``)
+     - base layout equal to release-1.1's byte for byte; metal-only ECO of the sensor supplies (sweetgale_eco1); lzs_copy, sweetgale and sweetgale_eco1 SIGNOFF PASS at the release bars
+     - +0.201
+     - 0.000
+     - +0.036
+     - 0
+     - 0
+     - 53.2% (own check)
+
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

@@ -25,35 +25,71 @@ runs/release-1.0-congestion.png, the static drop maps of VDD and VSS are
 runs/release-1.0-ir-vdd.png and runs/release-1.0-ir-vss.png, and the routed
 copy unit is in runs/copy-route-1.png.
 
+![Sensor corner before and after the supply ECO (run release-1.2)](runs/release-1.2-corner.png)
+
+The sensor corner of release 1.1's GDS (left) and release 1.2's (right),
+drawn by `make corner-picture` in run release-1.2: the sensor's 0.5 um
+supply wires from the pads' padres pins give way to Metal2 straps from the
+pad pin's core-side port, the band above the pads in the upper row and the
+whole corner below.
+
 ## Status
 
-Release 1.1 is commit 4fa0277 (run release-1.1, runs/release-1.1.rst). Its
-layout was built from an empty build folder by following this README, and
-it is signed off at the release bars:
+Release 1.2 is commit 41a30f4 (run release-1.2, runs/release-1.2.rst). It
+moves the sensor's AVDD and AVSS from the padres pin of their analog pads,
+behind the kit's 586.9 ohm series resistor, onto the pad pin's core-side
+port, as a metal-only ECO of release 1.1's layout. It is signed off at the
+release bars at all three configurations:
 
-- The rebuild. `make signoff THREADS=14` in a clean clone of e8808e9 with
-  no build folder ran both levels from synthesis to GDS and then sign-off
-  and the own scripts, in one sequence of 5 hours 30 minutes. Every database,
-  netlist, DEF, SPEF and GDS equals release 1.0's, byte for byte apart from
-  time stamps, since each flow stage runs at a pinned thread count. Its
-  verdicts: lzs_copy SIGNOFF PASS (27 passed), sweetgale
-  SIGNOFF PASS (31 passed, DRC with density rules, LVS, gatesim, IR drop
-  and the record check among them).
-- The release bars. `signoff run --release` at 4fa0277 on the rebuilt
-  layout: lzs_copy SIGNOFF PASS (28 passed), sweetgale SIGNOFF PASS (31
-  passed), the lock and record checks included.
-- The own scripts of that `make signoff`: floorplan check, scan flush of all 8 chains, the
-  four-state reset check, flat timing, utilization (53.2%), gate workload,
-  idle power (12.2% of full load) and clock skew all pass, each with its
-  bad case failing as it must.
+- The base layout. `make gds LEVEL=sweetgale` in an empty build folder
+  rebuilt release 1.1's layout; every database, netlist, DEF, SPEF and GDS
+  equals release 1.1's, time stamps aside. The global route stage gave
+  another database in its first run and release 1.1's in a second, so
+  detailed routing started from that one (runs/release-1.2.rst section 2).
+- The ECO. `make eco-layout` runs flow/sensor_eco.tcl on that final
+  database and the flow's finish and GDS stages after it
+  (build/sweetgale_eco1). The straps are Metal2, from the port up through
+  the band between pads and core in two strips and up the ring's corridor
+  at the pin's 10 um width. No cell was added, removed, moved or resized,
+  and no signal net was routed again.
+- The sensor check on the ECO layout: 0.684 ohm on avdd and 0.567 ohm on
+  avss from port to pin at the slow corner's sheet resistance, against
+  1 ohm; 0.5 mA/um at the assumed 5 mA against 2 mA/um. The pad itself adds
+  3.346 ohm from bond pad to port (doc/sensor.rst section 3.1). Release
+  1.1's layout fails every supply item (38.5 and 21.2 ohm from padres).
+- The release bars. `signoff run --release`: lzs_copy SIGNOFF PASS (28
+  passed), sweetgale SIGNOFF PASS (31 passed, the base layout) and
+  sweetgale_eco1 SIGNOFF PASS (32 passed, frozen with no base-layer,
+  placement, port or pin change, goals of no cell change, DRC, LVS and the
+  record check among them).
+- The own checks on the ECO layout: floorplan, scan flush of all 8 chains,
+  the four-state reset check, flat timing, utilization (53.2%), gate
+  workload, idle power (12.2% of full load), clock skew and the sensor
+  check all pass, each with its bad case failing as it must.
 
-4fa0277 differs from e8808e9 only in benches, sign-off configuration and
-records, so the rebuilt layout is its layout. Release 1.0 (0c07331) failed
-the release bars on mutants: a release counts no extra bench, and the copy
-unit's own bench and the chip's misses run were both extra benches. The
-copy unit is now signed off on its own bench, and the chip's rst_core run
-catches one more mutant (runs/release-1.1.rst section 3). signoff/pending
-holds no row.
+Open after release 1.2:
+
+- DR-29: with about 1 ohm in place of two 586.9 ohm resistors, an ESD
+  discharge between sens_avdd and sens_avss, or sens_avss and VSS, reaches
+  the sensor almost unlimited. The analog team must confirm a rail clamp
+  inside the sensor and its rating; the next full layout adds a clamp
+  beside the pads if it is not confirmed (doc/sensor.rst section 3.2).
+- The 5 mA per rail that the straps are sized for is an assumption for the
+  analog team to confirm.
+- `make signoff` from a clean checkout as one sequence was not run for
+  release 1.2; the steps ran one by one in a build folder that started
+  empty.
+- The ECO run's chip power, 94.94 mW, holds 16.3 mW of default switching on
+  the two supply pads' bond-pad nets, which do not switch; the chip draws
+  release 1.1's 78.61 mW.
+- The centre-column congestion, patched by the fix stage's clock buffers,
+  and the estimate-to-routed correlation (global route -2.555 ns with the
+  fitted RC against -1.598 ns routed on chip-final-4, target 0.15 ns,
+  runs/rc-correlation.rst) wait for the next full layout.
+
+signoff/pending holds no row. Release 1.1 is commit 4fa0277
+(runs/release-1.1.rst); its layout, rebuilt byte for byte, is the base of
+release 1.2 and stays signed off by signoff/sweetgale.toml.
 
 The last violations of chip-final-6 are fixed by a scripted stage on the
 routed database, flow/fix.tcl (`make fix`, 5_5_fix.odb): each net over a
@@ -62,18 +98,14 @@ net whose register clock pins read a slow edge gets a clock buffer beside
 them, since the global router takes such nets round the congested centre
 column (runs/release-1.0.rst).
 
-One item is not a sign-off check and stays open: the sensor's AVDD and
-AVSS reach it through the analog pads' padres pin, which has about 587 ohm
-in series. The pad pin's core-side port, which has no resistor, is the
-connection for a later layout (doc/sensor.rst section 3).
-
 The hand-off of the release is doc/handoff_manifest.rst (`make handoff
-RUN=release-1.1`). The pad list, bonding diagram and sensor check
-(doc/pads.rst, doc/bonding.png, `make sensor-check`) and the timing and
-power reports (doc/timing_report.rst,
-doc/power_report.rst, `make reports RUN=release-1.1`) come from the same
-layout; the reports and the drop maps runs/release-1.1-ir-vdd.png and
--vss.png from the release-bar sign-off of 4fa0277.
+RUN=release-1.2`), from the ECO layout with its netlist with supply pins.
+The pad list and bonding diagram (doc/pads.rst, doc/bonding.png, `make
+pads`) and the timing and power reports (doc/timing_report.rst,
+doc/power_report.rst, `make reports RUN=release-1.2`) come from the same
+layout and its release-bar sign-off. The drop maps
+runs/release-1.1-ir-vdd.png and -vss.png stand for release 1.2 too, whose
+VDD and VSS grid and drop are release 1.1's.
 
 | Item | State |
 |---|---|
@@ -82,14 +114,15 @@ layout; the reports and the drop maps runs/release-1.1-ir-vdd.png and
 | RTL, all units, chip top with 92 pads | frozen at fe4b3c6, four changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9); bench and gating runs pass |
 | Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.1% of lines, 98.1% of branches, copy unit 98.7%, 98.8% (release-1.1), in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
-| Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.1, 4fa0277); SIGNOFF PASS in the rebuild's `make signoff` (e8808e9) and in release-1.0 |
+| Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.2, 41a30f4, and release-1.1, 4fa0277); SIGNOFF PASS in the rebuild's `make signoff` (e8808e9) and in release-1.0 |
 | Chip clock tree, global and detailed route | done (runs chip-route-2 to release-1.0): no overflow, 0 router violations, LVS passes |
 | Chip eco and fix stages on the routed database | done: five eco sessions, then one fix round (20 signal nets and 2 clock nets buffered); release-1.0 meets setup and hold in both modes at every corner |
 | Chip fill, GDS with seal ring | done; DRC passes on release-1.0, density rules included |
-| Chip sign-off | SIGNOFF PASS at the release bars (release-1.1, 4fa0277); SIGNOFF PASS in the rebuild from an empty folder (e8808e9); SIGNOFF PASS in release-1.0; earlier full runs on chip-final-2, -3, -4 and -6 |
-| Scan shift through every chain | passes on the final netlists of release-1.1 (all 8 chains; chains 0 to 5 hold 1,140 to 1,143 flops each), bad cases fail |
-| Utilization | 53.2% on release-1.1 by the own check (target 53%) |
-| Flat timing, idle power, clock skew | release-1.1: all pass (flat setup +0.201 ns, hold +0.019 ns; idle 12.2% of full load, limit 15%); each bad case fails as it must |
+| Sensor supply ECO (sweetgale_eco1) | done in release-1.2: straps from the pad pin's core-side port, 0.684 and 0.567 ohm against 1 ohm; SIGNOFF PASS at the release bars with frozen (no base-layer, placement, port or pin change) and no cell change |
+| Chip sign-off | SIGNOFF PASS at the release bars for the base layout and the ECO layout (release-1.2, 41a30f4) and release-1.1 (4fa0277); SIGNOFF PASS in the rebuild from an empty folder (e8808e9); SIGNOFF PASS in release-1.0; earlier full runs on chip-final-2, -3, -4 and -6 |
+| Scan shift through every chain | passes on the final netlists of release-1.2 (ECO layout) and release-1.1 (all 8 chains; chains 0 to 5 hold 1,140 to 1,143 flops each), bad cases fail |
+| Utilization | 53.2% on release-1.2 and release-1.1 by the own check (target 53%) |
+| Flat timing, idle power, clock skew | release-1.2 (ECO layout) and release-1.1: all pass (flat setup +0.201 ns, hold +0.019 ns; idle 12.2% of full load, limit 15%); each bad case fails as it must |
 
 ## Targets and results
 
@@ -98,20 +131,21 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip +0.201 ns (func), +2.076 ns (shift); both signed off at the release bars | release-1.1, 4fa0277 (layout equal to release-1.0's) |
-| Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.036 ns by sign-off (func, fast), +0.019 ns flat (own check), +0.040 ns (shift, fast) | release-1.1, 4fa0277 |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip +0.201 ns (func), +2.076 ns (shift); both signed off at the release bars | release-1.2, 41a30f4 (ECO layout, the base layout equal; release-1.1 the same) |
+| Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.036 ns by sign-off (func, fast), +0.019 ns flat (own check), +0.040 ns (shift, fast) | release-1.2, 41a30f4 (ECO layout; release-1.1 the same) |
 | Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 |
 | One miss in four | 25.00% | bench workload, 529c4f7 |
 | At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, 529c4f7 |
 | About 31,000 cells, COPY_UNITS 3 to 5 | 33,186 cells over all levels (19,527 top-level logic cells); COPY_UNITS = 3 | sign-off of release-1.0 (the same layout as release-1.1) |
-| Twelve SRAMs | 12 | release-1.1 |
+| Twelve SRAMs | 12 | release-1.2 |
+| Sensor supplies at most 1 ohm per rail, port to pin, slow corner; 5 mA within the DC current density | avdd 0.684 ohm, avss 0.567 ohm (3.4 and 2.8 mV at 5 mA); 0.5 mA/um against 2 mA/um; the pad adds 3.346 ohm from bond pad to port | release-1.2, sensor check on the ECO layout |
 | 53% core utilization, rectangular die | 53.2% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); 56.6% with the copy units' footprint | release-1.0 |
 | Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2 | release-1.0 |
-| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.047% (VSS), 0.041% (VDD); chip 0.400% on VDD (4.80 mV) and 0.337% on VSS (4.04 mV) with each copy unit at its own bench's 6.206 mW; at release-1.0's 2.274 mW a copy unit the chip read 0.275% and 0.230% (maps runs/release-1.0-ir-vdd.png and -vss.png) | release-1.1 at the release bars |
-| Idle power at most 15% of full load | 12.2%: 2.342 mW idle against 19.240 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.1 |
-| Total power on the workload | chip 78.6 mW (9.5 pF board load) with each copy unit at the 6.206 mW of its own bench, an upper bound; 66.8 mW with the copy units' activity on the chip workload (release-1.0) | release-1.1 at the release bars |
-| Coverage 90% of lines and branches | chip 99.1%, 98.1%; copy unit 98.7%, 98.8% (own bench alone) | release-1.1 at the release bars |
-| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30 by the twelve runs alone, which is what a release counts (27 with the misses run), 17 of 20; copy unit 30 of 30, 19 of 20 | release-1.1 at the release bars |
+| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.047% (VSS), 0.041% (VDD); chip 0.400% on VDD (4.80 mV) and 0.337% on VSS (4.04 mV) with each copy unit at its own bench's 6.206 mW, equal on the ECO layout; at release-1.0's 2.274 mW a copy unit the chip read 0.275% and 0.230% (maps runs/release-1.1-ir-vdd.png and -vss.png) | release-1.2 and release-1.1 at the release bars |
+| Idle power at most 15% of full load | 12.2%: 2.342 mW idle against 19.240 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.2 (ECO layout) and release-1.1 |
+| Total power on the workload | chip 78.6 mW (9.5 pF board load) with each copy unit at the 6.206 mW of its own bench, an upper bound; 66.8 mW with the copy units' activity on the chip workload (release-1.0). The ECO run reads 94.9 mW, 16.3 mW of it default switching on the two supply pads' bond-pad nets, which do not switch | release-1.1 and release-1.2 at the release bars |
+| Coverage 90% of lines and branches | chip 99.1%, 98.1%; copy unit 98.7%, 98.8% (own bench alone) | release-1.2 at the release bars |
+| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30 by the twelve runs alone, which is what a release counts (27 with the misses run), 17 of 20; copy unit 30 of 30, 19 of 20 | release-1.2 at the release bars (all three configurations) |
 
 ## Building and testing
 
@@ -165,8 +199,12 @@ checks. To rebuild the release from a clean checkout:
     git clone <repository> sweetgale-lzs && cd sweetgale-lzs
     make signoff THREADS=14
 
-which took 5 hours 30 minutes on 15 cores (run release-1.1) and needs about 5 GB
-of disk in build/.
+which took 5 hours 30 minutes on 15 cores for release 1.1 (run release-1.1)
+and needs about 5 GB of disk in build/. For release 1.2 it also builds and
+signs off the ECO layout; that whole sequence was not run for release 1.2
+(runs/release-1.2.rst section 7). A rebuild should compare its checksums
+with runs/release-1.2.rst section 2, since the global route stage once gave
+another database from the same inputs.
 
 ## Tools
 
