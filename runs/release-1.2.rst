@@ -208,10 +208,15 @@ every supply item, with its figures taken from padres:
    FAIL  avss_resistance 21.203 ohm from u_pad_sens_avss's padres to the pin (band 15.049, corridor 6.154, vias 0.000), 106.02 mV at 5 mA; limit 1 ohm, slow corner
    FAIL  avss_width     narrowest section at 5 mA: Metal2 10.00 mA/um, as a 0.50 um strap (limit 2 mA/um, 2.50 um); Metal2 above its limit
 
-The southeast corner of both GDS files is runs/release-1.2-corner.png
-(``make corner-picture``): release 1.1 on the left with the 0.5 um wires to
-padres, release 1.2 on the right with the straps from the port, the window
-of the band above and the whole corner below.
+The southeast corner of both GDS files is drawn below by ``make
+corner-picture`` in this run: release 1.1 on the left with the 0.5 um wires
+to padres, release 1.2 on the right with the straps from the port, the
+window of the band above and the whole corner below.
+
+.. figure:: release-1.2-corner.png
+   :width: 100%
+
+   Sensor corner of release 1.1 and release 1.2 (run release-1.2)
 
 5 Release bars
 ==============
