@@ -320,8 +320,9 @@ sign-off and the own checks.
 
 ``.ci/run`` runs the ECO stage on the placed chip and the sensor check's
 supply bad cases on it, and the pad resistance solver's bad case. It
-passed on a clean clone of 3c6e809 with an empty HOME (rc 0, 16 minutes);
-its run at 41a30f4 is in the closing lines of this record.
+passed on a clean clone of 3c6e809 with an empty HOME (rc 0, 16 minutes),
+and again on a clean clone of d295944, which holds 41a30f4 and its records
+(rc 0, 19 minutes 30 seconds, with ``make signoff`` running beside it).
 
 7 What was not run or stays open
 ================================
