@@ -1040,7 +1040,9 @@ so an idle slot always exists.
 ``signoff run signoff/sweetgale.toml --release`` on commit 4fa0277 (run
 release-1.1), which counts the twelve runs alone, caught 26 of 30 (86.7%,
 bar 85%) and 17 of 20 in control logic, with the same survivors as the
-mutant check above, ``lzs_regs.sv:153`` added.
+mutant check above, ``lzs_regs.sv:153`` added. The release bars of run
+release-1.2 (commit 41a30f4) gave the same counts at sweetgale and at
+sweetgale_eco1, whose RTL and bench are release 1.1's.
 
 6.2 Copy unit
 -------------
