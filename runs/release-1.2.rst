@@ -332,7 +332,11 @@ and again on a clean clone of d295944, which holds 41a30f4 and its records
   built the base layout, then the ECO layout, in it, but the sign-off runs
   and own checks above were started one by one, side by side, to fit the
   session. At release 1.1's pace one sequence takes about 6 hours 30
-  minutes.
+  minutes. ``make signoff THREADS=12`` was then started in the same build
+  folder, where every flow stage was up to date. Its copy unit step
+  (SIGNOFF PASS, 28 passed) and its base layout step (SIGNOFF PASS, 31
+  passed) had finished when this record was written, and its ECO step and
+  own checks were still running, so their verdicts are not recorded.
 * DR-29 stays open: the analog team must confirm a rail clamp between avdd
   and avss inside the sensor and its rating (doc/sensor.rst section 3.2).
   The next full layout places a clamp beside the pads if it is not.
