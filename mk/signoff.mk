@@ -10,10 +10,19 @@ SIGNOFF_STEPS := $(SIGNOFF_DIR)/steps.txt
 # miss; the target fails at the end if any step did. A sign-off run with
 # every failing item on the pending list (SIGNOFF OPEN) counts as passed
 # here, and its report says what is open.
+signoff_sh = if $(2); then echo "PASS  $(1)" >> $(SIGNOFF_STEPS); else echo "FAIL  $(1)" >> $(SIGNOFF_STEPS); fi
+
 define signoff_step
-	@echo "==== $(1)"; \
-	if $(2); then echo "PASS  $(1)" >> $(SIGNOFF_STEPS); else echo "FAIL  $(1)" >> $(SIGNOFF_STEPS); fi
+	@echo "==== $(1)"; $(call signoff_sh,$(1),$(2))
 endef
+
+# Once both chip layouts are built, the two chip sign-off runs and the own
+# checks read only finished files, and they run side by side, each with its
+# log in $(SIGNOFF_DIR). Only the own checks' branch calls make, so no two
+# makes judge the same stage stamps at once. The sign-off runs share what
+# the own checks leave of THREADS.
+SIGNOFF_SIDE_JOBS = $(shell echo $$(( ($(THREADS) - $(OWN_THREADS)) / 2 > 0 ? ($(THREADS) - $(OWN_THREADS)) / 2 : 1 )))
+SIGNOFF_SIDE_LOGS = sweetgale sweetgale_eco1 own
 
 .PHONY: signoff signoff-sweetgale signoff-own
 
@@ -22,10 +31,24 @@ signoff-sweetgale:
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR)
-	@rm -f $(SIGNOFF_STEPS)
+	@rm -f $(SIGNOFF_STEPS) $(foreach log,$(SIGNOFF_SIDE_LOGS),$(SIGNOFF_DIR)/$(log).log)
 	$(call signoff_step,lzs_copy,$(MAKE) --no-print-directory signoff-level LEVEL=lzs_copy)
-	$(call signoff_step,sweetgale,$(MAKE) --no-print-directory signoff-level LEVEL=sweetgale)
-	$(call signoff_step,sweetgale_eco1,$(MAKE) --no-print-directory signoff-sweetgale_eco1)
+	$(call signoff_step,sweetgale_layout,$(MAKE) --no-print-directory gds LEVEL=sweetgale)
+	$(call signoff_step,sweetgale_eco1_layout,$(MAKE) --no-print-directory eco-layout)
+	@echo "==== sweetgale, sweetgale_eco1 and the own checks side by side, -j $(SIGNOFF_SIDE_JOBS) each"; \
+	( $(call signoff_sh,sweetgale,signoff run signoff/sweetgale.toml -j $(SIGNOFF_SIDE_JOBS) --out $(SIGNOFF_DIR)/sweetgale) ) \
+	  > $(SIGNOFF_DIR)/sweetgale.log 2>&1 & \
+	( $(call signoff_sh,sweetgale_eco1,signoff run signoff/$(ECO_LAYOUT).toml -j $(SIGNOFF_SIDE_JOBS) --out $(SIGNOFF_DIR)/$(ECO_LAYOUT)) ) \
+	  > $(SIGNOFF_DIR)/sweetgale_eco1.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-own > $(SIGNOFF_DIR)/own.log 2>&1 & \
+	wait; \
+	for log in $(SIGNOFF_SIDE_LOGS); do echo "==== $$log ($(SIGNOFF_DIR)/$$log.log)"; cat $(SIGNOFF_DIR)/$$log.log; done
+	@echo "==== summary"
+	@cat $(SIGNOFF_STEPS)
+	@! grep -q "^FAIL" $(SIGNOFF_STEPS)
+
+# the own checks on the chip layout that CHIP_LAYOUT names
+signoff-own:
 	$(call signoff_step,floorplan,$(PYTHON) scripts/check_floorplan.py $(CHIP_BUILD)/6_final.odb)
 	$(call signoff_step,sensor,$(MAKE) --no-print-directory sensor-check)
 	$(call signoff_step,scan_flush,$(MAKE) --no-print-directory scan-flush)
@@ -38,6 +61,3 @@ signoff:
 	$(call signoff_step,idle_power,$(MAKE) --no-print-directory own-power)
 	$(call signoff_step,idle_power_bad,$(MAKE) --no-print-directory own-power-bad)
 	$(call signoff_step,clock_skew,$(MAKE) --no-print-directory own-skew own-skew-bad)
-	@echo "==== summary"
-	@cat $(SIGNOFF_STEPS)
-	@! grep -q "^FAIL" $(SIGNOFF_STEPS)
