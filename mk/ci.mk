@@ -34,7 +34,7 @@ ci-xcheck:
 	$(MAKE) -j1 xcheck
 	$(MAKE) -j1 xcheck-bad
 
-# ---- Pad list, sensor views and pad solver, with their bad inputs ----------
+# ---- Pad list, sensor views, pad solver and view order, with bad inputs ----
 
 ci-docs:
 	$(MAKE) -j1 pads-check
@@ -42,6 +42,7 @@ ci-docs:
 	$(MAKE) -j1 sensor-views
 	$(MAKE) -j1 sensor-views-bad
 	$(MAKE) -j1 pad-resistance-bad
+	$(MAKE) -j1 views-check-cases
 
 # ---- Copy unit through placement --------------------------------------------
 

@@ -51,6 +51,7 @@ signoff:
 signoff-own:
 	$(call signoff_step,floorplan,$(PYTHON) scripts/check_floorplan.py $(CHIP_BUILD)/6_final.odb)
 	$(call signoff_step,sensor,$(MAKE) --no-print-directory sensor-check)
+	$(call signoff_step,views,$(MAKE) --no-print-directory views-check)
 	$(call signoff_step,scan_flush,$(MAKE) --no-print-directory scan-flush)
 	$(call signoff_step,scan_flush_bad,$(MAKE) --no-print-directory scan-flush-bad)
 	$(call signoff_step,xcheck,$(MAKE) --no-print-directory xcheck xcheck-bad)

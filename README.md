@@ -153,7 +153,7 @@ The test command is `.ci/run`, which runs `make ci`: the chip's and the copy
 unit's bench, coverage and mutants, the copy unit's unit bench on a bad case,
 the gating runs with the gate monitor and the history latency monitor and
 their bad cases, the four-state reset
-check and its bad case, the pad list and sensor view checks with their bad
+check and its bad case, the pad list, sensor view and view order checks with their bad
 cases, the copy unit's flow through
 placement with its early sign-off, and the chip's flow with its early
 sign-off and the floorplan check. Other targets:
@@ -161,8 +161,8 @@ sign-off and the floorplan check. Other targets:
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` with `LEVEL=lzs_copy` or `LEVEL=sweetgale` | flow stages, each with a checkpoint in build/LEVEL/ |
-| `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with setup and hold repair on the routed database (eco), the last slew, load and clock slew violations buffered net by net (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views |
-| `make signoff` | both levels to GDS and the ECO layout, `signoff run` on signoff/lzs_copy.toml, signoff/sweetgale.toml and signoff/sweetgale_eco1.toml, then the own checks below on the ECO layout; build/signoff/steps.txt lists each step |
+| `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with setup and hold repair on the routed database (eco), the last slew, load and clock slew violations buffered net by net (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views, each corner's written in an OpenROAD session that loads only that corner (flow/views.tcl), so the fast view carries fast delays |
+| `make signoff` | the copy unit to GDS and `signoff run` on signoff/lzs_copy.toml; the chip and the ECO layout to GDS; then, side by side, `signoff run` on signoff/sweetgale.toml and on signoff/sweetgale_eco1.toml (each at (THREADS - 3) / 2 jobs) and the own checks below on the ECO layout (`make signoff-own`), each branch with its log in build/signoff/; build/signoff/steps.txt lists each step |
 | `make eco-layout`, `make signoff-sweetgale_eco1` | the chip to GDS, then the sensor supply ECO (flow/sensor_eco.tcl) on its final database and the flow's finish and GDS stages in build/sweetgale_eco1/, with the netlist with supply pins; then its sign-off |
 | `make signoff-lzs_copy`, `make signoff-sweetgale` | one level to GDS, then its sign-off |
 | `make scan-flush`, `scan-flush-bad` | shift of a pattern through all 8 chains of the final netlists in Icarus, and two broken netlists that must fail |
@@ -173,6 +173,7 @@ sign-off and the floorplan check. Other targets:
 | `make bench-gating`, `bench-gating-bad`, `bench-latency-bad` | the twelve bench runs again with the gate monitor and the history latency monitor, then the gating runs sleep, sleep_status and sensor_start and the workload under egress back-pressure, which watch units inside the design and so stay outside the sign-off bench. Each run prints its largest history read latency, and the bad cases must fail |
 | `make pads`, `pads-check`, `pads-list-bad`, `bonding-bad` | the pad list doc/pads.rst and bonding diagram doc/bonding.png from the final database, the list held to the specification's pad table, and their bad cases |
 | `make sensor-check SENSOR_RUN=folder`, `sensor-bad` | the sensor's placement, ring, keep-out, pads, supply straps (join at the pad pin's core-side port, series resistance against 1 ohm, width at 5 mA) and views on the final layout, its Liberty arcs against the sheet and the chip's slack on them, and their bad cases, with `sensor-base-bad` failing the base layout's supplies |
+| `make views-check`, `views-check-cases` | the copy unit's slow, typ and fast timing views compared arc by arc: every delay must fall from slow to typ to fast, so that no fast view carries slow delays; with the slow view given as the fast one (`views-check-bad`) and on the hand-written views in tests/cases/views (CI) it must fail |
 | `make pad-resistance`, `pad-resistance-bad` | the resistance inside sg13g2_IOPadAnalog from the bond pad to the pad pin's core-side port, from the kit's layout of the cell, and its solver on a wrong expectation |
 | `make corner-picture` | the sensor corner of the base and the ECO GDS side by side |
 | `make model` | the Murphi models (outside CI, needs the Debian package rumur) |
