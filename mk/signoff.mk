@@ -20,7 +20,9 @@ endef
 # checks read only finished files, and they run side by side, each with its
 # log in $(SIGNOFF_DIR). Only the own checks' branch calls make, so no two
 # makes judge the same stage stamps at once. The sign-off runs share what
-# the own checks leave of THREADS.
+# the own checks leave of THREADS. The sensor check compares the chip's
+# slack on the sensor's arcs with the ECO layout's sign-off tables, so it
+# runs after all three branches.
 SIGNOFF_SIDE_JOBS = $(shell echo $$(( ($(THREADS) - $(OWN_THREADS)) / 2 > 0 ? ($(THREADS) - $(OWN_THREADS)) / 2 : 1 )))
 SIGNOFF_SIDE_LOGS = sweetgale sweetgale_eco1 own
 
@@ -43,14 +45,15 @@ signoff:
 	$(MAKE) --no-print-directory signoff-own > $(SIGNOFF_DIR)/own.log 2>&1 & \
 	wait; \
 	for log in $(SIGNOFF_SIDE_LOGS); do echo "==== $$log ($(SIGNOFF_DIR)/$$log.log)"; cat $(SIGNOFF_DIR)/$$log.log; done
+	$(call signoff_step,sensor,$(MAKE) --no-print-directory sensor-check)
 	@echo "==== summary"
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q "^FAIL" $(SIGNOFF_STEPS)
 
-# the own checks on the chip layout that CHIP_LAYOUT names
+# the own checks on the chip layout that CHIP_LAYOUT names, but for the
+# sensor check, which needs that layout's sign-off
 signoff-own:
 	$(call signoff_step,floorplan,$(PYTHON) scripts/check_floorplan.py $(CHIP_BUILD)/6_final.odb)
-	$(call signoff_step,sensor,$(MAKE) --no-print-directory sensor-check)
 	$(call signoff_step,views,$(MAKE) --no-print-directory views-check)
 	$(call signoff_step,scan_flush,$(MAKE) --no-print-directory scan-flush)
 	$(call signoff_step,scan_flush_bad,$(MAKE) --no-print-directory scan-flush-bad)
