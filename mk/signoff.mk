@@ -16,15 +16,18 @@ define signoff_step
 	@echo "==== $(1)"; $(call signoff_sh,$(1),$(2))
 endef
 
-# Once both chip layouts are built, the two chip sign-off runs and the own
-# checks read only finished files, and they run side by side, each with its
-# log in $(SIGNOFF_DIR). Only the own checks' branch calls make, so no two
-# makes judge the same stage stamps at once. The sign-off runs share what
-# the own checks leave of THREADS. The sensor check compares the chip's
-# slack on the sensor's arcs with the ECO layout's sign-off tables, so it
-# runs after all three branches.
-SIGNOFF_SIDE_JOBS = $(shell echo $$(( ($(THREADS) - $(OWN_THREADS)) / 2 > 0 ? ($(THREADS) - $(OWN_THREADS)) / 2 : 1 )))
-SIGNOFF_SIDE_LOGS = sweetgale sweetgale_eco1 own
+# Once both chip layouts are built, the two chip sign-off runs read only
+# finished files and run side by side, each with its log in
+# $(SIGNOFF_DIR), at half of THREADS each. The own checks follow them.
+# With the own checks as a third branch beside them, the chip's rtl check
+# (about 23 minutes with the two runs side by side) ran past 33 minutes in
+# both runs, and the sign-off tool then read the RTL a second way,
+# optimised, in which registers merge, so that 385 registers had no
+# partner and rtl failed on a netlist that passes it on a quieter machine.
+# The sensor check compares the chip's slack on the sensor's arcs with the
+# ECO layout's sign-off tables, so it runs after that sign-off too.
+SIGNOFF_SIDE_JOBS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
+SIGNOFF_SIDE_LOGS = sweetgale sweetgale_eco1
 
 .PHONY: signoff signoff-sweetgale signoff-own
 
@@ -37,14 +40,14 @@ signoff:
 	$(call signoff_step,lzs_copy,$(MAKE) --no-print-directory signoff-level LEVEL=lzs_copy)
 	$(call signoff_step,sweetgale_layout,$(MAKE) --no-print-directory gds LEVEL=sweetgale)
 	$(call signoff_step,sweetgale_eco1_layout,$(MAKE) --no-print-directory eco-layout)
-	@echo "==== sweetgale, sweetgale_eco1 and the own checks side by side, -j $(SIGNOFF_SIDE_JOBS) each"; \
+	@echo "==== sweetgale and sweetgale_eco1 side by side, -j $(SIGNOFF_SIDE_JOBS) each"; \
 	( $(call signoff_sh,sweetgale,signoff run signoff/sweetgale.toml -j $(SIGNOFF_SIDE_JOBS) --out $(SIGNOFF_DIR)/sweetgale) ) \
 	  > $(SIGNOFF_DIR)/sweetgale.log 2>&1 & \
 	( $(call signoff_sh,sweetgale_eco1,signoff run signoff/$(ECO_LAYOUT).toml -j $(SIGNOFF_SIDE_JOBS) --out $(SIGNOFF_DIR)/$(ECO_LAYOUT)) ) \
 	  > $(SIGNOFF_DIR)/sweetgale_eco1.log 2>&1 & \
-	$(MAKE) --no-print-directory signoff-own > $(SIGNOFF_DIR)/own.log 2>&1 & \
 	wait; \
 	for log in $(SIGNOFF_SIDE_LOGS); do echo "==== $$log ($(SIGNOFF_DIR)/$$log.log)"; cat $(SIGNOFF_DIR)/$$log.log; done
+	@$(MAKE) --no-print-directory signoff-own
 	$(call signoff_step,sensor,$(MAKE) --no-print-directory sensor-check)
 	@echo "==== summary"
 	@cat $(SIGNOFF_STEPS)
