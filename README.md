@@ -162,7 +162,7 @@ sign-off and the floorplan check. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` with `LEVEL=lzs_copy` or `LEVEL=sweetgale` | flow stages, each with a checkpoint in build/LEVEL/ |
 | `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with setup and hold repair on the routed database (eco), the last slew, load and clock slew violations buffered net by net (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views, each corner's written in an OpenROAD session that loads only that corner (flow/views.tcl), so the fast view carries fast delays |
-| `make signoff` | the copy unit to GDS and `signoff run` on signoff/lzs_copy.toml; the chip and the ECO layout to GDS; then `signoff run` on signoff/sweetgale.toml and on signoff/sweetgale_eco1.toml side by side (each at THREADS / 2 jobs, its log in build/signoff/); then the own checks below on the ECO layout (`make signoff-own`) and the sensor check, which reads the ECO layout's sign-off; build/signoff/steps.txt lists each step |
+| `make signoff` | one after the other: the copy unit to GDS and `signoff run` on signoff/lzs_copy.toml; the chip to GDS and `signoff run` on signoff/sweetgale.toml; the ECO layout and `signoff run` on signoff/sweetgale_eco1.toml; then the own checks below on the ECO layout, the sensor check (which reads the ECO layout's sign-off) and the views check; build/signoff/steps.txt lists each step |
 | `make eco-layout`, `make signoff-sweetgale_eco1` | the chip to GDS, then the sensor supply ECO (flow/sensor_eco.tcl) on its final database and the flow's finish and GDS stages in build/sweetgale_eco1/, with the netlist with supply pins; then its sign-off |
 | `make signoff-lzs_copy`, `make signoff-sweetgale` | one level to GDS, then its sign-off |
 | `make scan-flush`, `scan-flush-bad` | shift of a pattern through all 8 chains of the final netlists in Icarus, and two broken netlists that must fail |
