@@ -28,6 +28,10 @@ fresh machine:
   own folder under build/signoff.
 * The own checks and the sensor check on the ECO layout.
 
+Later, ``make signoff`` ran as one sequence in a clean clone with no build
+folder (section 7). It rebuilt every file of the release equal to the
+build above, and its hand-off manifest and pad list are the committed ones.
+
 2 Base layout
 =============
 
@@ -324,19 +328,118 @@ passed on a clean clone of 3c6e809 with an empty HOME (rc 0, 16 minutes),
 and again on a clean clone of d295944, which holds 41a30f4 and its records
 (rc 0, 19 minutes 30 seconds, with ``make signoff`` running beside it).
 
-7 What was not run or stays open
+7 make signoff from a clean checkout
+====================================
+
+``make signoff THREADS=14`` ran as one sequence in a clean clone of
+5b2bac5, whose RTL, stage scripts and sign-off configurations are release
+1.2's; that commit only let the two chip sign-off runs and the own checks
+run side by side once both layouts were built. The clone's build folder
+did not exist before the run. It started at 10:57:53 and ended at 15:52:48
+(4 hours 55 minutes) with exit status 2: two steps of the sequence failed,
+for the causes below. The hand-off, the pad list and the reports were then
+made from its results.
+
+.. code-block:: text
+
+   PASS  lzs_copy                SIGNOFF PASS lzs_copy: 27 passed
+   PASS  sweetgale_layout        make gds LEVEL=sweetgale
+   PASS  sweetgale_eco1_layout   make eco-layout
+   FAIL  sweetgale               SIGNOFF FAIL: 30 passed; failed: rtl
+   FAIL  sweetgale_eco1          SIGNOFF FAIL: 31 passed; failed: rtl
+   PASS  floorplan
+   FAIL  sensor                  the ECO sign-off's timing tables were not yet written
+   PASS  scan_flush, scan_flush_bad, xcheck, flat_timing, flat_timing_bad,
+         utilization, gate_workload, idle_power, idle_power_bad, clock_skew
+
+**Files.** Every file that the sequence built equals release 1.2's build
+(section 2 and the ECO layout of section 3): every stage database of both
+levels, the netlists, DEFs, the copy unit's views, the SPEF files with
+their DATE lines left out, and the three GDS files with their time stamps
+left out (lzs_copy cf2d18e2796d, sweetgale a330ee34d2fe, sweetgale_eco1
+2fb1cc0cd209). The one exception is the chip's 5_2_grt.odb: as in section
+2, the first run of the global route stage in an empty folder gave
+9549d00e275c in place of 704ec19ce72f. Both databases write the same DEF
+and the same route guides, byte for byte, and the same stage logs; the
+files differ in one internal table of the database, which holds one more
+entry (28 bytes). Detailed routing from 9549d00e275c gave 3dabb392abc8,
+release 1.1's routed database, and every later stage matched. Both global
+route databases therefore lead to release 1.1's layout; the difference of
+section 2 is in the file, not in the layout.
+
+**rtl.** Both chip runs failed one item of the rtl check: "385 of 4767
+registers' next states differ from the RTL", with "2 registers of the RTL
+have no partner: u_core.u_sched.sp_issue, u_core.fo_valid". The netlists
+are those that pass the check at the release bars (section 5: 4780 of
+4788 registers proved, 7 of 7 items). In the sequence, the check's first
+reading of the RTL ran from 15:07 to about 15:40; the sign-off tool then
+read the RTL a second time, optimised (its rtl folder holds
+read_slang-optimised beside read_slang-written), where registers merge,
+and compared against that. At the release bars the first reading ended
+after 22 minutes and no second one was made. The sequence ran both chip
+sign-off runs, each with the kit's extra DRC decks of a run without
+``--release``, beside the own checks on 15 cores. Both chip runs were run
+again side by side without the own checks, and rtl failed the same way
+after 33 minutes (2,032 s and 2,002 s). ``signoff run --only rtl`` on each configuration, the
+two side by side with nothing else running but the short hand-off and
+pad list steps, then passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 92 s     (sweetgale)
+   PASS  rtl          7 of 7 items passed, 91 s     (sweetgale_eco1)
+
+Every other check of both chip runs passed in the sequence, the record
+check (26 of 26) among them. ``make signoff`` runs its steps one after the
+other again (ae20df5), as in the ``make signoff`` that ran in release 1.2's
+build folder after the release bars, where the chip's rtl check took 16
+minutes (975 s) and passed.
+
+**sensor.** The sensor check compares the chip's slack on the sensor's
+arcs with the ECO layout's sign-off tables (timing/func/CORNER/sta.tsv).
+With the own checks beside that sign-off, it ran before the tables were
+written and failed on the six comparisons, as it must for a missing file;
+every layout, resistance, width and view item passed. Run again on the
+sequence's build with the tables of the sequence's ECO sign-off run, it
+passed: "sensor slack: every arc met, sign-off agrees", exit 0.
+
+**lock.** The clone had no locked limits beside it when the copy unit's
+sign-off ran, so its lock check was not applicable ("there is no
+../shared/lock, so nothing was compared"); they were made reachable before
+the chip runs started, whose lock checks passed, and ``signoff lock`` in
+the clone passed (0 of 2 locked files missing or changed).
+
+**Views check.** scripts/check_views.py (added after 5b2bac5, so not in
+the sequence) passed on the sequence's copy unit views: 212 delay tables
+in each of slow, typ and fast, all in order.
+
+**Hand-off, pads, reports.** On the sequence's build:
+
+* ``make handoff RUN=release-1.2``: 0 faults. doc/handoff_manifest.rst is
+  now this manifest (build checkout 5b2bac5). Its file sizes equal the
+  earlier manifest's; the GDS and SPEF checksums differ by the files' time
+  stamps and DATE lines only, as compared above.
+* ``make pads PADS_RUN=release-1.2 PADS_COMMIT=5b2bac5``: every bonding
+  rule met; doc/pads.rst differs from the committed list only in the
+  commit of its heading, and doc/bonding.png is byte for byte the same.
+* ``make reports RUN=release-1.2``: the timing and power reports read the
+  sequence's sign-off folders. Every table equals the committed reports;
+  the text differs in the commit and in the chip's verdict, FAIL for the
+  rtl item above. doc/timing_report.rst and doc/power_report.rst stay
+  those of the release bars (section 5), with the verdict PASS.
+
+8 What was not run or stays open
 ================================
 
-* ``make signoff`` from a clean checkout with an empty build folder, as
-  one sequence, was not run. The build folder did start empty, and make
-  built the base layout, then the ECO layout, in it, but the sign-off runs
-  and own checks above were started one by one, side by side, to fit the
-  session. At release 1.1's pace one sequence takes about 6 hours 30
-  minutes. ``make signoff THREADS=12`` was then started in the same build
-  folder, where every flow stage was up to date. Its copy unit step
-  (SIGNOFF PASS, 28 passed) and its base layout step (SIGNOFF PASS, 31
-  passed) had finished when this record was written, and its ECO step and
-  own checks were still running, so their verdicts are not recorded.
+* ``make signoff`` from a clean checkout (section 7) rebuilt every file of
+  release 1.2, but did not pass as one sequence: both chip runs failed rtl
+  after the sign-off tool's second, optimised reading of the RTL, and the
+  sensor check ran before the tables it reads. Each passed when run again
+  on that build. The sequential recipe of ae20df5 has not been run from a
+  clean checkout; at this run's pace it takes about 6 hours 30 minutes.
+* The rtl check's verdict depends on how long its first reading takes: on
+  a loaded machine the sign-off tool reads the RTL again optimised and
+  fails registers that pass otherwise. Its configuration was not changed.
 * DR-29 stays open: the analog team must confirm a rail clamp between avdd
   and avss inside the sensor and its rating (doc/sensor.rst section 3.2).
   The next full layout places a clamp beside the pads if it is not.
@@ -347,8 +450,10 @@ and again on a clean clone of d295944, which holds 41a30f4 and its records
   the ECO's connection into flow/sweetgale/macros.tcl (DR-30).
 * The chip's power figure of the ECO run overstates the real one by
   16.3 mW (section 5).
-* The global route stage gave another database once in two runs on this
-  machine, from equal inputs (section 2). Its cause was not found.
+* The global route stage gives 9549d00e275c when run in an empty folder and
+  gave 704ec19ce72f when run again (sections 2 and 7). Both lead to the
+  same DEF, guides and routed database; why the file differs was not
+  found.
 * Clock nets that detour through the congested centre column are still
   patched with buffers at their sinks, and the estimate-to-routed
   correlation stays at -2.555 ns against -1.598 ns (chip-final-4) against

@@ -207,8 +207,8 @@ record of its own in this folder.
 
    * - release-1.2
      - both
-     - 544bdd1 (base layout, ``make gds`` from an empty build folder), 904750e (ECO stage), 41a30f4 (``signoff run --release``)
-     - base layout equal to release-1.1's byte for byte; metal-only ECO of the sensor supplies (sweetgale_eco1); lzs_copy, sweetgale and sweetgale_eco1 SIGNOFF PASS at the release bars
+     - 544bdd1 (base layout, ``make gds`` from an empty build folder), 904750e (ECO stage), 41a30f4 (``signoff run --release``), 5b2bac5 (``make signoff`` from a clean checkout)
+     - base layout equal to release-1.1's byte for byte; metal-only ECO of the sensor supplies (sweetgale_eco1); lzs_copy, sweetgale and sweetgale_eco1 SIGNOFF PASS at the release bars; the clean-checkout ``make signoff`` rebuilt every file equal, its chip runs failing only rtl (passed alone)
      - +0.201
      - 0.000
      - +0.036

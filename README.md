@@ -76,9 +76,17 @@ Open after release 1.2:
   beside the pads if it is not confirmed (doc/sensor.rst section 3.2).
 - The 5 mA per rail that the straps are sized for is an assumption for the
   analog team to confirm.
-- `make signoff` from a clean checkout as one sequence was not run for
-  release 1.2; the steps ran one by one in a build folder that started
-  empty.
+- `make signoff THREADS=14` from a clean checkout (5b2bac5, 4 hours 55
+  minutes) rebuilt every file of release 1.2 equal to the release build,
+  but did not pass as one sequence (runs/release-1.2.rst section 7). With
+  both chip sign-off runs and the own checks side by side, the chip's rtl
+  check ran past 33 minutes and the sign-off tool then read the RTL a
+  second, optimised way in which registers merge, failing 385 registers on
+  netlists that pass it; `signoff run --only rtl` on that build passed
+  both configurations (7 of 7). The sensor check ran before the ECO
+  sign-off's tables existed, and passed when run after it. `make signoff`
+  runs its steps one after the other again (ae20df5); that recipe has not
+  been run from a clean checkout.
 - The ECO run's chip power, 94.94 mW, holds 16.3 mW of default switching on
   the two supply pads' bond-pad nets, which do not switch; the chip draws
   release 1.1's 78.61 mW.
@@ -99,11 +107,14 @@ them, since the global router takes such nets round the congested centre
 column (runs/release-1.0.rst).
 
 The hand-off of the release is doc/handoff_manifest.rst (`make handoff
-RUN=release-1.2`), from the ECO layout with its netlist with supply pins.
-The pad list and bonding diagram (doc/pads.rst, doc/bonding.png, `make
-pads`) and the timing and power reports (doc/timing_report.rst,
+RUN=release-1.2`), from the ECO layout with its netlist with supply pins,
+as built by the clean-checkout `make signoff` of 5b2bac5. The pad list and
+bonding diagram (doc/pads.rst, doc/bonding.png, `make pads`) come from the
+same build. The timing and power reports (doc/timing_report.rst,
 doc/power_report.rst, `make reports RUN=release-1.2`) come from the same
-layout and its release-bar sign-off. The drop maps
+layout's release-bar sign-off; made from the clean sequence's sign-off
+they have the same tables and read the verdict FAIL for the rtl item
+above. The drop maps
 runs/release-1.1-ir-vdd.png and -vss.png stand for release 1.2 too, whose
 VDD and VSS grid and drop are release 1.1's.
 
@@ -114,12 +125,12 @@ VDD and VSS grid and drop are release 1.1's.
 | RTL, all units, chip top with 92 pads | frozen at fe4b3c6, four changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9); bench and gating runs pass |
 | Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.1% of lines, 98.1% of branches, copy unit 98.7%, 98.8% (release-1.1), in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
-| Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.2, 41a30f4, and release-1.1, 4fa0277); SIGNOFF PASS in the rebuild's `make signoff` (e8808e9) and in release-1.0 |
+| Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.2, 41a30f4, and release-1.1, 4fa0277); SIGNOFF PASS in the clean-checkout `make signoff` of release-1.2 (5b2bac5) and of release-1.1 (e8808e9), and in release-1.0 |
 | Chip clock tree, global and detailed route | done (runs chip-route-2 to release-1.0): no overflow, 0 router violations, LVS passes |
 | Chip eco and fix stages on the routed database | done: five eco sessions, then one fix round (20 signal nets and 2 clock nets buffered); release-1.0 meets setup and hold in both modes at every corner |
 | Chip fill, GDS with seal ring | done; DRC passes on release-1.0, density rules included |
 | Sensor supply ECO (sweetgale_eco1) | done in release-1.2: straps from the pad pin's core-side port, 0.684 and 0.567 ohm against 1 ohm; SIGNOFF PASS at the release bars with frozen (no base-layer, placement, port or pin change) and no cell change |
-| Chip sign-off | SIGNOFF PASS at the release bars for the base layout and the ECO layout (release-1.2, 41a30f4) and release-1.1 (4fa0277); SIGNOFF PASS in the rebuild from an empty folder (e8808e9); SIGNOFF PASS in release-1.0; earlier full runs on chip-final-2, -3, -4 and -6 |
+| Chip sign-off | SIGNOFF PASS at the release bars for the base layout and the ECO layout (release-1.2, 41a30f4) and release-1.1 (4fa0277); SIGNOFF PASS in the rebuild from an empty folder (e8808e9); in the clean-checkout `make signoff` of release-1.2 (5b2bac5) every check passed but rtl, which passed run alone on that build (runs/release-1.2.rst section 7); SIGNOFF PASS in release-1.0; earlier full runs on chip-final-2, -3, -4 and -6 |
 | Scan shift through every chain | passes on the final netlists of release-1.2 (ECO layout) and release-1.1 (all 8 chains; chains 0 to 5 hold 1,140 to 1,143 flops each), bad cases fail |
 | Utilization | 53.2% on release-1.2 and release-1.1 by the own check (target 53%) |
 | Flat timing, idle power, clock skew | release-1.2 (ECO layout) and release-1.1: all pass (flat setup +0.201 ns, hold +0.019 ns; idle 12.2% of full load, limit 15%); each bad case fails as it must |
