@@ -428,6 +428,9 @@ in each of slow, typ and fast, all in order.
   rtl item above. doc/timing_report.rst and doc/power_report.rst stay
   those of the release bars (section 5), with the verdict PASS.
 
+``.ci/run`` passed on a clean clone of dcc82ca, which holds the views
+check's CI case, with an empty HOME (exit 0, 15 minutes 30 seconds).
+
 8 What was not run or stays open
 ================================
 
