@@ -21,7 +21,7 @@ ci-flow:
 
 ci-function:
 	signoff run signoff/sweetgale.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function
-	signoff run signoff/lzs_copy.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_lzs_copy
+	signoff run signoff/lzs_copy.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/function_lzs_copy
 	$(MAKE) -j1 copytb-bad
 	$(MAKE) -j1 bench-gating
 	$(MAKE) -j1 bench-gating-bad
