@@ -38,16 +38,16 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=rst_ingress",
-      "+test=rst_core",
-      "+test=rst_egress",
+      "+test=rst_ingress,rst_ingress_taken",
+      "+test=rst_core,rst_core_map",
+      "+test=rst_egress,rst_egress_unsent",
       "+test=rst_chip",
       "+test=errors",
-      "+test=ordering",
+      "+test=ordering,fill_read",
       "+test=testmode",
       "+test=rate",
       "+test=regs",
-      "+test=mix",
+      "+test=mix,pages",
       "+test=slots"
     ]
   },

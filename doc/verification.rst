@@ -53,7 +53,10 @@ The checks below are made in every run.
    * - history bus
      - the SRAM model checks every bus cycle: a read only of words written
        since rst_n, an idle cycle between a write and a read and after a
-       read data cycle, and hs_oe_n low for reads only. Every spill and
+       read data cycle, hs_oe_n low for reads only and in the read data
+       cycle after each read. Like the part, the model drives hs_data only
+       while hs_oe_n is low, so a word read without its read data cycle
+       reaches the chip as FF from the pull-ups. Every spill and
        fill must be a burst of words 0 to 1,023 of one context, except in
        rst_core and rst_chip, where a reset may cut a burst.
    * - spi_miso
@@ -280,8 +283,11 @@ The unbound read and the requirement check have not been seen to fail.
 ======
 
 The runs are the twelve ``+test`` arguments of ``design.json`` and the four
-gating runs of GATING_RUNS in ``mk/bench.mk``. Each run and what it checks
-beyond section 1 are listed below.
+gating runs of GATING_RUNS in ``mk/bench.mk``. Sign-off takes at most
+twelve runs, so four of them have a second part after a chip reset of its
+own and its own case file (for example ``+test=rst_core,rst_core_map``), and
+each part also runs alone. Each run and part and what it checks beyond
+section 1 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +307,15 @@ beyond section 1 are listed below.
        of 18 frames. The cut frame leaves with a prefix of its bytes and a
        length error, STATUS bit 0 reads 1 during the reset and 0 after it,
        and the counters match the frames seen.
+   * - rst_ingress_taken
+     - every byte taken before an ingress reset is decoded: a 1,500-literal
+       frame at full rate cut by the reset, and the first 10 bytes of a
+       frame behind a 2,040-byte frame that fills the ingress buffer. Then
+       eight frames held by eg_ready low and a ninth frame whose first two
+       bytes are taken: STATUS bit 0 must stay 0 after the reset is
+       written while those bytes wait for a queue entry, and once eg_ready
+       rises the ninth frame leaves as its context byte and status 0x03, or
+       0x01 when its second byte carries ig_eof.
    * - rst_core
      - a core soft reset while a frame is 120 bytes into egress. No frame
        starts on egress and the history bus is idle during the reset.
@@ -311,11 +326,21 @@ beyond section 1 are listed below.
        17-byte frame (context 242, clear flag) between them. The first
        STATUS read after each release must read 0x0008 (idle, no domain in
        reset) and FRAMES_IN 0.
+   * - rst_core_map
+     - context 100 is spilled with 11 22 33 44, a core reset follows, and
+       a frame of context 100 copying 4 bytes from offset 4 must fill the
+       image and decode 11 22 33 44 with status 0x00.
    * - rst_egress
      - an egress soft reset while a frame is 120 bytes into egress.
        eg_valid stays low during the reset, the cut frame does not leave
        whole, the next frame starts within 1.5 us of the release, and the
        counters match.
+   * - rst_egress_unsent
+     - egress resets while the oldest frame's context byte waits in the
+       port behind a held status byte, while it is at the pins, and at
+       each of 0 to 11 core cycles after a frame's second ingress byte. A
+       frame whose context byte never reached the pins must leave whole
+       after the reset, and one whose context byte did must be dropped.
    * - rst_chip
      - rst_n low for 300 ns while a frame is on egress, an ID read 2 ns
        after rst_n rises, SCRATCH at its reset value and written, a SCRATCH
@@ -338,6 +363,10 @@ beyond section 1 are listed below.
        frames), an old slot kept by a hit that waits for a unit, reference
        counts with egress held, a short and a full history across eviction,
        and a miss followed by long hits with egress held.
+   * - fill_read
+     - context 100 is spilled with 11 22 33 44 and filled again for a frame
+       of two copies, which must decode 33 44 11 22, so the last word of
+       the fill must be driven in its read data cycle.
    * - testmode
      - 600 cycles of shift and capture at 25 MHz with every input moving at
        random and a reset pulse, during which hs_ce_n, hs_we_n and hs_oe_n
@@ -364,6 +393,12 @@ beyond section 1 are listed below.
      - 70 frames over 16 contexts with random sizes from 0 to 2,048 bytes,
        random token mixes, clear flags and ingress gaps, with eg_ready high
        50% of the time.
+   * - pages
+     - three frames of 1,800 to 2,048 bytes with eg_ready stalls that start
+       near the end of each 128-byte reorder page, each frame checked byte
+       for byte, then 16 frames whose lengths modulo 128 are 125 to 127
+       with the frame queue full and one frame after them, which must all
+       leave (a page released twice made egress hang there).
    * - slots
      - the seven directed cases of the model check (`model-checking
        results <model_check.rst>`_), and two frames of one context that

@@ -510,6 +510,123 @@ def mix():
     case.write()
 
 
+# -----------------------------------------------------------------------------
+# Fills and the context-written map
+# -----------------------------------------------------------------------------
+
+def spilled_image(case, first):
+    """Context first with four literals, then eight more contexts, the last of which evicts it."""
+    case.add(first, lzs.encode(lzs.literal_run(bytes([0x11, 0x22, 0x33, 0x44]))), reset=True)
+    for context in range(first + 1, first + 9):
+        case.add(context, lzs.encode([("lit", context), ("end",)]), reset=True)
+    if first in case.residency.resident():
+        raise ValueError(f"case {case.name}: context {first} still resident")
+
+
+def fill_read():
+    case = Case("fill_read", 41)
+    spilled_image(case, 0x60)
+
+    # the last two image words, newest first
+    expected = case.add(0x60, lzs.encode([("copy", 2, 2), ("copy", 6, 2), ("end",)]))
+    if expected != bytes([0x60, 0x33, 0x44, 0x11, 0x22, 0x00]):
+        raise ValueError(f"fill_read: model gives {expected.hex()}")
+    case.write()
+
+
+def rst_core_map():
+    case = Case("rst_core_map", 43)
+    spilled_image(case, 0x64)
+
+    # sent after the core reset, which empties the slots
+    expected = case.add(0x64, lzs.encode([("copy", 4, 4), ("end",)]), flags=LATER)
+    if expected != bytes([0x64, 0x11, 0x22, 0x33, 0x44, 0x00]):
+        raise ValueError(f"rst_core_map: model gives {expected.hex()}")
+    case.write()
+
+
+# -----------------------------------------------------------------------------
+# Egress reset around a frame's context byte
+# -----------------------------------------------------------------------------
+
+def rst_egress_unsent(steps=12):
+    case = Case("rst_egress_unsent", 47)
+
+    # held at the status byte of the first frame, then right after it
+    for context in (0x70, 0x73):
+        flags = DRAIN if context == 0x73 else 0
+        case.frame(context, 300, reset=True, flags=flags, ratio=1.5)
+        case.frame(context + 1, 200, reset=True, ratio=1.5)
+        case.frame(context + 2, 100, reset=True, ratio=1.5)
+
+    # the reset lands a little later after the second ingress byte each time
+    for step in range(steps):
+        case.frame(0x80, 60, reset=True, flags=DRAIN | TRIGGER, trigger=2, ratio=1.5)
+        case.frame(0x81, 40, reset=True, ratio=1.5)
+    case.write()
+
+
+# -----------------------------------------------------------------------------
+# Ingress reset with bytes taken but not yet stored
+# -----------------------------------------------------------------------------
+
+def rst_ingress_taken():
+    case = Case("rst_ingress_taken", 53)
+    rng = case.rng
+
+    def literals(count):
+        return lzs.encode(lzs.literal_run(bytes(rng.randrange(256) for _ in range(count))))
+
+    # ninth frame behind a full frame queue: a header alone, then one with ig_eof
+    for last in (dict(flags=NO_EOF, cut=2), dict()):
+        for index in range(8):
+            case.add(0x90, literals(16), reset=index == 0, flags=DRAIN if index == 0 else 0)
+        header_only = case.add(0x91, literals(20) if last else b"", reset=True, flags=TRIGGER | last.get("flags", 0),
+                               cut=last.get("cut"))
+        if header_only != bytes([0x91, 0x03 if last else 0x01]):
+            raise ValueError(f"rst_ingress_taken: ninth frame {header_only.hex()}")
+        case.frame(0x93, 100, reset=True, ratio=1.5)
+
+    # full rate, cut by the reset, so its egress is judged from the bytes taken
+    case.add(0x94, literals(1500), reset=True, flags=DRAIN | TRIGGER, trigger=400)
+    case.frame(0x95, 100, reset=True, ratio=1.5)
+
+    # a 2,040-byte frame fills the buffer, and the next one waits in the port
+    full = literals(1810)
+    if len(full) + 2 != model.MAX_FRAME_BYTES:
+        raise ValueError(f"rst_ingress_taken: full frame of {len(full) + 2} bytes")
+    case.add(0x96, full, reset=True, flags=DRAIN)
+    case.add(0x97, literals(40), reset=True, flags=NO_EOF | TRIGGER, cut=10)
+    case.frame(0x98, 100, reset=True, ratio=1.5)
+    case.write()
+
+
+# -----------------------------------------------------------------------------
+# Reorder buffer pages
+# -----------------------------------------------------------------------------
+
+def pages(frames=3, tails=16):
+    case = Case("pages", 59)
+    rng = case.rng
+
+    # Long frames under egress stalls, decoding side by side. No length here
+    # ends one to three bytes short of a page, so the double releases below
+    # stay at 16.
+    for index in range(frames):
+        size = rng.randint(1800, 2048)
+        while size % 128 >= 125:
+            size = rng.randint(1800, 2048)
+        case.frame(0xA0 + index, size, reset=True, ratio=1.5)
+
+    # Lengths one to three bytes short of a page, behind a full frame queue.
+    # Sixteen pages released twice would leave the free page count at 64 on
+    # an idle chip, which wraps to 0 and stalls the next frame.
+    for index in range(tails):
+        size = 128 * rng.randint(0, 3) + rng.choice([125, 126, 127])
+        case.frame(0xB0 + index % 4, size, reset=index < 4, flags=HOLD if index == 0 else 0, ratio=1.5)
+    case.frame(0xB4, 300, reset=True, flags=DRAIN, ratio=1.5)
+    case.write()
+
 def main():
     workload()
     resets("rst_ingress", 21)
@@ -525,6 +642,11 @@ def main():
     slots()
     sleep()
     sleep_status()
+    fill_read()
+    rst_core_map()
+    rst_egress_unsent()
+    rst_ingress_taken()
+    pages()
 
 
 if __name__ == "__main__":

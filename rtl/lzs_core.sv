@@ -291,6 +291,7 @@ module lzs_core
   lzs_sched u_sched (
     .clk                (clk_control),
     .rst_n              (rst_engine_n),
+    .rst_map_n          (rst_core_n),
     .ev_valid           (ev_valid),
     .ev_ready           (ev_ready),
     .ev_end             (ev_end),
@@ -553,6 +554,8 @@ module lzs_core
     .rb_error        (rb_error),
     .eo_valid        (eo_valid),
     .eo_ready        (eo_ready),
+    .eg_valid        (eg_valid),
+    .eg_sof          (eg_sof),
     .eo_data         (eo_data),
     .eo_sof          (eo_sof),
     .eo_eof          (eo_eof),

@@ -217,20 +217,22 @@ module lzs_ingress (
       end
     end
 
-    // byte intake
-    if (ig_hold) begin
+    // Byte intake. An ingress reset first stores every byte already taken,
+    // then closes the open frame at its last byte. The domain reads as held
+    // only once ig_ready is low and the queue is empty, so no byte taken
+    // before the reset is lost.
+    if (ig_hold && !head_valid) begin
       if (frame_open && (frame_count == 11'd1)) begin
         // a frame without its header has sent no event and is dropped
         drop_frame = 1'b1;
       end else if (frame_open && !pend_end) begin
         close       = 1'b1;
         close_error = 1'b1;
-      end else if (!frame_open && !pend_header && !pend_end) begin
-        held_d   = 1'b1;
-        byte_pop = head_valid;
+      end else if (!frame_open && !pend_header && !pend_end && !ig_ready) begin
+        held_d = 1'b1;
       end
     end else begin
-      held_d = 1'b0;
+      held_d = held && ig_hold;
       if (head_valid) begin
         if (head_sof && frame_open) begin
           // new frame inside a frame: close the old one, keep the byte

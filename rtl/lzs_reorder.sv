@@ -32,6 +32,8 @@ module lzs_reorder
   // egress stream
   output logic                            eo_valid,
   input  logic                            eo_ready,
+  input  logic                            eg_valid,
+  input  logic                            eg_sof,
   output logic [7:0]                      eo_data,
   output logic                            eo_sof,
   output logic                            eo_eof,
@@ -599,6 +601,7 @@ module lzs_reorder
   } phase_t;
 
   phase_t                    phase;
+  logic                      rewind;
   logic [LEN_BITS-1:0]       fetch_offset;
   page_t                     fetch_page;
   logic                      fetch_done;
@@ -670,13 +673,23 @@ module lzs_reorder
     end
   end
 
-  // a page goes back after its last word is read, or at the end of the frame
-  assign release_valid = (fetch && (fetch_offset[6:2] == 5'h1f))
-                         || (fetch_finish && (oldest_length[6:0] != 7'd0));
-  assign release_page  = fetch ? fetch_page_now : fetch_page;
+  // A page goes back once the first word of the next page is fetched, when
+  // its link has been read, and the last page at delivery. A page released
+  // at its last word could be handed out and relinked before the fetch
+  // follows its link.
+  assign release_valid = (fetch && (fetch_offset[6:0] == 7'd0) && (fetch_offset != '0))
+                         || (deliver && (oldest_length != '0));
+  assign release_page  = fetch_page;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid    <= 1'b0;
+      read_d1       <= 1'b0;
+      read_d2       <= 1'b0;
+      fetch_offset  <= '0;
+      fetch_done    <= 1'b0;
+      word_reserved <= '0;
+    end else if (rewind) begin
       read_valid    <= 1'b0;
       read_d1       <= 1'b0;
       read_d2       <= 1'b0;
@@ -734,6 +747,10 @@ module lzs_reorder
       word_read  <= 1'b0;
       word_write <= 1'b0;
       word_count <= '0;
+    end else if (rewind) begin
+      word_read  <= 1'b0;
+      word_write <= 1'b0;
+      word_count <= '0;
     end else begin
       word_count <= word_count + 2'(read_d2) - 2'(word_pop);
       if (read_d2) begin
@@ -758,6 +775,8 @@ module lzs_reorder
   logic                send_context;
   logic                send_status;
   logic [7:0]          word_byte;
+  logic                context_waiting;
+  logic                context_shown;
 
   assign slot_free    = bus_tick && (!eo_valid || eo_ready) && !eg_reset;
   assign data_end     = oldest_ended && (emit_offset == oldest_length);
@@ -770,6 +789,25 @@ module lzs_reorder
   assign word_current = word_buffer[word_read];
   assign word_byte    = word_current[8 * emit_offset[1:0] +: 8];
   assign oldest_next  = oldest + SEQ_BITS'(1);
+
+  // An egress reset drops the oldest frame only once its context byte has
+  // been presented at the pins. Otherwise the frame is sent again from its
+  // start, because the reset empties the port of the bytes it held. Its
+  // pages are all still held then: at most one data byte has left.
+  assign context_shown = (phase != CONTEXT) && !(eo_valid && eo_sof) && !context_waiting;
+  assign rewind        = eg_reset && (phase != CONTEXT) && !discard && !context_shown;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_waiting <= 1'b0;
+    end else if (eg_reset) begin
+      context_waiting <= 1'b0;
+    end else if (bus_tick && eo_valid && eo_ready && eo_sof) begin
+      context_waiting <= 1'b1;
+    end else if (eg_valid && eg_sof) begin
+      context_waiting <= 1'b0;
+    end
+  end
 
   always_comb begin
     deliver = 1'b0;
@@ -800,8 +838,7 @@ module lzs_reorder
         end
       end
 
-      // an egress reset drops the rest of the frame already started
-      if (eg_reset && (phase != CONTEXT)) begin
+      if (eg_reset && context_shown) begin
         discard <= 1'b1;
       end
 
@@ -837,6 +874,11 @@ module lzs_reorder
         oldest      <= oldest_next;
         emit_offset <= '0;
         discard     <= 1'b0;
+      end
+
+      if (rewind) begin
+        phase       <= CONTEXT;
+        emit_offset <= '0;
       end
     end
   end

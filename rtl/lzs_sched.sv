@@ -8,6 +8,7 @@ module lzs_sched
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  rst_map_n,
 
   // ingress events
   input  logic                                  ev_valid,
@@ -745,10 +746,11 @@ module lzs_sched
 
   logic                         sp_issue;
 
-  // the map is set a cycle after the commit, from the command registers,
-  // which is still before the next lookup reads it
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The map is set a cycle after the commit, from the command registers,
+  // which is still before the next lookup reads it. Only the chip reset
+  // clears it, because a core reset keeps the spilled images.
+  always_ff @(posedge clk or negedge rst_map_n) begin
+    if (!rst_map_n) begin
       written <= '0;
     end else if (sp_issue && sp_spill) begin
       written[sp_old_context] <= 1'b1;

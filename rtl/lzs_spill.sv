@@ -253,7 +253,8 @@ module lzs_spill
       if (bus_tick) begin
         bus_ce    <= bus_write || bus_read;
         bus_we    <= bus_write;
-        bus_oe    <= bus_read;
+        // hold hs_oe_n low through the read data cycle after the last read
+        bus_oe    <= bus_read || fill_pipe[0];
         fill_pipe <= {fill_pipe[2:0], bus_read};
       end
 

@@ -63,8 +63,9 @@ module history_sram (
   int unsigned spills      = 0;
   int unsigned errors      = 0;
 
-  // context of each spill, in bus order
+  // context of each spill and fill, in bus order
   logic [7:0]  spilled [0:8191];
+  logic [7:0]  filled  [0:8191];
 
   assign hs_data = drive_on ? drive_value : 16'hzzzz;
 
@@ -102,6 +103,7 @@ module history_sram (
     end
     if (read_now) begin
       reads++;
+      if (addr_seen[9:0] == 10'd0 && fills < 8192) filled[fills] = addr_seen[17:10];
       if (addr_seen[9:0] == 10'd0) fills++;
     end
 
@@ -125,19 +127,24 @@ module history_sram (
         complain($sformatf("word %05h follows %05h in a burst", addr_seen, last_addr));
       if ((last_write && !write_now || last_read && !read_now) && last_addr[9:0] != 10'd1023)
         complain($sformatf("burst ends at word %0d", last_addr[9:0]));
+
+      // the word of a read is driven only in a cycle with hs_oe_n low
+      if (last_read && !oe_seen)
+        complain($sformatf("hs_oe_n high in the cycle after the read of %05h, so its word is not driven", last_addr));
     end
     last_write = write_now;
     last_read  = read_now;
     last_oe    = oe_seen;
     last_addr  = addr_seen;
 
-    // Read data from 4 ns after this edge until 4 ns after the next one. The
-    // delay is skipped when hs_data stays undriven, to keep idle and write
-    // cycles cheap to simulate.
-    if (drive_on || read_now && oe_seen) begin
+    // Read data from 4 ns after this edge until 4 ns after the next one, and
+    // only while hs_oe_n is low, as the output enable of the part. A cycle
+    // that follows no read drives unknown data. The delay is skipped when
+    // hs_data stays undriven, to keep idle and write cycles cheap to simulate.
+    if (drive_on || !hs_oe_n) begin
       #4;
-      drive_value = value;
-      drive_on    = read_now && oe_seen;
+      drive_value = read_now ? value : 16'hxxxx;
+      drive_on    = !hs_oe_n;
     end
   end
 

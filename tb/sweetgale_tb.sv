@@ -33,6 +33,7 @@ module sweetgale_tb;
   localparam int LENIENT = 1;
   localparam int CUT     = 2;
   localparam int ABSENT  = 3;
+  localparam int TAKEN   = 4;
 
   // registers
   localparam logic [6:0] REG_ID         = 7'h00;
@@ -186,7 +187,7 @@ module sweetgale_tb;
     errors += latency.errors;
 `endif
     if (errors == 0) begin
-      $display("%s: %0d frames checked, %0d egress bytes", test, frames_delivered, egress_transfers);
+      $display("%s: %0d frames checked, %0d egress bytes", test, frames_checked + frames_delivered, egress_transfers);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors in %s", errors, test);
@@ -294,9 +295,11 @@ module sweetgale_tb;
   realtime eg_first_ns   [MAX_FRAMES];
   realtime eg_data_ns    [MAX_FRAMES];
   realtime eg_last_ns    [MAX_FRAMES];
+  int      ig_taken      [MAX_FRAMES];
   int frames_presented = 0;
   int frames_delivered = 0;
   int frames_skipped   = 0;
+  int frames_checked   = 0;
 
   // ---------------------------------------------------------------------------
   // Ingress driver: inputs change on the falling ig_clk edge
@@ -384,6 +387,7 @@ module sweetgale_tb;
       if (flag(frame, TRIGGER) && index == field(frame, 6)) -> trigger_reached;
       ig_put(ig_byte(ig_start(frame) + index), sof, eof, taken);
       if (!taken) break;
+      ig_taken[frame] = index + 1;
       if (index == 0) ig_first_ns[frame] = $realtime;
       ig_last_ns[frame] = $realtime;
       if (frame == stall_frame && index == 0) begin
@@ -399,9 +403,12 @@ module sweetgale_tb;
   // Egress: eg_ready changes and pins are taken on the falling clk_core edge
   // ---------------------------------------------------------------------------
 
-  localparam int READY_HIGH   = 0;
-  localparam int READY_RANDOM = 1;
-  localparam int READY_LOW    = 2;
+  localparam int READY_HIGH        = 0;
+  localparam int READY_RANDOM      = 1;
+  localparam int READY_LOW         = 2;
+  localparam int READY_TO_STATUS   = 3;
+  localparam int READY_PAST_STATUS = 4;
+  localparam int READY_STALLS      = 5;
 
   int         ready_mode       = 0;
   int         ready_percent    = 50;
@@ -415,12 +422,29 @@ module sweetgale_tb;
   longint     egress_transfers = 0;
   longint     egress_cycles    = 0;
   longint     egress_starts    = 0;
+  int         stall_cycles     = 0;
+  int         page_stall_at    = 120;
 
+  // READY_TO_STATUS holds the first status byte at the pins, READY_PAST_STATUS
+  // the byte after it. READY_STALLS starts a stall of 1 to 400 eg_clk cycles
+  // with a chance of about 0.02 per eg_clk cycle. In take() it adds one of 64
+  // to 400 cycles at a random byte among the last 16 of every 128 of a frame,
+  // so that egress often stops just short of a reorder buffer page boundary.
   always @(negedge clk_core) begin
     case (ready_mode)
-      READY_HIGH:   eg_ready = 1'b1;
-      READY_RANDOM: eg_ready = $urandom_range(99) < ready_percent;
-      default:      eg_ready = 1'b0;
+      READY_HIGH:        eg_ready = 1'b1;
+      READY_RANDOM:      eg_ready = $urandom_range(99) < ready_percent;
+      READY_PAST_STATUS: eg_ready = 1'b1;
+      READY_TO_STATUS: begin
+        eg_ready = !(eg_valid && eg_eof);
+        if (!eg_ready) ready_mode = READY_LOW;
+      end
+      READY_STALLS: begin
+        if (stall_cycles == 0 && $urandom_range(99) == 0) stall_cycles = 2 * $urandom_range(1, 400);
+        eg_ready = stall_cycles == 0;
+        if (stall_cycles > 0) stall_cycles--;
+      end
+      default:           eg_ready = 1'b0;
     endcase
     seen_valid = eg_valid;
     seen_ready = eg_ready;
@@ -484,6 +508,15 @@ module sweetgale_tb;
         else if (frame_bytes[received - 1] != eg_byte(start + length - 1))
           fail($sformatf("frame %0d status %02h, expected %02h", frame, frame_bytes[received - 1], eg_byte(start + length - 1)));
       end
+      // A literal run cut by an ingress reset: every whole literal in the
+      // bytes taken, then a length and a decode error.
+      TAKEN: begin
+        int literals;
+        literals = ig_taken[frame] < 2 ? 0 : 8 * (ig_taken[frame] - 2) / 9;
+        if (!with_eof || !same || received != literals + 2 || frame_bytes[received - 1] != 8'h03)
+          fail($sformatf("frame %0d cut after %0d bytes taken: %0d bytes, prefix %s, status %02h, expected %0d literals and status 03",
+                         frame, ig_taken[frame], received, same ? "right" : "wrong", frame_bytes[received - 1], literals));
+      end
       CUT: begin
         if (!with_eof || !same || received > length || frame_bytes[received - 1][1] != 1'b1)
           fail($sformatf("cut frame %0d: %0d bytes, prefix %s, status %02h, expected a prefix of %0d and a length error",
@@ -510,6 +543,11 @@ module sweetgale_tb;
 
   function automatic void take(logic [7:0] value, logic sof, logic eof);
     egress_transfers++;
+    if (eof && ready_mode == READY_PAST_STATUS) ready_mode = READY_LOW;
+    if (ready_mode == READY_STALLS && !sof && received % 128 == page_stall_at) begin
+      stall_cycles  = 2 * $urandom_range(64, 400);
+      page_stall_at = 112 + $urandom_range(15);
+    end
     if (trace) $display("egress %02h%s%s at %0.1f ns", value, sof ? " sof" : "", eof ? " eof" : "", $realtime);
     if (sof) egress_starts++;
     if (sof) begin
@@ -800,7 +838,10 @@ module sweetgale_tb;
   endtask
 
   // Misses and the context of each spill, against the model's slots, which
-  // are used least recently first. Only for runs without a reset.
+  // are used least recently first. Only for runs without a reset, and
+  // counted from the chip reset before the run.
+  int spills_base = 0;
+
   task automatic check_residency();
     int misses;
     int spills;
@@ -810,13 +851,14 @@ module sweetgale_tb;
       if (judged_as[frame] == ABSENT) continue;
       if (flag(frame, MISS)) misses++;
       if (victim_of(frame) != 0) begin
-        if (spills < memory.spills && memory.spilled[spills] != 8'(victim_of(frame) - 1))
+        if (spills_base + spills < memory.spills && memory.spilled[spills_base + spills] != 8'(victim_of(frame) - 1))
           fail($sformatf("spill %0d, at the miss of frame %0d, wrote context %0d, expected %0d",
-                         spills, frame, memory.spilled[spills], victim_of(frame) - 1));
+                         spills, frame, memory.spilled[spills_base + spills], victim_of(frame) - 1));
         spills++;
       end
     end
-    if (memory.spills != spills) fail($sformatf("%0d spills on the history bus, expected %0d", memory.spills, spills));
+    if (memory.spills - spills_base != spills)
+      fail($sformatf("%0d spills on the history bus, expected %0d", memory.spills - spills_base, spills));
     expect_register(REG_MISSES, 16'hffff, 16'(misses), "MISSES");
   endtask
 
@@ -1514,6 +1556,302 @@ module sweetgale_tb;
     $display("misses: %0d frames in %0d core cycles, %0.1f us", MISS_FRAMES, core_cycles - cycles_before, ($realtime - start_ns) / 1000.0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Fill read data cycle
+  // ---------------------------------------------------------------------------
+
+  // The last frame's copies read the two newest image words, which the fill
+  // reads last, so a fill without its read data cycle corrupts them.
+  task automatic run_fill_read();
+    int fills_before;
+    fills_before = memory.fills;
+    ready_mode   = READY_HIGH;
+    send_frames(0, frame_count - 1);
+    wait_delivered(200000.0);
+    wait_bus_idle(1000.0);
+    if (memory.fills - fills_before != 1)
+      fail($sformatf("%0d fills, expected one of context %0d", memory.fills - fills_before, context_of(frame_count - 1)));
+    else if (memory.filled[fills_before] != context_of(frame_count - 1))
+      fail($sformatf("fill of context %0d, expected %0d", memory.filled[fills_before], context_of(frame_count - 1)));
+    check_all_delivered(200000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset and the context-written map
+  // ---------------------------------------------------------------------------
+
+  task automatic poll_status(input int position, input logic wanted, input realtime limit_ns, input string what);
+    logic [15:0] value;
+    realtime     deadline;
+    deadline = $realtime + limit_ns;
+    do begin
+      spi_read(REG_STATUS, value);
+    end while (value[position] != wanted && $realtime < deadline);
+    if (value[position] != wanted)
+      fail($sformatf("STATUS %04h, bit %0d not %0d within %0.0f ns %s", value, position, wanted, limit_ns, what));
+  endtask
+
+  task automatic run_core_map();
+    int spills_before;
+    int fills_before;
+    ready_mode = READY_HIGH;
+    send_frames(0, frame_count - 1);
+    wait_delivered(200000.0);
+    wait_bus_idle(1000.0);
+    if (memory.spills - spills_base != 1 || memory.spilled[spills_base] != context_of(0))
+      fail($sformatf("%0d spills before the core reset, expected one of context %0d", memory.spills - spills_base, context_of(0)));
+
+    // core reset on an idle chip
+    spi_write(REG_CTRL, 16'h0002);
+    ig_quiet       = 1'b1;
+    bus_idle_check = 1'b1;
+    poll_status(1, 1'b1, 20000.0, "during the core reset");
+    bus_idle_check = 1'b0;
+    spi_quiet_ends = 1'b1;
+    spi_write(REG_CTRL, 16'h0000);
+    poll_status(1, 1'b0, 20000.0, "after the core reset");
+
+    // the spilled image is filled again, and the other slots spill nothing
+    spills_before = memory.spills;
+    fills_before  = memory.fills;
+    later_phase   = 1'b1;
+    send_frames(frame_count - 1, frame_count - 1);
+    wait_delivered(200000.0);
+    wait_bus_idle(1000.0);
+    if (memory.fills - fills_before != 1 || memory.filled[fills_before] != context_of(frame_count - 1))
+      fail($sformatf("%0d fills after the core reset, expected one of context %0d", memory.fills - fills_before,
+                     context_of(frame_count - 1)));
+    if (memory.spills != spills_before) fail($sformatf("%0d spills after the core reset emptied the slots", memory.spills - spills_before));
+    expect_register(REG_MISSES, 16'hffff, 16'h0001, "MISSES after the core reset");
+    expect_register(REG_FRAMES_IN, 16'hffff, 16'h0001, "FRAMES_IN after the core reset");
+    expect_register(REG_ERRORS, 16'hffff, 16'h0000, "ERRORS after the core reset");
+    check_all_delivered(200000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Egress reset around a context byte
+  // ---------------------------------------------------------------------------
+
+  // The host holds CTRL bit 2 until STATUS shows egress in reset, and eg_ready
+  // rises only after the release.
+  task automatic hold_egress_reset();
+    longint starts;
+    reset_window = 1'b1;
+    spi_write(REG_CTRL, 16'h0004);
+    eg_quiet = 1'b1;
+    poll_status(2, 1'b1, 20000.0, "during the egress reset");
+    spi_quiet_ends = 1'b1;
+    starts         = egress_starts;
+    spi_write(REG_CTRL, 16'h0000);
+    ready_mode = READY_HIGH;
+    while (egress_starts == starts && $realtime < spi_last_edge_ns + 1500.0) @(negedge clk_core);
+    if (egress_starts == starts) fail("no frame started on egress within 1.5 us after the egress reset");
+    reset_window = 1'b0;
+  endtask
+
+  bit context_watch     = 1'b0;
+  bit context_presented = 1'b0;
+  int context_watched   = 0;
+
+  always @(negedge clk_core) begin
+    if (context_watch && eg_valid && eg_sof && eg_data == 8'(context_watched)) context_presented = 1'b1;
+  end
+
+  task automatic run_egress_unsent();
+    int    dropped;
+    int    resent;
+    string shown;
+    string outcome;
+
+    // The first frame's status byte stands at the pins and the second frame's
+    // context byte waits behind it in the port. Only the first is dropped.
+    ready_mode = READY_TO_STATUS;
+    fork
+      send_frames(0, 2);
+      begin
+        wait (ready_mode == READY_LOW);
+        #1000;
+        if (!(eg_valid && eg_eof && receiving == 0))
+          fail($sformatf("egress not held at frame 0's status byte: eg_valid %b eg_eof %b, frame %0d on egress", eg_valid, eg_eof, receiving));
+        judged_as[0] = LENIENT;
+        hold_egress_reset();
+      end
+    join
+    wait_delivered(200000.0);
+    if (ended[0]) fail("frame 0 kept its status byte across the egress reset");
+
+    // The fifth frame's context byte stands at the pins, so that frame is dropped.
+    ready_mode = READY_PAST_STATUS;
+    fork
+      send_frames(3, 5);
+      begin
+        wait (ready_mode == READY_LOW);
+        #1000;
+        if (!(eg_valid && eg_sof && eg_data == context_of(4)))
+          fail($sformatf("egress not held at frame 4's context byte: eg_valid %b eg_sof %b eg_data %02h", eg_valid, eg_sof, eg_data));
+        judged_as[4] = LENIENT;
+        hold_egress_reset();
+      end
+    join
+    wait_delivered(200000.0);
+    if (delivered[4]) fail("frame 4 left egress although its context byte stood at the pins at the egress reset");
+
+    // Each pair of frames moves the reset one core cycle later after the
+    // first frame's second ingress byte, from 0 on, with egress idle. That
+    // frame is dropped exactly when its context byte reached the pins first,
+    // and otherwise leaves whole.
+    dropped = 0;
+    resent  = 0;
+    for (int frame = 6; frame + 1 < frame_count; frame += 2) begin
+      int delay;
+      delay           = (frame - 6) / 2;
+      context_watched = context_of(frame);
+      fork
+        begin
+          spi_pause_edges = 31;
+          spi_write(REG_CTRL, 16'h0004);
+          eg_quiet = 1'b1;
+        end
+        begin
+          wait (spi_paused);
+          fork
+            send_frames(frame, frame + 1);
+            begin
+              @(trigger_reached);
+              judged_as[frame]  = LENIENT;
+              context_presented = 1'b0;
+              context_watch     = 1'b1;
+              #(delay * 2.0 * core_half);
+              reset_window = 1'b1;
+              spi_resume   = 1'b1;
+            end
+          join
+        end
+      join
+      poll_status(2, 1'b1, 20000.0, "during the egress reset");
+      context_watch  = 1'b0;
+      spi_quiet_ends = 1'b1;
+      spi_write(REG_CTRL, 16'h0000);
+      wait_delivered(200000.0);
+      reset_window = 1'b0;
+      if (context_presented) dropped++;
+      else resent++;
+      if (context_presented) shown = "shown";
+      else shown = "not shown";
+      if (whole[frame]) outcome = "whole";
+      else if (delivered[frame]) outcome = "cut";
+      else outcome = "dropped";
+      $display("rst_egress_unsent: write %0d core cycles after frame %0d's second byte, context byte %s, frame %s",
+               delay, frame, shown, outcome);
+      if (context_presented && ended[frame])
+        fail($sformatf("frame %0d left whole although its context byte reached the pins before the egress reset", frame));
+      if (!context_presented && !whole[frame])
+        fail($sformatf("frame %0d dropped by an egress reset %0d core cycles after its second byte, before its context byte reached the pins",
+                       frame, delay));
+    end
+    $display("rst_egress_unsent: %0d frames sent whole after the reset, %0d dropped", resent, dropped);
+    if (resent == 0 || dropped == 0) fail("the reset never landed on both sides of the context byte");
+    check_all_delivered(200000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ingress reset with bytes taken but not yet stored
+  // ---------------------------------------------------------------------------
+
+  task automatic release_ingress(int first, int last);
+    poll_status(0, 1'b1, 60000.0, "during the ingress reset");
+    spi_quiet_ends = 1'b1;
+    spi_write(REG_CTRL, 16'h0000);
+    send_frames(first, last);
+    wait_delivered(200000.0);
+    expect_register(REG_STATUS, 16'h0007, 16'h0000, "after the ingress reset");
+  endtask
+
+  task automatic run_ingress_taken();
+    int          actions [4];
+    int          count;
+    logic [15:0] value;
+    count = 0;
+    for (int frame = 0; frame < frame_count && count < 4; frame++) begin
+      if (flag(frame, TRIGGER)) actions[count++] = frame;
+    end
+    ready_mode = READY_HIGH;
+
+    // Eight frames hold the frame queue with egress held, and the ninth
+    // frame's two bytes wait in the port. The reset waits for them.
+    for (int round = 0; round < 2; round++) begin
+      int ninth;
+      int low_cycles;
+      ninth = actions[round];
+      wait_delivered(200000.0);
+      ready_mode = READY_LOW;
+      send_frames(ninth - 8, ninth);
+      low_cycles = 0;
+      while (low_cycles < 500) begin
+        @(negedge clk_core);
+        low_cycles = ig_ready ? 0 : low_cycles + 1;
+      end
+      if (ig_taken[ninth] != 2) fail($sformatf("ninth frame: %0d bytes taken, expected its two header bytes", ig_taken[ninth]));
+      spi_write(REG_CTRL, 16'h0001);
+      ig_quiet = 1'b1;
+      for (int read = 0; read < 3; read++) begin
+        spi_read(REG_STATUS, value);
+        if (value[0]) fail($sformatf("STATUS %04h with the ninth frame's bytes not yet stored", value));
+        #1000;
+      end
+      if (frames_delivered != ninth - 8) fail("a frame left egress while eg_ready was low");
+      ready_mode = READY_HIGH;
+      wait_delivered(200000.0);
+      release_ingress(ninth + 1, ninth + 1);
+    end
+
+    // at full rate, the write lands while the frame arrives
+    fork
+      send_frames(actions[2], actions[2] + 1);
+      begin
+        @(trigger_reached);
+        judged_as[actions[2]] = TAKEN;
+        abandon_frame         = actions[2];
+        spi_write(REG_CTRL, 16'h0001);
+        ig_quiet = 1'b1;
+        poll_status(0, 1'b1, 20000.0, "during the ingress reset at full rate");
+        spi_quiet_ends = 1'b1;
+        spi_write(REG_CTRL, 16'h0000);
+      end
+    join
+    wait_delivered(200000.0);
+    $display("rst_ingress_taken: %0d bytes of frame %0d taken before the reset at full rate", ig_taken[actions[2]], actions[2]);
+
+    // The full frame keeps the buffer until its decode ends, some 16 us after
+    // its last byte, so the next frame's last two bytes wait in the port.
+    abandon_frame = actions[3];
+    send_frames(actions[3] - 1, actions[3]);
+    #3000;
+    if (ig_taken[actions[3]] != ig_length(actions[3]))
+      fail($sformatf("frame %0d: %0d of %0d bytes taken", actions[3], ig_taken[actions[3]], ig_length(actions[3])));
+    if (ig_ready) fail("ig_ready high behind a full ingress buffer");
+    spi_write(REG_CTRL, 16'h0001);
+    ig_quiet = 1'b1;
+    release_ingress(actions[3] + 1, actions[3] + 1);
+    check_all_delivered(200000.0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reorder buffer pages
+  // ---------------------------------------------------------------------------
+
+  task automatic run_pages();
+    int tail;
+    tail = 0;
+    while (tail < frame_count && !flag(tail, HOLD)) tail++;
+    ready_mode = READY_STALLS;
+    send_frames(0, tail - 1);
+    wait_delivered(1000000.0);
+    ready_mode = READY_HIGH;
+    send_frames(tail, frame_count - 1);
+    check_all_delivered(1000000.0);
+  endtask
+
   // The gating runs watch the gating unit inside the design, which the
   // sign-off bench may not, so they build only with GATING_PROBES.
 `ifdef GATING_PROBES
@@ -1524,7 +1862,7 @@ module sweetgale_tb;
   // Runs
   // ---------------------------------------------------------------------------
 
-  initial begin
+  function automatic void clear_frames();
     for (int frame = 0; frame < MAX_FRAMES; frame++) begin
       judged_as[frame]   = EXACT;
       delivered[frame]   = 1'b0;
@@ -1536,20 +1874,76 @@ module sweetgale_tb;
       eg_first_ns[frame] = 0.0;
       eg_data_ns[frame]  = 0.0;
       eg_last_ns[frame]  = 0.0;
+      ig_taken[frame]    = 0;
     end
+    frames_checked  += frames_delivered;
+    frames_presented = 0;
+    frames_delivered = 0;
+    frames_skipped   = 0;
+    next_expected    = 0;
+    receiving        = -1;
+    received         = 0;
+    held_pending     = 1'b0;
+    reset_window     = 1'b0;
+    abandon_frame    = -2;
+    ig_frame         = -1;
+    ig_position      = 0;
+    ig_quiet         = 1'b0;
+    eg_quiet         = 1'b0;
+    later_phase      = 1'b0;
+    burst_check      = 1'b1;
+    bus_idle_check   = 1'b0;
+    ready_mode       = READY_HIGH;
+  endfunction
+
+  // A run may name several parts, as in +test=rst_core,rst_core_map. Each
+  // later part starts from rst_n with its own case.
+  string part;
+  string parts [$];
+
+  initial begin
+    clear_frames();
     if (!$value$plusargs("test=%s", test)) test = "mix";
     trace = $test$plusargs("trace");
-    // the miss count run sends frames of its own and needs no case file
-    load_case(test == "misses" || test == "sensor_start" ? "regs" : test);
-    #1;
-    chip_reset();
-    monitor_on = 1'b1;
-    case (test)
+    begin
+      int from;
+      from = 0;
+      for (int index = 0; index <= test.len(); index++) begin
+        if (index == test.len() || test[index] == ",") begin
+          parts.push_back(test.substr(from, index - 1));
+          from = index + 1;
+        end
+      end
+    end
+    foreach (parts[number]) begin
+      part = parts[number];
+      if (number > 0) begin
+        #2000;
+        monitor_on = 1'b0;
+        clear_frames();
+        spills_base  = memory.spills;
+        run_limit_ns = $realtime + 4000000.0;
+      end
+
+      // the miss count run sends frames of its own and needs no case file
+      load_case(part == "misses" || part == "sensor_start" ? "regs" : part);
+      #1;
+      chip_reset();
+      monitor_on = 1'b1;
+      run_part(part);
+      if (part inside {"workload", "ordering", "mix", "rate", "regs", "slots", "fill_read", "pages"}) check_residency();
+      if (parts.size() > 1) $display("%s: %0d frames checked, %0d errors so far", part, frames_delivered, errors + memory.errors);
+    end
+    finish_run();
+  end
+
+  task automatic run_part(string part);
+    case (part)
       "workload": begin
         run_limit_ns = 6000000.0;
         run_workload();
       end
-      "rst_ingress", "rst_egress", "rst_core", "rst_chip": run_resets(test);
+      "rst_ingress", "rst_egress", "rst_core", "rst_chip": run_resets(part);
       "regs":     run_registers();
       "misses":   run_miss_count();
       "testmode": run_test_mode();
@@ -1559,9 +1953,14 @@ module sweetgale_tb;
       "sleep_status": run_sleep_status();
       "sensor_start": run_sensor_start();
 `endif
+      "fill_read":         run_fill_read();
+      "rst_core_map":      run_core_map();
+      "rst_egress_unsent": run_egress_unsent();
+      "rst_ingress_taken": run_ingress_taken();
+      "pages":             run_pages();
       "mix", "errors": begin
         ready_mode    = READY_RANDOM;
-        ready_percent = test == "mix" ? 50 : 80;
+        ready_percent = part == "mix" ? 50 : 80;
         send_frames(0, frame_count - 1);
         check_all_delivered(2000000.0);
       end
@@ -1571,8 +1970,6 @@ module sweetgale_tb;
         check_all_delivered(2000000.0);
       end
     endcase
-    if (test inside {"workload", "ordering", "mix", "rate", "regs", "slots"}) check_residency();
-    finish_run();
-  end
+  endtask
 
 endmodule
