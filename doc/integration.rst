@@ -43,9 +43,9 @@ sequence for functional use is listed below.
        driven, and eg_clk and hs_clk stay low.
    * - 3
      - Raise rst_n. Each domain leaves reset two edges of its own clock
-       later, and a domain whose clock stands still stays in reset until it
-       runs. eg_clk and hs_clk start once the clk_core domain has left
-       reset.
+       later. While ig_clk stands still the ingress domain stays in reset,
+       with ig_ready low and STATUS bit 0 at 1, until ig_clk has run. eg_clk
+       and hs_clk start once the clk_core domain has left reset.
    * - 4
      - Start SPI transfers with a falling spi_cs_n after rst_n has risen. A
        transfer during which rst_n rises is ignored to its end.

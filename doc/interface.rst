@@ -372,9 +372,15 @@ ig_clk cycle.
 
 ig_ready is low while the ingress domain is in reset, including during a
 core reset, and whenever the ingress buffer or the frame queue could not take
-the next byte. Bytes taken outside a frame, that is after a frame has closed
-and before the next ig_sof, are discarded without trace. ig_clk must run
-without pause while rst_n is high.
+the next byte. A byte taken waits in the port's byte queue, which holds two
+bytes, until it is stored. While eight frames hold queue entries (section
+11), the port takes at most two more bytes, starting with the first byte of a
+ninth frame. They wait in the byte queue, neither stored nor reported to the
+core, until an entry frees, and ig_ready stays low while both wait. Bytes
+taken outside a frame, that is after a frame has closed and before the next
+ig_sof, are discarded without trace. ig_clk may stop while rst_n is high
+(section 10). After rst_n rises or a core reset ends, the ingress domain
+stays in reset, with ig_ready low, until ig_clk has run.
 
 5 Egress port
 =============
@@ -599,10 +605,11 @@ writes.
    * - 0x02
      - STATUS
      - R
-     - 0x0008
+     - 0x0009
      -
      - bit 0 ingress in reset, bit 1 core in reset, bit 2 egress in reset,
-       bit 3 idle
+       bit 3 idle. Bit 0 reads 1 after rst_n rises until ig_clk has run and
+       the ingress domain has left reset.
    * - 0x03
      - IRQ_STATUS
      - R/W1C
@@ -653,19 +660,23 @@ writes.
      - no function
 
 The four counters are 16 bits wide and wrap from 0xFFFF to 0. FRAMES_IN
-counts a frame when its header event reaches the core, which includes
-frames with a length error. MISSES includes misses that get a cleared slot.
-A frame is delivered when its status byte passes from the reorder buffer to
-the egress port, which holds up to two bytes. FRAMES_OUT and ERRORS count
-there, up to two bytes before the status byte reaches the pins, so a counted
-frame can still lose its last bytes to a reset of the egress domain.
+counts a frame, including one with a length error, within 4 ig_clk cycles
+plus 11 clk_core cycles after its second byte is taken, or its only byte in
+a one-byte frame. A frame whose first byte waits for a queue entry or for
+ingress buffer space is counted within the same time after it gets them.
+MISSES includes misses that get a cleared slot. A frame is delivered when
+its status byte passes from the reorder buffer to the egress port, which
+holds up to two bytes. FRAMES_OUT and ERRORS count there, while at most one
+byte of the frame is still ahead of the status byte in the port, so a
+counted frame can still lose its last bytes to a reset of the egress domain.
 The soft reset bits of CTRL are levels. A domain stays in reset while its bit
 is 1, and the host keeps the bit at 1 until the matching STATUS bit reads 1.
 A STATUS reset bit is 1 from the moment its domain enters reset until the
 domain has restarted and its port can accept transfers again. STATUS bit 3
 is 1 when no frame is open on ingress, held in a buffer, being decoded or
-being sent on egress, and no spill or fill is running. The registers can be
-read and written during every soft reset.
+being sent on egress, until its status byte has been transferred, and no
+spill or fill is running. The registers can be read and written during
+every soft reset.
 
 While the chip is idle its core clocks stop, 17 clk_core cycles after the
 last activity (`specification <spec.rst>`_, section 7.1). They start again
@@ -713,9 +724,9 @@ enable stays low for the first 7 falling clk_sens edges after the sensor
 domain leaves reset, whatever CTRL bit 3 holds. This is longer than a
 conversion (4 clk_sens cycles in the sensor's model), so a conversion that
 the sensor began before reset, on its own at power-up or on an enable left
-from then, ends unheeded. The result passes to the
-SENSOR register within 5 clk_core cycles, which then holds bit 15 at 1 and
-the 10-bit result in bits 9 to 0, and IRQ_STATUS bit 2 is set. SENSOR is
+from then, ends unheeded. Within 4 clk_core cycles after the falling
+clk_sens edge at which done is seen, SENSOR holds bit 15 at 1 and the 10-bit
+result in bits 9 to 0, and IRQ_STATUS bit 2 is set. SENSOR is
 written as a whole, so a read never mixes two results. When CTRL bit 3 is
 cleared the enable falls at the next falling clk_sens edge, a conversion in
 progress is abandoned, and SENSOR keeps its last result, because a done seen
@@ -747,7 +758,7 @@ Bytes decoded before a decode error are sent and stay in the history.
        The new byte starts a new frame.
    * - frame longer than 2,040 bytes
      - the frame closes with a length error when byte 2,041 is taken. That
-       byte and every further byte up to ig_eof are discarded.
+       byte and every further byte up to the next ig_sof are discarded.
    * - frame open at an ingress reset
      - the frame closes at its last byte taken, with a length error. A frame
        with fewer than two bytes taken is discarded and leaves no egress
@@ -785,7 +796,10 @@ Bytes decoded before a decode error are sent and stay in the history.
    * - scan_en high while test_mode is low
      - not allowed. The function of the chip is undefined.
    * - ig_clk stopped while rst_n is high
-     - frames in progress and an ingress soft reset wait for the clock
+     - bytes already taken, the frame open on ingress and an ingress soft
+       reset wait for the clock. A core reset still resets the ingress
+       domain at once, and after rst_n or a core reset the domain stays in
+       reset, with STATUS bit 0 at 1, until ig_clk has run.
 
 11 Shared resources and order
 =============================
@@ -849,10 +863,11 @@ order.
    * - the frame queue
      - more than eight frames between ingress and egress
      - a frame holds its queue entry from its header event until it is
-       delivered to the egress port (section 7.2). While eight frames hold
-       entries, a ninth frame is held at ingress by ig_ready. The
-       ingress buffer words of a frame are released earlier, when its decode
-       has ended, in arrival order.
+       delivered to the egress port (section 7.2). A frame dropped by an
+       egress reset gives back its entry once its decode has ended. While
+       eight frames hold entries, a ninth frame waits at the ingress port
+       (section 4). The ingress buffer words of a frame are released
+       earlier, when its decode has ended, in arrival order.
    * - the history bus
      - several misses
      - one spill or fill at a time, in the lookup order of the misses. A
@@ -897,33 +912,40 @@ domains are in reset. What each reset does on its own is listed below.
        no longer used.
    * - ingress
      - CTRL bit 0
-     - the frame open on ingress closes with a length error (section 10).
-       Frames whose last byte was taken before the reset are decoded and
-       delivered as usual. ig_ready falls within 4 ig_clk cycles after the
-       write takes effect. After the bit is cleared, the first byte taken
-       must carry ig_sof to start a frame.
+     - ig_ready falls within 4 ig_clk cycles after the write takes effect.
+       Every byte taken up to then is stored first, and the frame open on
+       ingress then closes at its last byte taken, with a length error
+       (section 10). The reset takes effect, and STATUS bit 0 reads 1, only
+       once those bytes are stored, so while a ninth frame's bytes wait for
+       a queue entry, or the ingress buffer is full, it waits for egress to
+       free space. Frames whose last byte was taken before the reset are
+       decoded and delivered as usual. After the bit is cleared, the first
+       byte taken must carry ig_sof to start a frame.
    * - core
      - CTRL bit 1
      - the ingress domain is reset with the core. Every frame whose context
        byte has not yet been presented on egress is dropped, including the
        frame open on ingress. The frame being sent on egress is cut without
-       its status byte, and up to two more of its bytes may still leave. The
-       slots become empty without a spill, so the history decoded since a
-       context's last spill is lost. The context continues from that image,
-       or from an empty history if it has none. A spill or fill stops at the
-       next bus cycle, and a context whose spill was cut has an undefined
-       history, so its next frame should carry flag bit 0. The counters
-       clear. The context-written map and the other registers are kept.
+       its status byte, and no byte of it leaves once the write takes
+       effect. The slots become empty without a spill, so the history
+       decoded since a context's last spill is lost. The context continues
+       from that image, or from an empty history if it has none. A spill or
+       fill stops at the next bus cycle, and a context whose spill was cut
+       has an undefined history, so its next frame should carry flag bit 0.
+       The counters clear. The context-written map and the other registers
+       are kept.
    * - egress
      - CTRL bit 2
      - the frame being sent, counted from the cycle in which its context
        byte is first presented, is dropped and ends without its status byte.
-       It is not counted in FRAMES_OUT or ERRORS, unless its status byte had
-       already been delivered to the egress port (section 7.2). eg_valid
-       falls within 2 eg_clk cycles after the write takes effect, and
-       eg_data, eg_sof and eg_eof are low with it. Later frames wait in the
-       reorder buffer, and egress resumes with the next frame's context
-       byte.
+       Its decode goes on, so its bytes stay in its context's history. It is
+       not counted in FRAMES_OUT or ERRORS, unless its status byte had
+       already been delivered to the egress port (section 7.2). A frame
+       whose context byte has not yet been presented is not dropped, and it
+       is sent whole after the reset. eg_valid falls within 2 eg_clk cycles
+       after the write takes effect, and eg_data, eg_sof and eg_eof are low
+       with it. Later frames wait in the reorder buffer until egress leaves
+       reset.
    * - SPI
      - spi_cs_n high
      - the bit counter and the output shift register are reset, so every

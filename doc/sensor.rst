@@ -387,11 +387,12 @@ below. Transfers are 32 bits, bit 31 set for a write, the address in bits
      - valid flag and last result
 
 The sensor starts a conversion at a rising clk with en high and ends it
-with done. Each rising done that the controller sees while
-CTRL bit 3 is 1 takes the result, which reaches SENSOR within 4 clk_core
-cycles and sets IRQ_STATUS bit 2. SENSOR is written as a whole, so a read
-never mixes two results. Clearing CTRL bit 3 drops en at the next falling
-clk_sens edge, abandons a conversion in progress and keeps the last result.
+with done. Each rising done that the controller sees while CTRL bit 3 is 1
+takes the result, which reaches SENSOR and sets IRQ_STATUS bit 2 within the
+delay given in the interface specification, section 9. SENSOR is written as
+a whole, so a read never mixes two results. Clearing CTRL bit 3 drops en at
+the next falling clk_sens edge, abandons a conversion in progress and keeps
+the last result.
 The sheet gives no conversion time, and the simulation model ends each
 conversion 4 clocks after it starts, so a testbench can predict it.
 
