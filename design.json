@@ -46,7 +46,7 @@
       "+test=ordering,fill_read",
       "+test=testmode",
       "+test=rate",
-      "+test=regs",
+      "+test=regs,wake",
       "+test=mix,pages",
       "+test=slots"
     ]

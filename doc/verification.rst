@@ -284,7 +284,7 @@ The unbound read and the requirement check have not been seen to fail.
 
 The runs are the twelve ``+test`` arguments of ``design.json`` and the four
 gating runs of GATING_RUNS in ``mk/bench.mk``. Sign-off takes at most
-twelve runs, so four of them have a second part after a chip reset of its
+twelve runs, so five of them have a second part after a chip reset of its
 own and its own case file (for example ``+test=rst_core,rst_core_map``), and
 each part also runs alone. Each run and part and what it checks beyond
 section 1 are listed below.
@@ -389,6 +389,16 @@ section 1 are listed below.
        irq, its write-1-to-clear, and the sensor: one conversion with its
        exact result (0x8155), later results with the enable set, and the
        last result kept after the enable is cleared.
+   * - wake
+     - the second part of regs. A frame with a decode error sets IRQ_STATUS
+       bit 0, and three frames of 2,048 bytes then keep all three copy
+       units busy at once. irq is raised and cleared through IRQ_ENABLE by
+       eight writes on the idle chip and eight while a frame is held at the
+       egress pins, each set at four phases a quarter of an eg_clk period
+       apart. At each phase irq must change exactly one clk_core cycle
+       later after the 32nd spi_sck edge on the idle chip, whose core
+       clocks have stopped, than on the running one (interface section
+       7.2).
    * - mix
      - 70 frames over 16 contexts with random sizes from 0 to 2,048 bytes,
        random token mixes, clear flags and ingress gaps, with eg_ready high
@@ -847,7 +857,8 @@ issued.
 
 The code coverage of the testbench runs is listed below. The chip figures
 come from ``signoff run signoff/sweetgale.toml --only
-lock,design,bench,coverage`` on the RTL and bench of commit a338315, and
+lock,design,bench,coverage,mutants`` on the RTL and bench of the mended
+RTL with the wake part (section 6.1), and
 the copy unit's from its full sign-off with the unit bench alone, which
 reaches the same lines and branches as the unit bench and chip bench
 together did.
@@ -860,10 +871,10 @@ together did.
      - Chip
      - ``lzs_copy``
    * - lines
-     - 99.02% (1,725 of 1,742)
+     - 99.18% (1,811 of 1,826)
      - 98.71% (305 of 309)
    * - branches
-     - 98.01% (738 of 753)
+     - 98.23% (775 of 789)
      - 98.82% (168 of 170)
 
 The bar is 90% for each.
@@ -924,9 +935,10 @@ sees each of them now, are listed below.
        cycle without requests
      - survives. Only the grant order changes and no output pin changes.
    * - ``lzs_root.sv:72``
-     - enable pin of the spill gate held at 1
-     - survives the sign-off bench. The gate monitor catches it in every
-       run of ``make bench-gating``.
+     - enable of the spill gate held at 1
+     - caught by regs,wake. Held only at the gate's pin it changes power
+       alone, and the gate monitor catches it in every run of ``make
+       bench-gating``.
    * - ``lzs_sram_2p.sv:38``
      - bit 16 of the write mask of reorder bank 2 held at 1
      - survives. It writes only bytes past the end of a frame, which are
@@ -936,12 +948,12 @@ sees each of them now, are listed below.
      - caught by rst_core, which now resets the core on an idle chip
    * - ``lzs_root.sv:107`` (control)
      - copy term of the control gate's work flag held at 1
-     - survives the sign-off bench. The sleep and sleep_status runs of
-       ``make bench-gating`` catch it.
-   * - ``lzs_sched.sv:887`` (control)
+     - caught by regs,wake. The sleep and sleep_status runs of ``make
+       bench-gating`` catch it too.
+   * - ``lzs_sched.sv:889`` (control)
      - spill gate hold counter never reaches 0
      - as ``lzs_root.sv:107``
-   * - ``lzs_sched.sv:877`` (control)
+   * - ``lzs_sched.sv:879`` (control)
      - copy gate hold counters never reach 0
      - as ``lzs_root.sv:107``
 
@@ -964,16 +976,23 @@ idle. On the changed RTL it fails with::
 
   ERROR STATUS right after the core reset after one short frame: register 02 reads 0000, expected 0008 under mask 000f, at 211068.1 ns
 
-The four gate survivors only keep a root clock running. The registers
-behind a gate hold their values while their unit is idle, so only power
-changes. The three control survivors also keep the control clock from
-stopping (``lzs_sched.sv:887`` from the first miss on), so a chip that
-would be asleep acts on a wake source one
-clk_core cycle sooner (interface section 7.2). The interface specification
-gives only upper bounds for these delays, so no check at the pins may
-require the later cycle. The gating build watches the gating unit itself,
-and ``make bench-gating`` on each changed RTL gives the result listed
-below. Before the gate monitor checked edges against the enables, all
+The gate survivors keep a root clock running. The registers behind a
+gate hold their values while their unit is idle, so a gate held open only
+at its pin changes power alone. Held as the sign-off tool holds it, the
+spill enable also keeps the control gate open, as the three control
+survivors do (``lzs_sched.sv:889`` from the first miss on), so a chip that
+would be asleep acts on a wake source one clk_core cycle sooner than
+interface section 7.2 gives. The wake part of regs measures that cycle.
+After frames that leave every copy unit, the spill engine and the
+scheduler idle, it raises and clears irq by writing IRQ_ENABLE eight times
+on the idle chip and eight times with a frame held at the egress pins,
+which keeps the core clocks running, each set from four phases a quarter
+of an eg_clk period apart. At each phase irq must change exactly one
+clk_core cycle (8.68 ns) later on the idle chip (36.64 against 27.96 ns,
+and 40.98 against 32.30 ns). Each of the four survivors answers as fast as
+the running chip (27.96 against 27.96 ns) and fails it. The gating build
+watches the gating unit itself, and ``make bench-gating`` on each changed
+RTL gives the result listed below. Before the gate monitor checked edges against the enables, all
 sixteen runs passed with the spill gate held open.
 
 .. list-table::
@@ -1040,7 +1059,33 @@ end.
 
 rst_core catches ``lzs_ingress.sv:409`` with the report shown above, so the
 twelve runs alone now meet the bar for all mutants. The six other
-survivors of the release run survive again.
+survivors of the release run survived that run again.
+
+``signoff run signoff/sweetgale.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the mended RTL with the wake
+part draws the same mutants and gives the result listed below. Only
+``lzs_ibread.sv:87`` and ``lzs_sram_2p.sv:38`` survive, which no check at
+the pins can see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 26 14 18
+
+   * - Set
+     - Caught
+     - Twelve runs alone
+     - Bar
+     - Result
+   * - all mutants
+     - 28 of 30
+     - 27 of 30 (90.0%)
+     - 26
+     - passes
+   * - control logic
+     - 20 of 20
+     - 20 of 20 (100.0%)
+     - 14
+     - passes
 
 The misses run applies a core reset and sends 4,100 frames. Each frame
 holds a header with the clear flag and an end marker alone, the contexts

@@ -627,6 +627,28 @@ def pages(frames=3, tails=16):
     case.frame(0xB4, 300, reset=True, flags=DRAIN, ratio=1.5)
     case.write()
 
+
+# -----------------------------------------------------------------------------
+# Core clocks stopped in idle
+# -----------------------------------------------------------------------------
+
+def wake():
+    case = Case("wake", 61)
+    rng = case.rng
+
+    # A decode error leaves IRQ_STATUS bit 0 set. The three long frames
+    # arrive together, so that every copy unit decodes once.
+    error = case.add(0xC0, lzs.encode([("lit", 0x11), ("copy", 5, 4), ("end",)]), reset=True)
+    if error[-1] != 0x01:
+        raise ValueError(f"wake: first frame has status {error[-1]:02x}")
+    for context in (0xC1, 0xC2, 0xC3):
+        case.add(context, lzs.encode([("lit", rng.randrange(256)), ("copy", 1, 2047), ("end",)]), reset=True)
+
+    # held at the egress pins while the running core is timed
+    case.frame(0xC4, 300, reset=True, flags=LATER, ratio=1.5)
+    case.write()
+
+
 def main():
     workload()
     resets("rst_ingress", 21)
@@ -647,6 +669,7 @@ def main():
     rst_egress_unsent()
     rst_ingress_taken()
     pages()
+    wake()
 
 
 if __name__ == "__main__":

@@ -1852,6 +1852,74 @@ module sweetgale_tb;
     check_all_delivered(1000000.0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Core clocks stopped in idle
+  // ---------------------------------------------------------------------------
+
+  realtime irq_change_ns = 0.0;
+
+  // Both edges are named, because Verilator did not run this block as @(irq).
+  always @(posedge irq or negedge irq) irq_change_ns = $realtime;
+
+  // Time from the 32nd rising spi_sck edge of an IRQ_ENABLE write to the
+  // change of irq. The transfer starts a set time after a rising eg_clk edge,
+  // so that a stopped and a running core see the write at the same phase of
+  // clk_core and clk_bus.
+  task automatic time_irq(input logic [15:0] enable, input realtime start_ns, output realtime delay);
+    @(posedge eg_clk);
+    #(start_ns);
+    spi_write(REG_IRQ_ENABLE, enable);
+    delay = irq_change_ns - spi_last_edge_ns;
+    if (irq !== enable[0] || delay < 0.0) begin
+      fail($sformatf("irq %b, last changed at %0.1f ns, after IRQ_ENABLE was written with %04h and IRQ_STATUS bit 0 set",
+                     irq, irq_change_ns, enable));
+      delay = 0.0;
+    end
+  endtask
+
+  // A stopped core acts on a write one clk_core cycle later than a running
+  // one. Each pair of writes raises and clears irq, and the four pairs start
+  // a quarter of an eg_clk period apart.
+  task automatic run_wake();
+    realtime stopped [8];
+    realtime running [8];
+
+    // decode error, then an idle chip
+    ready_mode = READY_HIGH;
+    send_frames(0, frame_count - 1);
+    wait_delivered(200000.0);
+    wait_bus_idle(1000.0);
+    expect_register(REG_IRQ_STATUS, 16'h0007, 16'h0001, "IRQ_STATUS after the decode error");
+
+    // core stopped between writes
+    for (int index = 0; index < 8; index++) begin
+      time_irq(16'(~index & 1), (index / 2) * core_half + 1.0, stopped[index]);
+    end
+
+    // core running behind a frame held at the egress pins
+    ready_mode  = READY_LOW;
+    later_phase = 1'b1;
+    send_frames(frame_count - 1, frame_count - 1);
+    wait (eg_valid && eg_sof);
+    for (int index = 0; index < 8; index++) begin
+      time_irq(16'(~index & 1), (index / 2) * core_half + 1.0, running[index]);
+    end
+    ready_mode = READY_HIGH;
+    check_all_delivered(200000.0);
+
+    for (int index = 0; index < 8; index++) begin
+      string which;
+      realtime extra;
+      which = index % 2 == 0 ? "rose" : "fell";
+      extra = stopped[index] - running[index];
+      $display("wake: irq %s %0.2f ns after the write with the core stopped, %0.2f ns with it running",
+               which, stopped[index], running[index]);
+      if (extra < 2.0 * core_half - 0.01 || extra > 2.0 * core_half + 0.01)
+        fail($sformatf("irq %s %0.2f ns after the write with the core stopped and %0.2f ns with it running, expected one clk_core cycle more",
+                       which, stopped[index], running[index]));
+    end
+  endtask
+
   // The gating runs watch the gating unit inside the design, which the
   // sign-off bench may not, so they build only with GATING_PROBES.
 `ifdef GATING_PROBES
@@ -1958,6 +2026,7 @@ module sweetgale_tb;
       "rst_egress_unsent": run_egress_unsent();
       "rst_ingress_taken": run_ingress_taken();
       "pages":             run_pages();
+      "wake":              run_wake();
       "mix", "errors": begin
         ready_mode    = READY_RANDOM;
         ready_percent = part == "mix" ? 50 : 80;
