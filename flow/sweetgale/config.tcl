@@ -203,6 +203,13 @@ set GRT_ADJUSTMENTS   {Metal2 0.45 Metal3 0.40 Metal4 0.10 Metal5 0.10}
 # capacity, it keeps Metal5 open over the copy units.
 set GRT_CEILING_LAYER TopMetal1
 
+# The chip's global route needed about 30 rounds to reach no overflow on
+# earlier netlists and still had 13 after 50 on run chip-grt-3, so it gets
+# up to 100. The reorder channel keeps a smaller Metal3 margin
+# (flow/sweetgale/grt.tcl).
+set GRT_CONGESTION_ITERATIONS  100
+set GRT_REORDER_CHANNEL_METAL3 0.25
+
 # The chip's global route reaches no overflow only after about 30 rounds,
 # and the incremental route after each hold repair stopped on congestion
 # with 95 endpoints changed (GRT-0232). Its overflow goes to the detailed
