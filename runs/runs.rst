@@ -215,6 +215,26 @@ record of its own in this folder.
      - 0
      - 0
      - 53.2% (own check)
+   * - copy-route-2
+     - lzs_copy
+     - 1f9eb19
+     - GDS, views and SIGNOFF PASS (28 passed); grid on Metal1 rails and TopMetal1 stripes only
+     - +0.175
+     - 0.000
+     - +0.050
+     - 0
+     - 0
+     - 
+   * - chip-grt-3
+     - sweetgale
+     - 51caa05 (RTL), 1f9eb19 (copy unit)
+     - global route stopped after 50 rounds with overflow in the reorder channel
+     - +0.075 (tree)
+     - 0.000
+     - -0.167 (tree)
+     - 13
+     - 
+     - 
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

@@ -35,6 +35,31 @@ whole corner below.
 
 ## Status
 
+The RTL on main is no longer the RTL of the signed-off layout. Commit
+51caa05 mends five faults that lost or corrupted frames at the pins, each
+with a bench part that fails on the RTL before it and passes after it:
+
+- the read data cycle after the last read of a fill (hs_oe_n fell a bus
+  cycle early, so the last image word was never driven),
+- an egress reset that dropped a frame whose context byte had not reached
+  the pins (the frame is now sent whole after the reset),
+- a core reset that cleared the context-written map,
+- an ingress reset that lost bytes already taken into the port's byte
+  queue,
+- reorder buffer pages released before their link was read, or twice,
+  which mixed frames and could hang egress.
+
+The copy unit's grid keeps to Metal1 rails and TopMetal1 stripes since
+1f9eb19 (run copy-route-2, SIGNOFF PASS, 28 passed). The new chip layout
+of both changes is not finished. Its first global route (run chip-grt-3)
+stopped with 13 of overflow in the reorder channel; the route with a
+smaller Metal3 margin there and up to 100 rounds (b3220b7) was still in
+its congestion rounds when this status was written, and detailed routing,
+the sensor supply ECO, sign-off, hand-off, pad list and reports of the
+mended RTL have not been run. Every layout figure below is therefore
+release 1.2's, of the RTL before 51caa05 and of the copy unit grid with
+Metal4 stripes.
+
 Release 1.2 is commit 41a30f4 (run release-1.2, runs/release-1.2.rst). It
 moves the sensor's AVDD and AVSS from the padres pin of their analog pads,
 behind the kit's 586.9 ohm series resistor, onto the pad pin's core-side
@@ -69,6 +94,13 @@ release bars at all three configurations:
 
 Open after release 1.2:
 
+- The layout of the mended RTL and the new copy unit grid (above): global
+  route, detailed route, eco and fix stages, the sensor supply ECO on it,
+  sign-off at every level and the hand-off. Until then release 1.2 carries
+  the five faults, and its copy units carry the Metal4 stripes.
+- The sensor ECO stage stays in the flow: the floorplan script still draws
+  the old supply connection, and the new layout is to take the ECO stage
+  as release 1.2 did (DR-30).
 - DR-29: with about 1 ohm in place of two 586.9 ohm resistors, an ESD
   discharge between sens_avdd and sens_avss, or sens_avss and VSS, reaches
   the sensor almost unlimited. The analog team must confirm a rail clamp
@@ -122,8 +154,8 @@ VDD and VSS grid and drop are release 1.1's.
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
-| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, four changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9); bench and gating runs pass |
-| Chip bench (12 runs, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.1% of lines, 98.1% of branches, copy unit 98.7%, 98.8% (release-1.1), in CI |
+| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, five changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9, the five frame mends of 51caa05); bench and gating runs pass. Release 1.2's layout is of the RTL before 51caa05 |
+| Chip bench (12 runs, six with a second part, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.2% of lines, 98.2% of branches (239efa4), copy unit 98.7%, 98.8% (copy-route-2); both in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
 | Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.2, 41a30f4, and release-1.1, 4fa0277); SIGNOFF PASS in the clean-checkout `make signoff` of release-1.2 (5b2bac5) and of release-1.1 (e8808e9), and in release-1.0 |
 | Chip clock tree, global and detailed route | done (runs chip-route-2 to release-1.0): no overflow, 0 router violations, LVS passes |
@@ -144,19 +176,19 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 |---|---|---|
 | 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.152 ns; chip +0.201 ns (func), +2.076 ns (shift); both signed off at the release bars | release-1.2, 41a30f4 (ECO layout, the base layout equal; release-1.1 the same) |
 | Hold at every corner, 50 ps uncertainty | lzs_copy +0.051 ns; chip +0.036 ns by sign-off (func, fast), +0.019 ns flat (own check), +0.040 ns (shift, fast) | release-1.2, 41a30f4 (ECO layout; release-1.1 the same) |
-| Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 |
-| One miss in four | 25.00% | bench workload, 529c4f7 |
-| At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, 529c4f7 |
+| Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 and 51caa05 |
+| One miss in four | 25.00% | bench workload, 529c4f7 and 51caa05 |
+| At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, 529c4f7 and 51caa05 |
 | About 31,000 cells, COPY_UNITS 3 to 5 | 33,186 cells over all levels (19,527 top-level logic cells); COPY_UNITS = 3 | sign-off of release-1.0 (the same layout as release-1.1) |
 | Twelve SRAMs | 12 | release-1.2 |
 | Sensor supplies at most 1 ohm per rail, port to pin, slow corner; 5 mA within the DC current density | avdd 0.684 ohm, avss 0.567 ohm (3.4 and 2.8 mV at 5 mA); 0.5 mA/um against 2 mA/um; the pad adds 3.346 ohm from bond pad to port | release-1.2, sensor check on the ECO layout |
 | 53% core utilization, rectangular die | 53.2% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); 56.6% with the copy units' footprint | release-1.0 |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2 | release-1.0 |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | signals met: no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2. Grid missed in release 1.2: each copy unit's grid adds upright Metal4 stripes (1.2 um every 40 um) beside its TopMetal1 stripes, and no check looked at the grid's lower layers. The copy unit of 1f9eb19 has Metal1 rails and TopMetal1 stripes only (copy-route-2, drop 0.062%); the chip layout with it is not finished | release-1.0 (signals), release-1.2 (grid miss), copy-route-2 |
 | Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.047% (VSS), 0.041% (VDD); chip 0.400% on VDD (4.80 mV) and 0.337% on VSS (4.04 mV) with each copy unit at its own bench's 6.206 mW, equal on the ECO layout; at release-1.0's 2.274 mW a copy unit the chip read 0.275% and 0.230% (maps runs/release-1.1-ir-vdd.png and -vss.png) | release-1.2 and release-1.1 at the release bars |
 | Idle power at most 15% of full load | 12.2%: 2.342 mW idle against 19.240 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.2 (ECO layout) and release-1.1 |
 | Total power on the workload | chip 78.6 mW (9.5 pF board load) with each copy unit at the 6.206 mW of its own bench, an upper bound; 66.8 mW with the copy units' activity on the chip workload (release-1.0). The ECO run reads 94.9 mW, 16.3 mW of it default switching on the two supply pads' bond-pad nets, which do not switch | release-1.1 and release-1.2 at the release bars |
-| Coverage 90% of lines and branches | chip 99.1%, 98.1%; copy unit 98.7%, 98.8% (own bench alone) | release-1.2 at the release bars |
-| Mutants: 26 of 30, 14 of 20 in control | chip 26 of 30 by the twelve runs alone, which is what a release counts (27 with the misses run), 17 of 20; copy unit 30 of 30, 19 of 20 | release-1.2 at the release bars (all three configurations) |
+| Coverage 90% of lines and branches | chip 99.2%, 98.2%; copy unit 98.7%, 98.8% (own bench alone) | chip: function run on 239efa4; copy unit: copy-route-2 (1f9eb19) |
+| Mutants: 26 of 30, 14 of 20 in control | chip 27 of 30 by the twelve runs alone, which is what a release counts (28 with the misses run), 20 of 20; copy unit 30 of 30, 19 of 20 | chip: function run on 239efa4; copy unit: copy-route-2 |
 
 ## Building and testing
 
