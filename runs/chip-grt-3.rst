@@ -46,13 +46,46 @@ about 30 of the 50 rounds, so this channel had little room to spare.
 A trial global route of the same tree at 7 threads, outside the flow,
 ended with 17 of overflow in the same places.
 
-3 Fix
+3 Trials
+========
+
+Two fixes were tried, each from the tree of section 1 in a build folder of
+its own, and a third from a new floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Trial
+     - Threads
+     - Outcome
+   * - reorder channel with a Metal3 margin of 0.25 (0.40 elsewhere), 50
+       rounds, outside the flow
+     - 7
+     - still in its rounds after 72 minutes, stopped
+   * - the same in the grt stage (b3220b7), up to 100 rounds
+     - 8
+     - still in its rounds after 70 minutes (round 32 after 12), stopped
+   * - Metal3 margin of 0.35 on the whole chip, 50 rounds
+     - 8
+     - still in its rounds after 15 minutes (round 34), stopped once the
+       next trial had passed
+   * - reorder channel of 100 um (REORDER_CHANNEL 100, NORTH_STRIP 76),
+       new floorplan, placement and tree
+     - 8
+     - no overflow after 29 rounds, global routing 3 minutes 37 seconds
+
+A route that lacks one track in a few gcells spends its rounds moving the
+same nets between them, and the margin trials only slowed it down. The
+wider channel gives the buses room where they turn, and the route then
+took its usual 30 or so rounds.
+
+4 Fix
 =====
 
-The reorder channel keeps a Metal3 margin of 0.25 in place of the chip's
-0.40 (flow/sweetgale/grt.tcl, open_reorder_channel), which gives each of
-its gcells about two more horizontal tracks. The detailed router has the
-real tracks, and the channel's Metal2 and Metal4 margins are unchanged.
-The global route gets up to 100 congestion rounds. Both changes are in
-flow/sweetgale/config.tcl and count in the grt stage's hash only, so the
-stages up to the clock tree were kept.
+The copy column keeps its units and channels, and the column as a whole
+sits 18.9 um higher: the reorder channel is 105 um wide (from 86), and the
+strip above the column 18.9 um narrower. The global route may take
+up to 100 rounds. The Metal3 margin stays 0.40 everywhere, and the
+region margin of b3220b7 was taken out again. After repair on the global
+routes the stage reads +0.079 ns of setup at slow, with 916 hold cells.

@@ -170,13 +170,17 @@ set SRAM_REORDER      *reorder*
 set SLOT_CHANNEL      120
 set SLOT_PAIR_GAP     40
 set INGRESS_CHANNEL   100
-set REORDER_CHANNEL   80
+# The reorder channel carries the lowest copy unit's 222 south pins, the
+# reorder banks' pins and the buses that turn up the corridors beside the
+# copy column. At 86 um it ended global routing with 13 of overflow (run
+# chip-grt-3), so it takes 20 um of the north strip.
+set REORDER_CHANNEL   100
 # Abutted reorder SRAMs broke NBL.c (3.2 um) and NW.b1 across their
 # 0.43 um gaps, so they stand 5 um apart.
 set REORDER_GAP       5
 set REORDER_TO_SENSOR 60
 set EGRESS_STRIP      30
-set NORTH_STRIP       96
+set NORTH_STRIP       76
 set COPY_CHANNEL      120
 set SRAM_HALO         10
 set COPY_HALO         5
@@ -203,12 +207,8 @@ set GRT_ADJUSTMENTS   {Metal2 0.45 Metal3 0.40 Metal4 0.10 Metal5 0.10}
 # capacity, it keeps Metal5 open over the copy units.
 set GRT_CEILING_LAYER TopMetal1
 
-# The chip's global route needed about 30 rounds to reach no overflow on
-# earlier netlists and still had 13 after 50 on run chip-grt-3, so it gets
-# up to 100. The reorder channel keeps a smaller Metal3 margin
-# (flow/sweetgale/grt.tcl).
-set GRT_CONGESTION_ITERATIONS  100
-set GRT_REORDER_CHANNEL_METAL3 0.25
+# up to 100 congestion rounds, against the 30 or so that the route takes
+set GRT_CONGESTION_ITERATIONS 100
 
 # The chip's global route reaches no overflow only after about 30 rounds,
 # and the incremental route after each hold repair stopped on congestion

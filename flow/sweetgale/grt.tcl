@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # grt.tcl
-# Chip diodes at copy units, Metal5 room at SRAM edges, reorder channel
+# Chip diodes at copy units, Metal5 room at SRAM edges
 # -----------------------------------------------------------------------------
 
 # The copy unit's abstract has no antenna values, so a wire into one of its
@@ -42,7 +42,6 @@ proc grt_before_route {} {
   detailed_placement
   global_connect
   reserve_sram_edges
-  open_reorder_channel
 }
 
 # The detailed router left Metal5 shorts between slot SRAM data nets in the
@@ -66,29 +65,4 @@ proc reserve_sram_edges {} {
     }
     set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer Metal5 -adjustment 0.5
   }
-}
-
-# The channel between the reorder SRAMs' pin edge and the lowest copy unit
-# carries the unit's south pins, the reorder banks' pins and the buses that
-# turn up the corridors beside the copy column. With the Metal3 margin of
-# the rest of the chip, global routing ended on one track too few in a few
-# of its gcells (13 of overflow after 50 rounds, run chip-grt-3), so the
-# channel keeps a smaller Metal3 margin.
-proc open_reorder_channel {} {
-  set block [ord::get_db_block]
-  set x0 ""
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set box  [$inst getBBox]
-    if {[[$inst getMaster] getName] eq $::SRAM_MASTER && [string match $::SRAM_REORDER $name]} {
-      if {$x0 eq "" || [$box xMin] < $x0} { set x0 [$box xMin] }
-      if {![info exists x1] || [$box xMax] > $x1} { set x1 [$box xMax] }
-      set y0 [$box yMax]
-    } elseif {[[$inst getMaster] getName] eq "lzs_copy"} {
-      if {![info exists y1] || [$box yMin] < $y1} { set y1 [$box yMin] }
-    }
-  }
-  set box [lmap value [list $x0 $y0 $x1 $y1] {expr {$value / 1000.0}}]
-  set_global_routing_region_adjustment $box -layer Metal3 -adjustment $::GRT_REORDER_CHANNEL_METAL3
-  puts "reorder channel: Metal3 adjustment $::GRT_REORDER_CHANNEL_METAL3 over $box"
 }
