@@ -1077,7 +1077,7 @@ listed below.
        R180, with their channels opening west
    * - North strip and northeast corner
      - ``lzs_spill`` and the history bus registers under the north pads, in
-       the 96 um strip above the copy units and in the corner above the east
+       the 76 um strip above the copy units and in the corner above the east
        slot column, which is as high as the ingress buffer and its channel
    * - Centre column
      - the three ``lzs_copy`` blocks, 120 um apart and centred between the
@@ -1103,12 +1103,15 @@ The regions fit the 2,839.68 x 1,874.88 um core as follows. A slot pair is 2 x
 219.77 + 120 = 560 um high, so the west column, with the ingress buffer, its
 100 um channel and both pairs, is about 1,480 um high. The reorder row stands
 30 um above the core's south edge and leaves a reorder channel of about 147 um
-below the slot columns, where at least 80 um is required. It is 3 x 685.92 =
+below the slot columns, where at least 100 um is required. It is 3 x 685.92 =
 2,058 um long on the site grid and ends 60 um short of the sensor's ring, so
 that the sensor's digital pins have a way out to the west. The copy column is
-3 x 400.68 + 2 x 120 = 1,442 um high. Above the reorder row and an 80 um
-channel it leaves 103 um of the core's height, so the north strip is 96 um
-with about 7 um to spare. The first plan had a 220 um north strip because it
+3 x 400.68 + 2 x 120 = 1,442 um high. Above the reorder row and a 100 um
+channel it leaves 83 um of the core's height, so the north strip is 76 um
+with about 7 um to spare. The reorder channel carries the lowest copy
+unit's 222 pins, the reorder banks' pins and the buses that turn up the
+corridors. At 80 um (86 um with the spare) global routing ended one track
+short at its ends, so it takes 20 um of the north strip. The first plan had a 220 um north strip because it
 stacked the copy units without channels. The slot columns are 1,468 um apart,
 which leaves a corridor of about 534 um on each side of the copy column.
 
@@ -1122,7 +1125,7 @@ the slots by instance name, with the first half of the slots in the west
 column. It takes every instance of ``lzs_copy`` for the centre column and
 stops with an error when the column does not fit between the reorder
 channel and the north strip, or when the reorder channel is narrower than
-80 um. Of the unturned orientations the sensor gets the one that puts its
+100 um. Of the unturned orientations the sensor gets the one that puts its
 analog pins nearest the south edge and its digital pins nearest the west
 edge.
 
