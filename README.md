@@ -52,11 +52,11 @@ with a bench part that fails on the RTL before it and passes after it:
 The copy unit's grid keeps to Metal1 rails and TopMetal1 stripes since
 1f9eb19 (run copy-route-2, SIGNOFF PASS, 28 passed). The new chip layout
 of both changes is not finished. Its first global route (run chip-grt-3)
-stopped with 13 of overflow in the reorder channel; the route with a
-smaller Metal3 margin there and up to 100 rounds (b3220b7) was still in
-its congestion rounds when this status was written, and detailed routing,
-the sensor supply ECO, sign-off, hand-off, pad list and reports of the
-mended RTL have not been run. Every layout figure below is therefore
+stopped with 13 of overflow in the reorder channel under the copy column.
+With that channel widened from 86 to 105 um (7a26bf2) global routing
+reached no overflow in 29 rounds. Detailed routing, the eco and fix
+stages, the sensor supply ECO, sign-off at every level, the hand-off, pad
+list and reports of the mended RTL have not been run. Every layout figure below is therefore
 release 1.2's, of the RTL before 51caa05 and of the copy unit grid with
 Metal4 stripes.
 
