@@ -477,8 +477,9 @@ are behavioural models, listed below.
    * - ingress buffer and arbiter
      - grants a waiting ib_req at random with a set percentage, and always
        once it has waited a set number of cycles (2, or 1,000 with
-       ``+wait``). ib_data is valid 3 cycles after the ib_grant cycle and
-       random in every other cycle.
+       ``+wait``). A frame can set its own grant percentage, which also
+       lifts the wait limit to 1,000. ib_data is valid 3 cycles after the
+       ib_grant cycle and random in every other cycle.
    * - history slot
      - reads at the edge after hr_valid with hr_data 3 cycles after the
        hr_valid cycle, and writes 2 edges after hw_valid with the byte
@@ -520,12 +521,13 @@ below.
        an end marker right after the 2,048th byte (no error)
    * - near
      - 12
-     - slot reads a few words behind the emitter, where a read can meet a
-       posted write
+     - offsets of 16 to 24 between short literal runs, so that slot reads
+       come a few words behind the emitter
    * - full
-     - 11
-     - reads of a full history at its far edge, where the word read is the
-       one being written, and 2,048-byte frames
+     - 17
+     - reads of a full history at its far edge, just ahead of the write
+       position, 2,048-byte frames, and six frames of offset 2047 copies
+       between literals at a 10% grant (section 6.2)
    * - window
      - 37
      - offsets 1 to 15 at bytes 0 to 15 right after a frame of another
@@ -1147,16 +1149,54 @@ release 1.0, which left the unit bench out).
      - 26
      - passes
    * - control logic
-     - 19 of 20
+     - 20 of 20
      - 18 of 20
      - 14
      - passes
 
-The one survivor is ``lzs_copy.sv:539`` (control), the same-word guard of
-the issue stage with its read term stuck at 0. No run reaches a collision
-without the guard. Offsets below 16 come from the window, and in all twelve
-unit runs a slot read came at least 6 cycles after the last write to its
-word (hw_valid to hr_valid).
+No mutant survives. The same-word guard of the issue stage
+(``lzs_copy.sv:539``, issue_clash) was the last survivor, with its read term
+stuck at 0, and is now caught by both runs of the full case.
+
+A read can meet a write only on a copy with an offset of 2046 or 2047. At
+most 7 ops wait between the emitter and the issue register, so any other
+slot offset reads a byte at least 8 places behind the emitter's last write,
+two words or more away. A copy at the far edge instead reads the old byte
+just ahead of the write position. It shares a word with the last write only
+when the emitter has caught up with the issue register, which takes a
+decoder stall of about six cycles. With the chip's arbiter, which grants
+within about two cycles, such a stall may not occur, but the unit's ports
+allow any grant delay.
+
+The last six frames of the full case therefore run at a 10% grant with the
+wait limit lifted, and hold copies of two bytes at offset 2047 between one
+to three literals. The decoder runs dry between tokens, and the copy's read falls
+on the word whose write hw_valid has just posted. The result on both runs
+is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - Unit as written
+     - Guard removed
+   * - full, seed 6
+     - BENCH PASS
+     - BENCH FAIL
+   * - full, seed 7
+     - BENCH PASS
+     - BENCH FAIL
+   * - the other ten runs
+     - BENCH PASS
+     - BENCH PASS
+
+Without the guard a read and the write meet at one slot edge, which the
+slot access check reports, and the random word that the slot model returns
+then shows as wrong bytes on the reorder stream and in the history writes.
+With the guard the read is held, and the nearest a slot read comes to the
+last write of its word is 2 cycles (hw_valid to hr_valid) in the two full
+runs and 6 cycles in the other ten.
 
 7 Four-state reset check
 ========================

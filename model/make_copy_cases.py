@@ -24,8 +24,10 @@ and expected bytes are packed four to a word, lowest byte first.
 
 Flags: bit 0 disp_reset, bit 1 load the slot image before the dispatch,
 bit 2 rst_n pulse before the dispatch, bit 3 rst_n pulse during the frame,
-bit 4 rb_ready held high for this frame. The expected outcome of an aborted
-frame is the one it would have had, and only its leading part is compared.
+bit 4 rb_ready held high for this frame, bits 8 to 15 the ingress grant
+percentage for this frame with the wait limit lifted to 1,000 cycles (0
+keeps the run's). The expected outcome of an aborted frame is the one it
+would have had, and only its leading part is compared.
 
 copy_bad is copy_tokens with one expected byte flipped, so that the bench
 must fail on it.
@@ -56,6 +58,7 @@ PRELOAD = 1 << 1
 RST_PRE = 1 << 2
 ABORT   = 1 << 3
 READY   = 1 << 4
+GRANT   = 8
 
 
 # -----------------------------------------------------------------------------
@@ -109,7 +112,7 @@ class CopyCase:
                                  max(0, size - len(plain)), **options)
         return lzs.encode(tokens + more)
 
-    def frame(self, payload, reset=False, flags=0, byte=2, word=None, gap=0, abort=0, tail=0):
+    def frame(self, payload, reset=False, flags=0, byte=2, word=None, gap=0, abort=0, tail=0, grant=0):
         """One dispatch of payload (plus tail random bytes past it) with its expected outcome."""
         if not self.known and not reset:
             raise ValueError(f"{self.name}: a frame after an aborted one must clear its history")
@@ -129,6 +132,7 @@ class CopyCase:
             flags |= PRELOAD
         if abort:
             flags |= ABORT
+        flags |= grant << GRANT
         start = self.position
         self.frames.append([payload_base, len(lanes) // 4, word, byte, len(stream), start,
                             self.depth if not reset else self.rng.choice([0, 7, 2048, self.depth]),
@@ -310,7 +314,7 @@ def full():
     rng = case.rng
     case.load(rng.randrange(SLOT_BYTES), 2048)
 
-    # a full history read at the far edge, where the word read is the one being written
+    # a full history read at the far edge, just ahead of the write position
     for round_ in range(6):
         body = []
         while sum(token[2] if token[0] == "copy" else 1 for token in body) < 1200:
@@ -333,6 +337,17 @@ def full():
     case.frame(lzs.encode(plain + [("copy", 1000, 348), ("end",)]), byte=2)
     case.load(rng.randrange(SLOT_BYTES), 0)
     case.frame(case.synth(2048, reset=True, mix={"lit": 2, "short": 1, "near": 1, "far": 1, "long": 2}))
+
+    # offset 2047 after the decoder has run dry
+    # A grant of 10% starves the decoder for several cycles between tokens,
+    # so the emitter catches up and has just posted the write of the word
+    # that holds the copy's source.
+    case.load(rng.randrange(SLOT_BYTES), 2048)
+    for round_ in range(6):
+        body = []
+        while sum(token[2] if token[0] == "copy" else 1 for token in body) < 250:
+            body += literals(rng, rng.randint(1, 3)) + [("copy", 2047, 2)]
+        case.frame(lzs.encode(body + [("end",)]), byte=round_ % 4, grant=10)
     return case
 
 

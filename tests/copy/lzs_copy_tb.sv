@@ -17,6 +17,8 @@ module lzs_copy_tb;
   localparam int F_RST_PRE = 2;
   localparam int F_ABORT   = 3;
   localparam int F_READY   = 4;
+  localparam int F_GRANT   = 8;
+  localparam int SLOW_WAIT = 1000;
 
   // ---------------------------------------------------------------------------
   // Run options
@@ -163,7 +165,9 @@ module lzs_copy_tb;
   // Grants are random, and a request seen in its own grant cycle is
   // already served, as at the chip's arbiter. Round robin over the chip's
   // three units grants a waiting request within about two cycles, and
-  // +wait stretches that limit to stress the end of a frame.
+  // +wait stretches that limit to stress the end of a frame. A frame may
+  // set its own grant percentage, which also lifts the limit, so that the
+  // decoder runs dry between tokens.
   logic [31:0] ib_mem [0:511];
   logic [31:0] ib_word_d1;
   logic [31:0] ib_word_d2;
@@ -171,6 +175,8 @@ module lzs_copy_tb;
   logic        ib_read_d2;
   int          ib_flight;
   int          ib_wait;
+  int          grant_now;
+  int          wait_now;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,7 +186,7 @@ module lzs_copy_tb;
       ib_read_d2 <= 1'b0;
       ib_data    <= $urandom;
     end else begin
-      ib_grant   <= ib_req && !ib_grant && (ib_wait >= grant_wait || $urandom_range(99) < grant_pct);
+      ib_grant   <= ib_req && !ib_grant && (ib_wait >= wait_now || $urandom_range(99) < grant_now);
       ib_wait    <= (ib_req && !ib_grant) ? ib_wait + 1 : 0;
       ib_read_d1 <= ib_req && ib_grant;
       ib_word_d1 <= ib_mem[ib_addr];
@@ -529,6 +535,8 @@ module lzs_copy_tb;
     end
     count = int'(case_mem[1]);
 
+    grant_now = grant_pct;
+    wait_now  = grant_wait;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
@@ -552,6 +560,13 @@ module lzs_copy_tb;
       // dispatch, held until accepted
       current       = frame;
       ready_always  = flags[F_READY];
+      if (flags[F_GRANT +: 8] != 0) begin
+        grant_now = flags[F_GRANT +: 8];
+        wait_now  = SLOW_WAIT;
+      end else begin
+        grant_now = grant_pct;
+        wait_now  = grant_wait;
+      end
       disp_valid    = 1'b1;
       disp_word     = 9'(field(frame, 2));
       disp_byte     = 2'(field(frame, 3));
