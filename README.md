@@ -188,7 +188,7 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 | Idle power at most 15% of full load | 12.2%: 2.342 mW idle against 19.240 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.2 (ECO layout) and release-1.1 |
 | Total power on the workload | chip 78.6 mW (9.5 pF board load) with each copy unit at the 6.206 mW of its own bench, an upper bound; 66.8 mW with the copy units' activity on the chip workload (release-1.0). The ECO run reads 94.9 mW, 16.3 mW of it default switching on the two supply pads' bond-pad nets, which do not switch | release-1.1 and release-1.2 at the release bars |
 | Coverage 90% of lines and branches | chip 99.2%, 98.2%; copy unit 98.7%, 98.8% (own bench alone) | chip: function run on 239efa4; copy unit: copy-route-2 (1f9eb19) |
-| Mutants: 26 of 30, 14 of 20 in control | chip 27 of 30 by the twelve runs alone, which is what a release counts (28 with the misses run), 20 of 20; copy unit 30 of 30, 19 of 20 | chip: function run on 239efa4; copy unit: copy-route-2 |
+| Mutants: 26 of 30, 14 of 20 in control | chip 27 of 30 by the twelve runs alone, which is what a release counts (28 with the misses run), 20 of 20; copy unit 30 of 30, 20 of 20 | chip: function run on 239efa4; copy unit: function run on the unit bench of 23b3f37 |
 
 ## Building and testing
 
