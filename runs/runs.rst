@@ -235,6 +235,16 @@ record of its own in this folder.
      - 13
      - 
      - 
+   * - chip-route-3
+     - sweetgale
+     - 7a26bf2
+     - global and detailed route clean (29 rounds, 0 router violations); eco stage not finished
+     - +0.366 (global route)
+     - 0.000
+     - -0.449 (global route)
+     - 0
+     - 0
+     - 
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

@@ -53,10 +53,13 @@ The copy unit's grid keeps to Metal1 rails and TopMetal1 stripes since
 1f9eb19 (run copy-route-2, SIGNOFF PASS, 28 passed). The new chip layout
 of both changes is not finished. Its first global route (run chip-grt-3)
 stopped with 13 of overflow in the reorder channel under the copy column.
-With that channel widened from 86 to 105 um (7a26bf2) global routing
-reached no overflow in 29 rounds. Detailed routing, the eco and fix
-stages, the sensor supply ECO, sign-off at every level, the hand-off, pad
-list and reports of the mended RTL have not been run. Every layout figure below is therefore
+With that channel widened from 86 to 105 um (7a26bf2), run chip-route-3
+reached no overflow in 29 rounds and detailed routing ended with 0
+violations in 22 minutes. Its eco stage was in its fourth of five
+sessions (setup -0.972 ns at slow before that session) when this status
+was written. The fix, finish and GDS stages, the sensor supply ECO,
+sign-off at every level, the own checks, the hand-off, pad list and
+reports of the mended RTL have not been run. Every layout figure below is therefore
 release 1.2's, of the RTL before 51caa05 and of the copy unit grid with
 Metal4 stripes.
 
