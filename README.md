@@ -241,14 +241,18 @@ levels, the counts of release 1.0's run. The placer, the detailed router
 and the repairs give results that depend on the thread count, so only these
 counts repeat the release layout; `FLOW_THREADS=N` runs every stage at N
 and gives another layout. `THREADS` sets sign-off, the benches and the own
-checks. To rebuild the release from a clean checkout:
+checks. To rebuild release 1.2 from a clean checkout:
 
     git clone <repository> sweetgale-lzs && cd sweetgale-lzs
+    git checkout ae20df5
     make signoff THREADS=14
 
-which took 5 hours 30 minutes on 15 cores for release 1.1 (run release-1.1)
-and needs about 5 GB of disk in build/. For release 1.2 it also builds and
-signs off the ECO layout; that whole sequence was not run for release 1.2
+ae20df5 holds release 1.2's RTL, stage scripts and sign-off configurations
+with the sequential `make signoff`. On main, `make signoff` builds the
+layout of the mended RTL, which has not been signed off. The sequence took
+5 hours 30 minutes on 15 cores for release 1.1 (run release-1.1) and needs
+about 5 GB of disk in build/. For release 1.2 it also builds and signs off
+the ECO layout; that whole sequence was not run for release 1.2
 (runs/release-1.2.rst section 7). A rebuild should compare its checksums
 with runs/release-1.2.rst section 2, since the global route stage once gave
 another database from the same inputs.
