@@ -5,6 +5,7 @@
 
 source flow/common.tcl
 source flow/hold_guard.tcl
+source flow/eco_hold.tcl
 
 if {![info exists ECO_SETUP_MARGIN]} {
   set ECO_SETUP_MARGIN $SETUP_MARGIN
@@ -12,6 +13,10 @@ if {![info exists ECO_SETUP_MARGIN]} {
 if {![info exists ECO_SLEW_BUFFER]} {
   set ECO_SLEW_BUFFER sg13g2_buf_4
 }
+if {![info exists ECO_SCAN_HOLD_MODES]} {
+  set ECO_SCAN_HOLD_MODES {}
+}
+set guard_paths [info exists ECO_GUARD_SETUP]
 
 set mode    $::env(MODE)
 set role    $::env(CORNER)
@@ -168,16 +173,32 @@ repair_design -match_cell_footprint
 if {$role eq "slow"} {
   buffer_slow_drivers $tag
   keep_cells 1
-  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -match_cell_footprint
+  repair_setup_eco $ECO_SETUP_MARGIN
   keep_cells 0
   if {$mode eq [lindex $FLOW_MODES 0]} {
-    write_setup_critical
+    if {$guard_paths} {
+      write_setup_paths
+    } else {
+      write_setup_critical
+    }
   }
 }
-set guarded [expr {$role ne "slow" ? [guard_setup_critical] : {}}]
+if {$role ne "slow" && $mode in $ECO_SCAN_HOLD_MODES} {
+  repair_scan_hold $tag
+}
+if {$role eq "slow"} {
+  set guarded {}
+} elseif {$guard_paths} {
+  set guarded [guard_setup_paths]
+} else {
+  set guarded [guard_setup_critical]
+}
 repair_timing -hold -hold_margin $HOLD_MARGIN -match_cell_footprint
 release_setup_guard $guarded
 puts "eco: [count_hold_cells] hold cells"
+if {$guard_paths} {
+  report_hold_left
+}
 
 # new and resized cells
 set edited {}

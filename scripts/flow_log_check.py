@@ -16,14 +16,25 @@ FAULTS = [
     re.compile(r"\[WARNING (ODB|PDN|PSM)-\d+\].*(unconnected|floating|not connected)", re.IGNORECASE),
 ]
 
+# Errors that a stage script catches and answers, each with the line that
+# the script writes once it has done so (flow/eco_hold.tcl)
+HANDLED = {
+    re.compile(r"\[ERROR RSZ-0074\]"): "eco: RSZ-0074 handled",
+}
+
 
 def main():
     path = sys.argv[1]
     faults = []
     with open(path, errors="replace") as handle:
-        for number, line in enumerate(handle, 1):
-            if any(pattern.search(line) for pattern in FAULTS):
-                faults.append(f"{path}:{number}: {line.rstrip()}")
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        if not any(pattern.search(line) for pattern in FAULTS):
+            continue
+        answers = [answer for pattern, answer in HANDLED.items() if pattern.search(line)]
+        if answers and any(later.startswith(answers[0]) for later in lines[number:]):
+            continue
+        faults.append(f"{path}:{number}: {line.rstrip()}")
     if faults:
         print("\n".join(faults[:40]))
         sys.exit(f"{path}: {len(faults)} faults")

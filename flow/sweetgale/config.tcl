@@ -308,6 +308,19 @@ set PLACE_HOLD_REPAIR 0
 # Fast sessions keep hold cells off endpoints with less setup slack than
 # this at slow (flow/hold_guard.tcl).
 set HOLD_GUARD_SETUP  0.15
+
+# In the eco stage the fast sessions keep hold cells off every net of the
+# worst path into an endpoint with less setup slack than this at slow
+# (flow/eco_hold.tcl). A delay cell that the fast corner's hold repair
+# takes costs up to 0.62 ns at slow. Run chip-route-3 guarded only the
+# endpoints' own nets and read -0.972 ns of setup after the fast sessions.
+set ECO_GUARD_SETUP   0.7
+
+# Scan inputs that miss hold in shift mode get delay cells of their own in
+# the eco stage, off the functional nets (flow/eco_hold.tcl).
+set ECO_SCAN_HOLD_MODES {shift}
+set ECO_SCAN_HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+
 set MAX_UTILIZATION   70
 
 # A clone of the bus clock mux, made by the tree builder, drove the hs_clk
