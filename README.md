@@ -213,6 +213,7 @@ sign-off and the floorplan check. Other targets:
 | `make signoff-lzs_copy`, `make signoff-sweetgale` | one level to GDS, then its sign-off |
 | `make scan-flush`, `scan-flush-bad` | shift of a pattern through all 8 chains of the final netlists in Icarus, and two broken netlists that must fail |
 | `make own-flat`, `own-utilization`, `own-power`, `own-skew` and each `-bad` | flat timing in sta across both levels' netlists and SPEF (each mode and corner alone), core utilization against 53%, idle against full-load standard-cell power, clock arrivals at SRAMs and copy units |
+| `make antenna-strict`, `antenna-strict-bad` | the chip GDS against a copy of the kit's antenna deck, written at run time, that gives no net credit for a diode (scripts/antenna_strict.py): metal ratios up to 1.1 times the kit's 200 are listed as accepted, anything more fails; an inverter input with 108 um2 of Metal1 must fail and one with 51 um2 must pass with its ratio listed |
 | `make gate-workload` | the workload bench on the final netlists in Verilator, with VCDs of the load and idle windows |
 | `make handoff RUN=name`, `handoff-bad` | the hand-off in build/handoff/ from both levels' final files (chip GDS with seal ring and fill, netlists with and without supply pins, SPEF per corner, SDC per mode, the copy unit's and the sensor's views), checked against the RTL ports and the LEF pins, and its manifest doc/handoff_manifest.rst; the bad case must fail |
 | `make reports RUN=name REPORTS_COMMIT=commit [REPORTS_FROM=folder]`, `reports-bad` | timing and power reports (doc/timing_report.rst, doc/power_report.rst) from a run's sign-off and own-check outputs, with clock sessions at three corners on the run's commit; the bad case must fail |
