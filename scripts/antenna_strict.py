@@ -11,8 +11,8 @@
 # written here at run time (DIR/strict.drc) gives no net that credit: each
 # net's ratios count only where no diode of more than 0.16 um2 touches it,
 # and every net is judged without diode. Metal ratios (Ant.b) of up to 1.1
-# times the kit's limit are listed and accepted, as the sign-off tool's
-# notes on this deck allow for the nets that the kit's own rule protects;
+# times the kit's limit are listed and accepted, as the sign-off command's
+# notes on this deck allow ('signoff help closing', section ihp-sg13g2);
 # anything above that, and any item of another rule, fails. A missing
 # deck line, a KLayout failure or an unread report fails too.
 
