@@ -41,7 +41,7 @@
       "+test=rst_ingress,rst_ingress_taken",
       "+test=rst_core,rst_core_map",
       "+test=rst_egress,rst_egress_unsent",
-      "+test=rst_chip",
+      "+test=rst_chip,pages_reset",
       "+test=errors",
       "+test=ordering,fill_read",
       "+test=testmode",

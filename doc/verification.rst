@@ -347,6 +347,13 @@ section 1 are listed below.
        write cut by rst_n at bit 20 that must be ignored, and a 40 ns rst_n
        between two edges of an ig_clk slowed to 800 ns, with one frame on
        each side of it.
+   * - pages_reset
+     - the second part of rst_chip. 85 frames of up to 2,048 bytes over 12
+       contexts, lengths of 125 to 127 modulo 128 among them, run with
+       eg_ready stalls as in pages, and rst_n pulsed five times in the
+       traffic. Frames presented before a pulse and not yet delivered are
+       lost, the frame open on egress is judged by the bytes that left, and
+       every frame sent after a pulse must leave with its own bytes.
    * - errors
      - every ingress and decode error of interface section 10: an oversized
        frame, frames without ig_eof, an 11-bit offset of 0, offsets beyond

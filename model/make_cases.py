@@ -628,6 +628,42 @@ def pages(frames=3, tails=16):
     case.write()
 
 
+def pages_reset(segments=6):
+    case = Case("pages_reset", 67)
+    rng = case.rng
+    contexts = range(0xD0, 0xDC)
+
+    # The testbench pulses rst_n at the trigger byte of the last frame of
+    # each segment but the last. That frame is at least the twelfth, and
+    # the frame queue holds eight, so at least four frames of the segment
+    # have left egress before the pulse. The trigger byte is never the last
+    # one, to avoid a pulse that catches the next frame's first byte, which
+    # is decoded here after the reset.
+    for segment in range(segments):
+        count = rng.randint(12, 16)
+        for index in range(count):
+            pulse = index == count - 1 and segment < segments - 1
+            context = rng.choice(contexts)
+            reset = rng.random() < 0.2
+            size = rng.choice([rng.randint(0, 400), rng.randint(400, 1500), rng.randint(1500, 2048),
+                               128 * rng.randint(0, 15) + rng.choice([125, 126, 127])])
+            if pulse:
+                size = rng.randint(400, 2048)
+            mixture = rng.choice([None, {"lit": 1, "short": 4, "mid": 2}, {"lit": 1, "far": 3, "long": 2}])
+            ratio = rng.choice([1.2, 1.5, 2.0, 3.0])
+            gap = rng.choice([0, 0, 0, 3, 40])
+            payload = case.synth(context, size, reset, mix=mixture, ratio=ratio)
+            if len(payload) + 2 > model.MAX_FRAME_BYTES:
+                raise ValueError(f"pages_reset: frame of {len(payload) + 2} bytes")
+            trigger = rng.randint(2, len(payload)) if pulse else 0
+            case.add(context, payload, reset, flags=TRIGGER if pulse else 0, gap=gap, trigger=trigger)
+
+        # rst_n leaves every context without history or image
+        case.chip.reset()
+        case.residency = model.Residency()
+    case.write()
+
+
 # -----------------------------------------------------------------------------
 # Core clocks stopped in idle
 # -----------------------------------------------------------------------------
@@ -669,6 +705,7 @@ def main():
     rst_egress_unsent()
     rst_ingress_taken()
     pages()
+    pages_reset()
     wake()
 
 

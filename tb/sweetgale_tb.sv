@@ -1852,6 +1852,62 @@ module sweetgale_tb;
     check_all_delivered(1000000.0);
   endtask
 
+  // rst_n pulses at the trigger byte of each trigger frame, a random part of
+  // an ig_clk cycle later. Every frame presented before the pulse and not
+  // yet delivered is lost. Only the one open on egress can have left in
+  // part, so it is judged by its prefix, and the others must never appear.
+  int pulses      = 0;
+  int frames_lost = 0;
+  int frames_cut  = 0;
+
+  task automatic pulse_chip_resets();
+    for (int frame = 0; frame < frame_count; frame++) begin
+      int presented;
+      if (!flag(frame, TRIGGER)) continue;
+      wait (ig_frame == frame && ig_position == field(frame, 6));
+      #($urandom_range(17000) / 1000.0 + 0.3);
+      presented     = frames_presented;
+      abandon_frame = ig_frame;
+      reset_window  = 1'b1;
+      rst_n         = 1'b0;
+      ig_quiet      = 1'b1;
+      eg_quiet      = 1'b1;
+
+      // egress clock stopped, so no byte arrives after the marking
+      #50;
+      for (int lost = 0; lost < presented; lost++) begin
+        if (delivered[lost] || judged_as[lost] == ABSENT) continue;
+        judged_as[lost] = lost == receiving ? LENIENT : ABSENT;
+        if (lost == receiving) frames_cut++;
+        else frames_lost++;
+      end
+      #($urandom_range(100, 400) + $urandom_range(999) / 1000.0);
+      rst_n      = 1'b1;
+      release_ns = $realtime;
+      ig_quiet   = 1'b0;
+      eg_quiet   = 1'b0;
+      pulses++;
+      if (trace) $display("rst_n pulse %0d in frame %0d, %0d frames lost so far", pulses, frame, frames_lost);
+      #1000;
+      reset_window = 1'b0;
+    end
+  endtask
+
+  task automatic run_pages_reset();
+    run_limit_ns = $realtime + 12000000.0;
+    ready_mode   = READY_STALLS;
+    burst_check  = 1'b0;
+    fork
+      send_frames(0, frame_count - 1);
+      pulse_chip_resets();
+    join
+    ready_mode = READY_HIGH;
+    check_all_delivered(1000000.0);
+    check_counters("after the last rst_n pulse");
+    $display("pages_reset: %0d rst_n pulses, %0d frames delivered, %0d of them cut on egress, %0d lost",
+             pulses, frames_delivered, frames_cut, frames_lost);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Core clocks stopped in idle
   // ---------------------------------------------------------------------------
@@ -2026,6 +2082,7 @@ module sweetgale_tb;
       "rst_egress_unsent": run_egress_unsent();
       "rst_ingress_taken": run_ingress_taken();
       "pages":             run_pages();
+      "pages_reset":       run_pages_reset();
       "wake":              run_wake();
       "mix", "errors": begin
         ready_mode    = READY_RANDOM;
