@@ -10,9 +10,9 @@ with the floorplan of 7a26bf2 (reorder channel of 100 um, north strip of
 76 um): floorplan, grid, placement and clock tree again, then the global
 route, detailed route and eco stages at their pinned thread counts. The
 RTL is that of 51caa05 and the copy unit that of run copy-route-2. The run
-was still in its eco stage when this record was written, so the fix,
-finish and GDS stages, the sensor supply ECO layout and every sign-off of
-this layout are not part of it.
+ended in its eco stage, so the fix, finish and GDS stages, the sensor
+supply ECO layout and every sign-off of this layout are not part of it.
+Run release-1.3 takes its routed database on from the eco stage.
 
 2 Result so far
 ===============
@@ -43,7 +43,18 @@ this layout are not part of it.
        138 edited cells.
    * - eco, session 4
      - setup at slow -0.972 ns (22.201 ns in total) before it, after the
-       two hold sessions. Still running.
+       two hold sessions. The session then stopped in its setup repair
+       with RSZ-0074 (a net whose global route tree reached 1 of its 8
+       pins), and the stage failed.
+
+The -0.972 ns came from the hold sessions. The worst path ran from
+u_core.u_sched.finish_unit[0]_reg through three delay cells of 1.9 ns at
+slow, which the shift session's hold repair had put on that register's
+output for the scan path to its chain neighbour u_core.u_sched.un_seq[1]_reg
+(0.87 ns of clock skew at fast). Every functional path behind the output
+carried them, and they left +0.95 ns of hold on the functional paths. The
+hold guard of the fast sessions covered only the net into each
+setup-critical endpoint.
 
 The detailed router took a tenth of release 1.1's time. The wider channel
 under the copy column leaves the buses room where they turn, and the
@@ -53,7 +64,7 @@ now reaches the detailed router with none.
 3 Not run
 =========
 
-The eco stage's sessions 4 and 5, the fix, finish and GDS stages, the
+In this run: the eco stage's session 5, the fix, finish and GDS stages, the
 sensor supply ECO layout, ``signoff run`` on lzs_copy, sweetgale and
 sweetgale_eco1, the own checks, the sensor check, the hand-off, the pad
 list and the timing and power reports.
