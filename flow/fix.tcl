@@ -21,10 +21,17 @@
 #     over the loads near them: its wire is the cause (run chip-final-6: a
 #     250 um net routed over 2,940 um round a congested area), and a new
 #     global route of it took the same way.
+#   - in the modes of FIX_SCAN_HOLD_MODES, a scan input that misses hold at
+#     the fast corner gets delay cells of its own (flow/eco_hold.tcl): a
+#     buffer of an earlier round speeds up the shift path to every scan
+#     input behind it, which the eco stage balanced for hold (run
+#     release-1.3: fix_1_buf_5 left a slot register's scan input 0.052 ns
+#     short).
 # Each round extracts again and checks; a round that finds nothing writes no
 # database, and the stage output is then the input unchanged.
 #
-# FIX_STEP   extract | clocks | repair
+# FIX_STEP   extract | clocks | scanhold | repair
+# FIX_MODE   the mode of a scanhold session
 # FIX_INDEX  the round, from 1
 
 source flow/common.tcl
@@ -39,6 +46,7 @@ foreach {name value} {
   FIX_CLOCK_CORNER   typ
   FIX_CLOCK_BUFFER   sg13g2_buf_8
   FIX_CLOCK_REACH    100
+  FIX_SCAN_HOLD_MODES {}
 } {
   if {![info exists $name]} {
     set $name $value
@@ -64,7 +72,13 @@ if {$::env(FIX_STEP) eq "extract"} {
 
 # Each session loads one corner: with several loaded, generated clocks mix
 # their latencies and the slack lines are wrong.
-set role [expr {$::env(FIX_STEP) eq "clocks" ? $FIX_CLOCK_CORNER : "slow"}]
+set role slow
+if {$::env(FIX_STEP) eq "clocks"} {
+  set role $FIX_CLOCK_CORNER
+} elseif {$::env(FIX_STEP) eq "scanhold"} {
+  set role fast
+  set mode $::env(FIX_MODE)
+}
 read_corners $role
 read_db $work
 read_spef ${prefix}_$role.spef
@@ -158,6 +172,39 @@ if {$::env(FIX_STEP) eq "clocks"} {
   }
   exit
 }
+
+# ---- Scan hold ----------------------------------------------------------------
+
+if {$::env(FIX_STEP) eq "scanhold"} {
+  source flow/eco_hold.tcl
+  set tag      ${tag}_$mode
+  set unrouted {}
+  set buffered {}
+  set clock_nets {}
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+
+  set_global_routing_layers
+  global_route -start_incremental
+  repair_scan_hold $tag
+  set edited {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $names [$inst getName]]} {
+      lappend edited $inst
+    }
+  }
+  write_report $REPORT_DIR/${tag}_scan.rpt {
+    puts "fix: $mode at $role: [llength $edited] delay cells at scan inputs"
+  }
+  if {[llength $edited] == 0} {
+    exit
+  }
+  source flow/fix_route.tcl
+  exit
+}
+
 # clock net and its register clock pins over the limit
 set clock_nets {}
 set clock_sinks [dict create]
@@ -342,120 +389,4 @@ foreach net $clock_nets {
   incr clock_index
 }
 
-# ---- Placement --------------------------------------------------------------
-
-# Only the new cells move: the rest are locked while the placer runs.
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $edited && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ---- Routing ----------------------------------------------------------------
-
-# Every net on a new cell loses its wires.
-set nets $unrouted
-foreach inst $edited {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || $net in $nets} continue
-    lappend nets $net
-  }
-}
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "fix: [llength $nets] nets routed again"
-
-set allow [expr {[info exists ::GRT_ALLOW_CONGESTION] && $::GRT_ALLOW_CONGESTION ? "-allow_congestion" : ""}]
-global_route -end_incremental {*}$allow -congestion_report_file $REPORT_DIR/${tag}_congestion.rpt
-
-# A net still without guides gets one box around its pins, a routing cell
-# wider on each side, on every signal layer, as in the eco stage.
-set tech  [ord::get_db_tech]
-set low   [[$tech findLayer $MIN_ROUTING_LAYER] getRoutingLevel]
-set high  [[$tech findLayer $MAX_ROUTING_LAYER] getRoutingLevel]
-set guided 0
-foreach net $nets {
-  if {[llength [$net getGuides]] > 0} continue
-  set box [$net getTermBBox]
-  set margin 7200
-  set rect [odb::Rect]
-  $rect init [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
-  for {set level $low} {$level <= $high} {incr level} {
-    set layer [$tech findRoutingLayer $level]
-    odb::dbGuide_create $net $layer $layer $rect 0
-  }
-  incr guided
-}
-puts "fix: $guided nets given guides around their pins"
-
-
-# A net that the global router routes with -allow_congestion gets guides
-# with the congested mark, which the detailed router refuses (DRT-0352):
-# those guides are made again without the mark.
-proc clear_congested_guides {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    foreach guide [$net getGuides] {
-      if {![$guide isCongested]} continue
-      set layer    [$guide getLayer]
-      set via      [$guide getViaLayer]
-      set box      [$guide getBox]
-      set jumper   [$guide isJumper]
-      set terminal [$guide isConnectedToTerm]
-      odb::dbGuide_destroy $guide
-      set copy [odb::dbGuide_create $net $layer $via $box 0]
-      $copy setIsJumper $jumper
-      $copy setIsConnectedToTerm $terminal
-      incr count
-    }
-  }
-  puts "fix: $count congested guides made again"
-}
-
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
-set route_options [list \
-  -droute_end_iter $DRT_END_ITERATION \
-  -output_drc      $REPORT_DIR/${tag}_drc.rpt \
-  -verbose 1]
-clear_congested_guides
-detailed_route {*}$route_options
-
-for {set round 1} {$round <= $DRT_ANTENNA_ROUNDS} {incr round} {
-  if {[check_antennas] == 0} break
-  puts "antenna round $round"
-  if {[repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_MARGIN]} {
-    clear_congested_guides
-    detailed_route {*}$route_options
-  }
-}
-
-# ---- Checks -----------------------------------------------------------------
-
-check_antennas -report_file $REPORT_DIR/${tag}_antennas.rpt
-check_placement -verbose
-global_connect
-check_supply_pins
-set routed [design_is_routed -verbose]
-write_report $REPORT_DIR/${tag}_summary.rpt {
-  puts "signal nets buffered: [llength $buffered]"
-  puts "clock nets buffered at their slow sinks: [llength $clock_nets]"
-  puts "router violations: [drt::detailed_route_num_drvs]"
-  puts "all nets routed: $routed"
-}
-
-write_stage $work
-set channel [open $changed w]
-close $channel
+source flow/fix_route.tcl

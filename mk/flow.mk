@@ -211,11 +211,13 @@ $(LEVEL_BUILD)/5_4_eco.odb: $(STAMPS)/eco.hash
 	done
 	mv $(LEVEL_BUILD)/5_4_eco_work.odb $@
 
-# Rounds of flow/fix.tcl on the eco database, each after an extraction and
-# a session that lists the clock nets over the clock slew limit, until a
+# Rounds of flow/fix.tcl on the eco database, each after an extraction, a
+# session that lists the clock nets over the clock slew limit and one at
+# the fast corner for each mode of FIX_SCAN_HOLD_MODES, until a
 # round finds nothing to repair or FIX_ROUNDS have run; the round after the
 # last only reports. A layout with nothing to repair passes through
 # unchanged.
+FIX_SCAN_HOLD_MODES = $(shell $(STAMP) --print FIX_SCAN_HOLD_MODES)
 FIX_RUN = $(OPENROAD_RUN) -log $(LOGS)/5_5_fix_$$round.log flow/fix.tcl >/dev/null \
 	  && $(LOG_CHECK) $(LOGS)/5_5_fix_$$round.log || { tail -20 $(LOGS)/5_5_fix_$$round.log; exit 1; }
 
@@ -229,6 +231,12 @@ $(LEVEL_BUILD)/5_5_fix.odb: $(STAMPS)/fix.hash
 	    && $(LOG_CHECK) $(LOGS)/5_5_fix_extract.log || { tail -20 $(LOGS)/5_5_fix_extract.log; exit 1; }; \
 	  FIX_STEP=clocks FIX_INDEX=$$round $(OPENROAD_RUN) -log $(LOGS)/5_5_fix_clocks.log flow/fix.tcl >/dev/null \
 	    && $(LOG_CHECK) $(LOGS)/5_5_fix_clocks.log || { tail -20 $(LOGS)/5_5_fix_clocks.log; exit 1; }; \
+	  for mode in $(FIX_SCAN_HOLD_MODES); do \
+	    log=$(LOGS)/5_5_fix_$${round}_$$mode.log; \
+	    FIX_STEP=scanhold FIX_MODE=$$mode FIX_INDEX=$$round $(OPENROAD_RUN) -log $$log flow/fix.tcl >/dev/null \
+	      && $(LOG_CHECK) $$log || { tail -20 $$log; exit 1; }; \
+	    cat $(LEVEL_BUILD)/reports/fix_$${round}_$${mode}_scan.rpt; \
+	  done; \
 	  FIX_STEP=repair FIX_INDEX=$$round $(FIX_RUN); \
 	  grep -h "^fix:" $(LEVEL_BUILD)/reports/fix_$${round}_clocks.rpt $(LEVEL_BUILD)/reports/fix_$${round}_before.rpt; \
 	  [ -f $(LEVEL_BUILD)/scratch/fix_changed ] || break; \

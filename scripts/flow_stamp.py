@@ -79,7 +79,7 @@ STAGES = {
         "config":   ["SDC", "EXTRA_LIBS"],
         "previous": "5_4_eco.odb",
         "own":      ["FIX_"],
-        "uses":     ["DRT_END_ITERATION", "DRT_ANTENNA_ROUNDS", "ANTENNA_DIODE", "ANTENNA_MARGIN", "GRT_ADJUSTMENTS", "GRT_ALLOW_CONGESTION"],
+        "uses":     ["HOLD_MARGIN", "ECO_SCAN_HOLD_CELLS", "DRT_END_ITERATION", "DRT_ANTENNA_ROUNDS", "ANTENNA_DIODE", "ANTENNA_MARGIN", "GRT_ADJUSTMENTS", "GRT_ALLOW_CONGESTION"],
     },
     "finish": {
         "scripts":  ["flow/common.tcl", "flow/finish.tcl", "flow/check_sdc.tcl"],

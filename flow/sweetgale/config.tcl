@@ -321,6 +321,10 @@ set ECO_GUARD_SETUP   0.7
 set ECO_SCAN_HOLD_MODES {shift}
 set ECO_SCAN_HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 
+# The fix stage's buffers speed up shift paths, so its rounds check scan
+# hold at fast again in these modes (flow/fix.tcl).
+set FIX_SCAN_HOLD_MODES {shift}
+
 set MAX_UTILIZATION   70
 
 # A clone of the bus clock mux, made by the tree builder, drove the hs_clk
