@@ -21,6 +21,7 @@
 #     over the loads near them: its wire is the cause (run chip-final-6: a
 #     250 um net routed over 2,940 um round a congested area), and a new
 #     global route of it took the same way.
+#   - each pin of FIX_DIODE_PINS gets an antenna diode beside it on its net;
 #   - in the modes of FIX_SCAN_HOLD_MODES, a scan input that misses hold at
 #     the fast corner gets delay cells of its own (flow/eco_hold.tcl): a
 #     buffer of an earlier round speeds up the shift path to every scan
@@ -47,6 +48,7 @@ foreach {name value} {
   FIX_CLOCK_BUFFER   sg13g2_buf_8
   FIX_CLOCK_REACH    100
   FIX_SCAN_HOLD_MODES {}
+  FIX_DIODE_PINS     {}
 } {
   if {![info exists $name]} {
     set $name $value
@@ -282,7 +284,24 @@ foreach net $signal_nets {
 # pad pins face the board and are held by their tables, not here
 puts "fix: [llength $buffered] signal nets to buffer, [llength $skipped] left: [lrange $skipped 0 19]"
 
-if {[llength $buffered] == 0 && [llength $clock_nets] == 0 && [llength $unrouted] == 0} {
+# Diodes of FIX_DIODE_PINS, each added once, in the first round that runs
+set diode_pins {}
+set diode_index 0
+foreach name $FIX_DIODE_PINS {
+  set cut  [string last / $name]
+  set inst [find_inst [string range $name 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]] eq "NULL"
+      || [$iterm getNet] eq "NULL"} {
+    flow_error "fix: diode pin $name not found or on no net"
+  }
+  if {[$block findInst fix_diode_$diode_index] eq "NULL"} {
+    lappend diode_pins [list $diode_index $iterm]
+  }
+  incr diode_index
+}
+puts "fix: [llength $diode_pins] antenna diodes to add"
+
+if {[llength $buffered] == 0 && [llength $clock_nets] == 0 && [llength $unrouted] == 0 && [llength $diode_pins] == 0} {
   puts "fix: nothing to repair"
   exit
 }
@@ -337,6 +356,17 @@ foreach net $buffered {
   }
   puts [format "fix: %s drives %.1f fF: %s" $what [expr {$load * 1000}] [$master getName]]
   incr index
+}
+
+foreach entry $diode_pins {
+  lassign $entry number iterm
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $ANTENNA_DIODE] fix_diode_$number]
+  [$diode findITerm A] connect [$iterm getNet]
+  set box [$iterm getBBox]
+  $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $diode setPlacementStatus PLACED
+  lappend edited $diode
+  puts "fix: antenna diode fix_diode_$number at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # ---- Clock nets ----------------------------------------------------------------

@@ -325,6 +325,12 @@ set ECO_SCAN_HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 # hold at fast again in these modes (flow/fix.tcl).
 set FIX_SCAN_HOLD_MODES {shift}
 
+# make antenna-strict found these two reorder SRAM address inputs at
+# ratios of 267 and 236 from Metal3 up, without diode credit, on the
+# layout of 0319b17 (the limit is 200). The router joins their drivers
+# above Metal3. A diode beside each pin protects the input gate inside.
+set FIX_DIODE_PINS {u_core.u_reorder.g_bank[0].u_sram.u_macro/B_ADDR[5] u_core.u_reorder.g_bank[1].u_sram.u_macro/A_ADDR[6]}
+
 set MAX_UTILIZATION   70
 
 # A clone of the bus clock mux, made by the tree builder, drove the hs_clk
