@@ -331,6 +331,13 @@ set FIX_SCAN_HOLD_MODES {shift}
 # above Metal3. A diode beside each pin protects the input gate inside.
 set FIX_DIODE_PINS {u_core.u_reorder.g_bank[0].u_sram.u_macro/B_ADDR[5] u_core.u_reorder.g_bank[1].u_sram.u_macro/A_ADDR[6]}
 
+# Sign-off holds clk_bus's port registers within 0.521 ns of the clock's
+# mean arrival. u_core.eo_ready_reg and u_core.u_egress.skid_valid_reg,
+# behind the second delay cell of their port balance chain, came 0.569 ns
+# ahead of it at slow on the layout of 9490951 (mean 5.397 ns). The longer
+# delay cell of the same size takes them later.
+set FIX_CELL_SWAPS {port_balance_clk_bus_3_1 sg13g2_dlygate4sd2_1}
+
 set MAX_UTILIZATION   70
 
 # A clone of the bus clock mux, made by the tree builder, drove the hs_clk
