@@ -387,10 +387,10 @@ below.
      - The sensor notes give each discharge path (avdd to avss, avss to
        VSS) and ask the analog team to confirm a rail clamp inside the
        sensor and its rating. Until it is confirmed the item stays open in
-       the README and the integration notes, and the next full layout adds
-       a clamp beside the pads if it is not.
+       the README and the integration notes. The full layout of release 1.3
+       adds no clamp: the kit's I/O library holds none, and none was drawn.
      - not covered by a test: `sensor integration notes <sensor.rst>`_
-       section 3.2 and the open items of runs/release-1.2.rst. Open.
+       section 3.2 and the open items of the README. Open.
    * - DR-30
      - The ECO moves the sensor's supply pins from the padres nets to the
        pad nets, while the RTL and the floorplan script still draw the old

@@ -238,13 +238,23 @@ record of its own in this folder.
    * - chip-route-3
      - sweetgale
      - 7a26bf2
-     - global and detailed route clean (29 rounds, 0 router violations); eco stage not finished
+     - global and detailed route clean (29 rounds, 0 router violations); eco stage stopped in its fourth session with RSZ-0074, after -0.972 ns of setup from the hold sessions
      - +0.366 (global route)
      - 0.000
      - -0.449 (global route)
      - 0
      - 0
      - 
+   * - release-1.3
+     - both
+     - bfc284c (stage scripts and chip ``signoff run --release``), 6c09a16 (lzs_copy ``signoff run --release``)
+     - eco, fix, finish and GDS stages on chip-route-3's routed database with the hold guard over whole paths, scan hold cells and two SRAM pin diodes; clock delay cell swap; sensor supply ECO (sweetgale_eco1); lzs_copy, sweetgale and sweetgale_eco1 SIGNOFF PASS at the release bars
+     - +0.218
+     - 0.000
+     - +0.039
+     - 0
+     - 0
+     - 53.0% (own check)
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.
