@@ -15,7 +15,7 @@ diagram. The chip connects to one synchronous SRAM on the history bus, to
 the ingress and egress links, and to a host on SPI.
 
 Every output is timed into a board load of 9.5 pF. With their own input
-and wire, the 16 hs_data pads come to 9.89 pF in run release-1.0, so every
+and wire, the 16 hs_data pads come to 9.89 pF in run release-1.3, so every
 pad load lies inside the 10 pF of the pad's delay tables.
 
 2 Power-up and reset
@@ -152,7 +152,7 @@ The read data of the address sampled at one hs_clk edge is captured on the
 clk_bus edge that follows, so a read takes two bus cycles from address to
 data. The chip leaves an idle cycle between a write and a read in either
 order, so the SRAM needs no turnaround of its own. The slacks of these
-budgets in run release-1.0 are in the timing report, section 3.
+budgets in run release-1.3 are in the timing report, section 3.
 
 5 Ingress, egress and SPI
 =========================
@@ -190,7 +190,7 @@ The other port budgets are listed below. Every output drives 9.5 pF.
 
 rst_n and irq are asynchronous. The egress port carries one byte per
 eg_clk cycle, and the sustained workload keeps it 98.21% busy (run
-release-1.0, sign-off bench).
+release-1.3, sign-off bench).
 
 6 Test mode and scan
 ====================
@@ -222,11 +222,11 @@ and egress data pads. A test is run as listed below.
      - Lower rst_n before lowering test_mode. scan_en must never be high
        while test_mode is low.
 
-The chains of run release-1.0 are listed below, with the cycles that the
+The chains of run release-1.3 are listed below, with the cycles that the
 scan flush simulation needed to return a pattern. Chains 0 to 2 end in a
 copy unit's own chain of 812 flip-flops. A chain returns one cycle sooner
 than its length for each run of falling-edge flip-flops that follows a
-rising-edge one, so chains 3, 4 and 7 return one cycle early.
+rising-edge one, so chains 3 and 7 return one cycle early.
 
 .. list-table::
    :header-rows: 1
@@ -243,44 +243,44 @@ rising-edge one, so chains 3, 4 and 7 return one cycle early.
      - clk_core
      - ig_data[0] (3)
      - eg_data[0] (29)
-     - 1,143
+     - 1,142
      - 0
-     - 1,143
+     - 1,142
    * - 1
      - clk_core
      - ig_data[1] (4)
      - eg_data[1] (30)
-     - 1,143
+     - 1,142
      - 0
-     - 1,143
+     - 1,142
    * - 2
      - clk_core
      - ig_data[2] (5)
      - eg_data[2] (31)
-     - 1,143
+     - 1,142
      - 0
-     - 1,143
+     - 1,142
    * - 3
      - clk_core
      - ig_data[3] (6)
      - eg_data[3] (32)
-     - 1,143
-     - 2
      - 1,142
+     - 16
+     - 1,141
    * - 4
      - clk_core
      - ig_data[4] (7)
      - eg_data[4] (33)
-     - 1,143
-     - 14
+     - 1,142
+     - 0
      - 1,142
    * - 5
      - clk_core
      - ig_data[5] (8)
      - eg_data[5] (34)
-     - 1,140
+     - 1,139
      - 0
-     - 1,140
+     - 1,139
    * - 6
      - ig_clk
      - ig_data[6] (9)
@@ -296,8 +296,8 @@ rising-edge one, so chains 3, 4 and 7 return one cycle early.
      - 16
      - 62
 
-The chains hold 7,193 flip-flops, 4,757 of the chip and 2,436 of the three
-copy units. A full load at 25 MHz takes 1,143 cycles, or 45.7 us. The SPI
+The chains hold 7,187 flip-flops, 4,751 of the chip and 2,436 of the three
+copy units. A full load at 25 MHz takes 1,142 cycles, or 45.7 us. The SPI
 arming flip-flop (clocked by spi_cs_n), the sensor and the SRAMs are outside
 the chains. The SRAMs' BIST ports are
 tied off in the design, so the SRAMs are tested neither through scan nor
@@ -307,38 +307,44 @@ by BIST.
 =============
 
 The requirements name four risks. The figures that close each one are
-given below. They come from run release-1.0 (commit 0c07331) and its
-sign-off bench on RTL, except where another run is named.
+given below. They come from run release-1.3 (layout and sign-off of commit
+bfc284c) and its sign-off bench on RTL, except where another run is named.
 
 7.1 Slot strips and routing over them
 -------------------------------------
 
 The eight slot SRAM strips block Metal1 to Metal4, so the crossbar and the
 copy units' buses must pass over them on Metal5 or around them. The
-global route of the release layout, made in the build of run chip-final-6
-that release-1.0 continues, has no overflow on any layer, with Metal2 at
-17.34%, Metal3 at 23.56% and Metal4 at 10.23% of their resources. In run
-release-1.0 the detailed route has 0 router violations, 0 opens and 0
-shorts, and antenna rules pass. With the fill of e06bc16 the KLayout deck
-passes every rule, the density rules included (Metal2 at 36.91% against
-the 35% minimum). The column between the copy units and the slot columns
-stays congested, and a few nets detour around it. The fix stage buffers
-those that break a slew or load limit beside their drivers. The risk is
-closed.
+global route of the release layout, made in the build of run chip-route-3
+that release-1.3 continues, ended its 29 rounds with no overflow on any
+layer, with Metal2 at 18.79%, Metal3 at 24.56% and Metal4 at 9.53% of
+their resources. After the repair on the global routes, the stage's last
+overflow report lists two horizontal edges in the channel below the copy
+units, near (1630, 700) um, each one track over (23 against 22). In run
+release-1.3 the detailed route has 0
+router violations, 0 opens and 0 shorts, and antenna rules pass. With the
+fill of e06bc16 the KLayout deck passes every rule, the density rules
+included (Metal2 at 36.85% against the 35% minimum). The column between
+the copy units and the slot columns stays congested, and a few nets detour
+around it. The fix stage buffers those that break a slew or load limit
+beside their drivers. The risk is closed.
 
 7.2 Crossbar buses and the 5-cycle history latency
 --------------------------------------------------
 
 The history read pipeline uses 4 of the 5 cycles that the requirements
 allow (``HR_LATENCY`` = 3) and keeps the fifth for a wire stage. In run
-release-1.0 every path of the bus meets setup. The least slack is +1.570 ns
-at func, slow, from slot 7's SRAM read data into its crossbar read register
-(``u_core.u_xbar.g_slot[7].read_word[9]_reg``). Slot 3's read data, which
-was 0.062 ns late in run chip-final-4, now has +2.018 ns. In that run the
+release-1.3 every path of the bus meets setup. The least slack is +1.581 ns
+at func, slow, from the crossbar's owner register
+(``u_core.u_xbar.owner[8]_reg``) into slot 2's write enable register
+(``u_core.g_slot[2].u_sram.b_write_reg``). The read data has at least
++1.696 ns, from slot 7's SRAM into its crossbar read register
+(``u_core.u_xbar.g_slot[7].read_word[20]_reg``). Slot 3's read data, which
+was 0.062 ns late in run chip-final-4, now has +1.779 ns. In that run the
 clock net repair had put four buffers into the SRAM's clock chain, so the
 SRAM was clocked 0.85 ns after the capturing registers. The flow takes such
-buffers out again (76cdc62), and in the release the SRAM is clocked at 4.43
-ns and its read register at 4.88 ns. The risk is closed.
+buffers out again (76cdc62), and in the release the SRAM is clocked at 3.66
+ns and its read register at 4.38 ns. The risk is closed.
 
 The latency of every history read of a copy unit is asserted in the gating
 build of the chip testbench, which counts it at the copy unit's port as the
@@ -350,9 +356,11 @@ largest read count comes from the workload run, 37,649 reads of which 13,183
 were timed, and the same figure holds with egress back-pressure. Over the
 sixteen runs of ``make bench-gating`` on commit bebaa06 the monitor saw
 133,658 reads, of which 44,397 were timed. Release 1.0 keeps the RTL and
-testbench of that commit unchanged. The gating build is not part of ``make
-signoff``, so it did not run in run release-1.0. A read that repeats the
-word already on hr_data cannot be timed. With one more register on the
+testbench of that commit unchanged, so the figures of this paragraph are
+release 1.0's. The gating build is not part of ``make signoff``, so it ran
+in neither run release-1.0 nor run release-1.3, and no gating run of
+release 1.3's RTL (51caa05) is recorded. A read that repeats the word
+already on hr_data cannot be timed. With one more register on the
 crossbar's read return the monitor reports 4 cycles and fails the run
 (``make bench-latency-bad``).
 
@@ -392,40 +400,43 @@ run of the sign-off bench printed the FIGURE lines listed below.
 These runs decode literal runs, so they show one byte per cycle through the
 unit's output path but do not exercise a short-offset copy at full rate. No
 run measures the rate of such a copy. In the copy unit's own sign-off of run
-release-1.0 the worst setup into the window registers is +3.020 ns at slow
+release-1.3 the worst setup into the window registers is +3.092 ns at slow
 (from ``ring_read[1]_reg`` to ``window[0][3]_reg``), and the unit's worst
-late slack is +0.152 ns at an output. The loop meets its single cycle with
-margin, and its rate is measured only for literals.
+late slack is +0.175 ns, a recovery check from rst_n. The loop meets its
+single cycle with margin, and its rate is measured only for literals.
 
 7.4 Gate enables near the clock root
 ------------------------------------
 
 The idle limit needs clock gates near the root, whose enables share timing
 with the scheduler and the crossbar. The gating unit ``lzs_root``
-(81452e1) places these gates in the root region. In run release-1.0 every
+(81452e1) places these gates in the root region. In run release-1.3 every
 enable of the twelve gates near the root, the bus gate in
 ``u_core.u_clkrst`` and eleven gates in ``u_core.u_root``, meets setup and
 hold at every corner of func (timing report, section 5). The least setup
-slack is +5.392 ns (``u_core.u_root.u_gate_control``, from
-``u_core.u_root.control_enable_reg``, slow), and the least hold slack is
-+0.091 ns (``u_core.u_root.u_gate_west``, fast). Idle standard-cell power is
-2.342 mW, or 12.2% of the full load's 19.240 mW at typical, against 15%
-(power report, section 2). The risk is closed.
+slack is +5.084 ns (``u_core.u_root.u_gate_spill``, from
+``u_core.u_root.spill_enable_reg``, slow), and the least hold slack is
++0.211 ns (``u_core.u_root.u_gate_copy[0]``, fast). Idle standard-cell
+power is 2.168 mW, or 11.4% of the full load's 18.969 mW at typical,
+against 15% (power report, section 2). The risk is closed.
 
 8 Open items
 ============
 
-Release 1.1 (commit 4fa0277, run release-1.1) is signed off at the
-release bars: ``signoff run --release`` ended SIGNOFF PASS at both levels,
-on a layout that ``make signoff`` built from an empty build folder and
-that equals release 1.0's byte for byte. signoff/pending holds no row. The
-pending list, not this section, is the record of open sign-off items.
-Sections 1 to 7 quote run release-1.0, whose layout release 1.1 keeps,
-except where another run or commit is named. The power report and the
-drop figures of release 1.1 count each copy unit at the power of its own
-bench (6.206 mW), so the chip reads 78.6 mW against 66.8 mW in release
-1.0. The full figures are in the timing report, the power report,
-runs/release-1.0.rst and runs/release-1.1.rst.
+Release 1.3 (run release-1.3, layout and sign-off of commit bfc284c) is
+signed off at the release bars: ``signoff run --release`` ended SIGNOFF
+PASS for the copy unit, the chip and the chip's ECO layout. The copy unit's
+run was made on 6c09a16, whose copy unit inputs are those of bfc284c. The
+layout was built stage by stage in one build folder, and ``make signoff``
+has not rebuilt it from an empty build folder. signoff/pending holds no
+row. The pending list, not this section, is the record of open sign-off
+items. Sections 1 to 7 quote run release-1.3, except where another run or
+commit is named. The power and drop figures count each copy unit at the
+power of its own bench (6.194 mW), so the chip reads 78.3 mW. The ECO
+layout reads 94.6 mW, of which about 16.3 mW is the default switching
+that sign-off gives the bond-pad nets of the two sensor supply pads, which
+do not switch. The full figures are in the timing report, the power
+report and runs/release-1.3.rst.
 
 Open outside the sign-off checks:
 
@@ -442,9 +453,10 @@ Open outside the sign-off checks:
        between sens_avdd and sens_avss, or between sens_avss and VSS,
        reaches the sensor almost unlimited (doc/sensor.rst, section 3.2).
        The analog team must confirm a rail clamp between avdd and avss
-       inside the sensor, and its rating. Until then this stays open, and
-       the next full layout places a clamp beside the pads if it is not
-       confirmed
+       inside the sensor, and its rating. Until then this stays open. The
+       full layout of release 1.3 places no clamp beside the pads, because
+       the kit's I/O library holds none for the 1.2 V pair and none has
+       been drawn
    * - sensor supply current
      - the straps are sized for an assumed 5 mA per rail, which the sheet
        does not give and the analog team must confirm
@@ -456,8 +468,10 @@ Open outside the sign-off checks:
    * - estimate-to-routed correlation
      - with the fitted wire RC the global route read -2.555 ns WNS against
        -1.598 ns routed and extracted on chip-final-4, against a target of
-       0.15 ns (runs/rc-correlation.rst); this waits for the next full
-       layout
+       0.15 ns (runs/rc-correlation.rst). The comparison was not made again
+       on release 1.3. In that run the global route stage's own estimate
+       after repair read +0.079 ns at slow, and the routed and extracted
+       layout -0.645 ns before the first eco session
    * - root gate mutants
      - four mutants that hold a root gate open survive the sign-off bench;
        a gate stuck open changes power, not function. The gate monitor of
