@@ -1131,7 +1131,11 @@ release-1.1), which counts the twelve runs alone, caught 26 of 30 (86.7%,
 bar 85%) and 17 of 20 in control logic, with the same survivors as the
 mutant check above, ``lzs_regs.sv:153`` added. The release bars of run
 release-1.2 (commit 41a30f4) gave the same counts at sweetgale and at
-sweetgale_eco1, whose RTL and bench are release 1.1's.
+sweetgale_eco1, whose RTL and bench are release 1.1's. The release bars of
+run release-1.3 (commit bfc284c), on the RTL of 51caa05 with the parts
+wake and pages_reset, caught 27 of 30 (90%) and 20 of 20 in control logic
+at both configurations. The survivors are ``lzs_regs.sv:153``,
+``lzs_ibread.sv:87`` and ``lzs_sram_2p.sv:38``.
 
 6.2 Copy unit
 -------------
