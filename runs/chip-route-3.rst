@@ -28,8 +28,10 @@ Run release-1.3 takes its routed database on from the eco stage.
        at y 714.42 um, 105.3 um above the reorder SRAMs.
    * - global route
      - no overflow after 29 congestion rounds (3 minutes 27 seconds).
-       After repair on the global routes, setup +0.366 ns at slow and hold
-       -0.449 ns at fast (135 ns in total) in mode func, each corner in a
+       After repair on the global routes, setup +0.079 ns at slow in the
+       repair session (reports/grt_after_repair.rpt) and +0.366 ns in the
+       stage's per-corner report, and hold -0.449 ns at fast (135 ns in
+       total) in mode func, each corner in a
        session of its own, with 916 hold cells. The stage took 10 minutes.
    * - detailed route
      - 0 router violations after 22 minutes at 12 threads, against 2 hours
