@@ -293,7 +293,9 @@ inverter input with 108 um2 of Metal1, ratio 447) fails and the near case
   database is run chip-route-3's.
 * No gating run (``make bench-gating``) of the RTL of 51caa05 was made on
   this build; CI runs it.
-* The drop maps and the congestion picture were not drawn for this
-  layout.
+* The congestion picture was not drawn for this layout. The drop maps
+  runs/release-1.3-ir-vdd.png and -vss.png come from scripts/ir_map.py on
+  the ECO run's node voltages (5 um bins; worst 4.81 mV on VDD at
+  copy_diode_1325 beside the lowest copy unit, 4.10 mV on VSS).
 * ``.ci/run`` passed on a clean clone of bfc284c with an empty HOME (17
   minutes 42 seconds, beside the strict antenna check and the own checks).

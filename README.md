@@ -21,7 +21,8 @@ drawn by `make picture LEVEL=sweetgale` from its base layout: 3,560 x
 northwest, the three copy units in the centre column above the 105 um
 reorder channel, the reorder SRAMs along the south and the sensor in the
 southeast corner. The routed copy unit is in runs/copy-route-2.png. The
-congestion and drop maps in runs/ are of release 1.0 and 1.1's layout.
+drop maps of release 1.3 are named under Status; the congestion map in
+runs/ is of release 1.0's layout.
 
 ![Sensor corner before and after the supply ECO (run release-1.2)](runs/release-1.2-corner.png)
 
@@ -137,9 +138,10 @@ The hand-off of release 1.3 is doc/handoff_manifest.rst (`make handoff
 RUN=release-1.3`) from the ECO layout with its netlist with supply pins.
 The pad list and bonding diagram (doc/pads.rst, doc/bonding.png) and the
 timing and power reports (doc/timing_report.rst, doc/power_report.rst)
-come from the same build and its release-bar sign-off. The drop maps of
-release 1.1 (runs/release-1.1-ir-vdd.png and -vss.png) were not drawn
-again; release 1.3's worst drop, 0.401%, is within 0.001 points of theirs.
+come from the same build and its release-bar sign-off. The static drop
+maps of VDD and VSS on the ECO layout are runs/release-1.3-ir-vdd.png and
+runs/release-1.3-ir-vss.png (scripts/ir_map.py on that sign-off's node
+voltages, 5 um bins; worst 4.81 and 4.10 mV).
 
 | Item | State |
 |---|---|
