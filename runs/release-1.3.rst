@@ -296,6 +296,6 @@ inverter input with 108 um2 of Metal1, ratio 447) fails and the near case
 * The congestion picture was not drawn for this layout. The drop maps
   runs/release-1.3-ir-vdd.png and -vss.png come from scripts/ir_map.py on
   the ECO run's node voltages (5 um bins; worst 4.81 mV on VDD at
-  copy_diode_1325 beside the lowest copy unit, 4.10 mV on VSS).
+  copy_diode_1325 at the middle copy unit's east edge, 4.10 mV on VSS).
 * ``.ci/run`` passed on a clean clone of bfc284c with an empty HOME (17
   minutes 42 seconds, beside the strict antenna check and the own checks).
