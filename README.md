@@ -198,7 +198,7 @@ sign-off and the floorplan check. Other targets:
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` with `LEVEL=lzs_copy` or `LEVEL=sweetgale` | flow stages, each with a checkpoint in build/LEVEL/ |
-| `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with setup and hold repair on the routed database (eco), the last slew, load and clock slew violations buffered net by net (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views, each corner's written in an OpenROAD session that loads only that corner (flow/views.tcl), so the fast view carries fast delays |
+| `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with setup and hold repair on the routed database that keeps hold cells off setup-critical paths and gives scan inputs delay cells of their own (eco), the last slew, load and clock slew violations buffered net by net, scan hold checked again, and the listed antenna diodes and cell swaps (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views, each corner's written in an OpenROAD session that loads only that corner (flow/views.tcl), so the fast view carries fast delays |
 | `make signoff` | one after the other: the copy unit to GDS and `signoff run` on signoff/lzs_copy.toml; the chip to GDS and `signoff run` on signoff/sweetgale.toml; the ECO layout and `signoff run` on signoff/sweetgale_eco1.toml; then the own checks below on the ECO layout, the sensor check (which reads the ECO layout's sign-off), the views check and the strict antenna check; build/signoff/steps.txt lists each step |
 | `make eco-layout`, `make signoff-sweetgale_eco1` | the chip to GDS, then the sensor supply ECO (flow/sensor_eco.tcl) on its final database and the flow's finish and GDS stages in build/sweetgale_eco1/, with the netlist with supply pins; then its sign-off |
 | `make signoff-lzs_copy`, `make signoff-sweetgale` | one level to GDS, then its sign-off |
