@@ -284,11 +284,9 @@ inverter input with 108 um2 of Metal1, ratio 447) fails and the near case
 7 Not run and open
 ==================
 
-* ``make signoff`` from a clean checkout of bfc284c: not run. The layout
-  was built stage by stage, the eco, fix, finish and GDS stages three
-  times, each time from the saved database of the stage before, so no
-  rebuild from an empty folder has shown that the committed files give
-  these databases.
+* ``make signoff`` from a clean checkout of bfc284c: not run as one
+  sequence. The rebuild of section 8 covers its layout steps, not its
+  sign-off and checks.
 * The global route stage was not run again in this run; the routed
   database is run chip-route-3's.
 * No gating run (``make bench-gating``) of the RTL of 51caa05 was made on
@@ -299,3 +297,52 @@ inverter input with 108 um2 of Metal1, ratio 447) fails and the near case
   copy_diode_1325 at the middle copy unit's east edge, 4.10 mV on VSS).
 * ``.ci/run`` passed on a clean clone of bfc284c with an empty HOME (17
   minutes 42 seconds, beside the strict antenna check and the own checks).
+
+8 Rebuild from an empty folder
+==============================
+
+The release layout was built stage by stage, the eco, fix, finish and GDS
+stages three times, each from the saved database of the stage before. To
+show that the committed files give it, ``make gds LEVEL=sweetgale
+THREADS=14`` and ``make eco-layout THREADS=14`` ran in a clean checkout of
+fa8ddbe, whose RTL and stage scripts are bfc284c's, with an empty build
+folder, from 10:57 to 12:46 (1 hour 49 minutes). Every file below equals
+the release build's; the SPEF files are compared without their DATE lines
+and the GDS files with the dates of their library and cell records set to
+zero. The chip's 4_place.odb alone differs by checksum, and its clock tree
+database, built from it, is equal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - File
+     - release build
+     - rebuild
+   * - lzs_copy 6_final.odb, .v, .def
+     - dcf47ef38c64, ff97b80618c9, 803ca424d4db
+     - equal
+   * - lzs_copy 6_final.gds (dates zeroed)
+     - 5ad1bdc977c5
+     - equal
+   * - sweetgale 5_1_cts.odb, 5_2_grt.odb, 5_3_route.odb
+     - 8c2a390eb078, c03cefa46868, 15573e0a21d8
+     - equal
+   * - sweetgale 5_4_eco.odb, 5_5_fix.odb, 6_final.odb
+     - c9412f552388, d72804afc6fd, 30142c7013f1
+     - equal
+   * - sweetgale 6_final.v, 6_final.def
+     - e1e016399cdd, cfdc2a57c039
+     - equal
+   * - sweetgale 6_final_slow.spef, _typ, _fast (no DATE)
+     - 57ad6ea50d85, 0e8f025e98b5, 66b5e06cc2a1
+     - equal
+   * - sweetgale 6_final.gds (dates zeroed)
+     - eb636fe8fac2
+     - equal
+   * - sweetgale_eco1 6_final.odb, 6_final.v, 6_final_power.v
+     - e9a541ba48e2, 713ec30d4cfd, 2f310aa5225b
+     - equal
+   * - sweetgale_eco1 6_final.gds (dates zeroed)
+     - 134961e4f5ef
+     - equal

@@ -104,10 +104,13 @@ Open after release 1.3:
 - The 5 mA per rail that the straps are sized for is an assumption for the
   analog team to confirm.
 - No `make signoff` from a clean checkout has been run for release 1.3.
-  Its layout was built stage by stage in one build folder, the eco, fix,
-  finish and GDS stages three times as their scripts changed, each stage
-  redone only where its inputs changed. A rebuild from an empty folder has
-  therefore not shown that the committed files give the same databases.
+  Its layout was built stage by stage in one build folder. A rebuild of
+  both levels and the ECO layout (`make gds LEVEL=sweetgale THREADS=14`,
+  `make eco-layout`) from an empty build folder of fa8ddbe, whose stage
+  scripts are bfc284c's, gave every database, netlist, DEF and SPEF equal
+  to the release build, and the three GDS files equal with their dates
+  left out (runs/release-1.3.rst section 8). The rebuild was not signed
+  off.
 - The ECO run's chip power, 94.63 mW, holds about 16.3 mW of default
   switching on the two supply pads' bond-pad nets, which do not switch;
   the chip draws the base run's 78.30 mW.
