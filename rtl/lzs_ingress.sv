@@ -218,17 +218,19 @@ module lzs_ingress (
     end
 
     // Byte intake. An ingress reset first stores every byte already taken,
-    // then closes the open frame at its last byte. The domain reads as held
-    // only once ig_ready is low and the queue is empty, so no byte taken
-    // before the reset is lost.
-    if (ig_hold && !head_valid) begin
+    // then closes the open frame at its last byte. ig_ready is registered,
+    // so at the first edge that sees ig_hold a byte can still be taken; the
+    // frame is closed, dropped or held only once ig_ready is low and the
+    // queue is empty, when no further byte can arrive and every byte taken
+    // has been stored.
+    if (ig_hold && !head_valid && !ig_ready) begin
       if (frame_open && (frame_count == 11'd1)) begin
         // a frame without its header has sent no event and is dropped
         drop_frame = 1'b1;
       end else if (frame_open && !pend_end) begin
         close       = 1'b1;
         close_error = 1'b1;
-      end else if (!frame_open && !pend_header && !pend_end && !ig_ready) begin
+      end else if (!frame_open && !pend_header && !pend_end) begin
         held_d = 1'b1;
       end
     end else begin
