@@ -107,15 +107,18 @@ STAGES = {
     },
 }
 
-# Sources the level's config in a plain Tcl shell and prints the variables.
+# Sources the level's config in a plain Tcl shell and prints the variables,
+# one to a line. Values that span lines in the config are joined into one,
+# and each array element keeps its key.
 CONFIG_DUMP = r"""
 set LEVEL $::env(LEVEL)
 source flow/$LEVEL/config.tcl
+proc flat {value} { string map [list \n " " \r " " \t " "] $value }
 foreach name [lsort [info vars {[A-Z]*}]] {
   if {[array exists $name]} {
-    foreach key [lsort [array names $name]] { puts "$name\t[set ${name}($key)]" }
+    foreach key [lsort [array names $name]] { puts "${name}($key)\t[flat [set ${name}($key)]]" }
   } else {
-    puts "$name\t[set $name]"
+    puts "$name\t[flat [set $name]]"
   }
 }
 """
@@ -128,9 +131,20 @@ def read_config(level):
         sys.exit(f"flow/{level}/config.tcl: {result.stderr.strip()}")
     config = {}
     for line in result.stdout.splitlines():
-        name, _, value = line.partition("\t")
-        config.setdefault(name, []).extend(value.split())
+        name, tab, value = line.partition("\t")
+        if not tab or name in config:
+            sys.exit(f"flow/{level}/config.tcl: unparsed dump line: {line!r}")
+        config[name] = value.split()
     return config
+
+
+# a variable's words, or the words of every element of an array
+def words(config, name):
+    found = list(config.get(name, []))
+    for key in sorted(config):
+        if key.startswith(name + "("):
+            found.extend(config[key])
+    return found
 
 
 # a sourced script named from the flow folder, with $LEVEL or plain
@@ -154,7 +168,7 @@ def stage_files(level, stage, build, config, start=None):
     for path in list(table["scripts"]) + [f"flow/{level}/{part}.tcl" for part in [stage] + table.get("parts", [])]:
         sourced(path, level, files)
     for name in table["config"]:
-        files.extend(word for word in config.get(name, []) if os.path.isfile(os.path.expandvars(word)))
+        files.extend(word for word in words(config, name) if os.path.isfile(os.path.expandvars(word)))
     if table.get("rtl"):
         design = config.get("DESIGN_JSON", [None])[0]
         if not design or not os.path.isfile(design):
@@ -211,7 +225,7 @@ def main():
 
     config = read_config(args.level)
     if args.variable:
-        print(" ".join(config.get(args.variable, [])))
+        print(" ".join(words(config, args.variable)))
         return
 
     files = stage_files(args.level, args.stage, args.build, config, args.start)
