@@ -38,7 +38,7 @@
     "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=rst_ingress,rst_ingress_taken",
+      "+test=rst_ingress,rst_ingress_taken,rst_ingress_edge",
       "+test=rst_core,rst_core_map",
       "+test=rst_egress,rst_egress_unsent",
       "+test=rst_chip,pages_reset",

@@ -284,9 +284,10 @@ The unbound read and the requirement check have not been seen to fail.
 
 The runs are the twelve ``+test`` arguments of ``design.json`` and the four
 gating runs of GATING_RUNS in ``mk/bench.mk``. Sign-off takes at most
-twelve runs, so five of them have a second part after a chip reset of its
-own and its own case file (for example ``+test=rst_core,rst_core_map``), and
-each part also runs alone. Each run and part and what it checks beyond
+twelve runs, so seven of them have further parts, each after a chip reset
+of its own and with its own case file (for example
+``+test=rst_core,rst_core_map``). The run rst_ingress has three parts and
+the others two. Each part also runs alone. Each run and part and what it checks beyond
 section 1 are listed below.
 
 .. list-table::
@@ -316,6 +317,19 @@ section 1 are listed below.
        written while those bytes wait for a queue entry, and once eg_ready
        rises the ninth frame leaves as its context byte and status 0x03, or
        0x01 when its second byte carries ig_eof.
+   * - rst_ingress_edge
+     - the third part of rst_ingress, with ig_clk at 57.6 MHz and eg_ready
+       high. The ingress reset write is swept in 2 ns steps across four
+       ig_clk cycles over 36 literal runs sent at one byte per two ig_clk
+       cycles, then written at 12 seeded random times into a stream of
+       two-byte frames, each followed by ten idle cycles. Every cut run
+       must leave with each whole literal of the bytes taken at the pins
+       and status 0x03, and every two-byte frame whose second byte was
+       taken must leave with status 0x01. The run counts the resets in
+       which a byte was taken at the last edge with ig_ready high, and those
+       in which it was a frame's second byte, and fails if either count is
+       zero. It fails on the RTL before commit 122e908, which lost the byte
+       taken at that edge.
    * - rst_core
      - a core soft reset while a frame is 120 bytes into egress. No frame
        starts on egress and the history bus is idle during the reset.

@@ -602,6 +602,30 @@ def rst_ingress_taken():
 
 
 # -----------------------------------------------------------------------------
+# Ingress reset at the edge where ig_ready falls
+# -----------------------------------------------------------------------------
+
+def rst_ingress_edge(steps=36, pairs=440):
+    case = Case("rst_ingress_edge", 71)
+    rng = case.rng
+
+    # one literal run for each step of the reset sweep, cut near byte 115
+    for step in range(steps):
+        run = bytes(rng.randrange(256) for _ in range(200))
+        case.add(0xE0, lzs.encode(lzs.literal_run(run)), reset=True, flags=TRIGGER, trigger=20)
+
+    # Headers alone, 13 ig_clk cycles apart, each ending in a decode error.
+    # One frame of each context comes first, then the resets start from the
+    # first byte of a frame.
+    for index in range(pairs):
+        flags = DRAIN if index == 0 else 0 if index < 4 else TRIGGER
+        expected = case.add(0xE4 + index % 4, b"", flags=flags, gap=9)
+        if expected != bytes([0xE4 + index % 4, 0x01]):
+            raise ValueError(f"rst_ingress_edge: two-byte frame {expected.hex()}")
+    case.write()
+
+
+# -----------------------------------------------------------------------------
 # Reorder buffer pages
 # -----------------------------------------------------------------------------
 
@@ -704,6 +728,7 @@ def main():
     rst_core_map()
     rst_egress_unsent()
     rst_ingress_taken()
+    rst_ingress_edge()
     pages()
     pages_reset()
     wake()

@@ -312,7 +312,13 @@ module sweetgale_tb;
   int     ig_position       = 0;
   int     stall_frame       = -1;
   bit     ingress_stalled   = 1'b0;
+  int     ig_pace           = 0;
   event    trigger_reached;
+
+  // last byte taken at an edge after which ig_ready was low
+  realtime fall_take_ns     = 0.0;
+  int      fall_frame       = -1;
+  int      fall_position    = 0;
 
   realtime ig_fall_ns = 0.0;
   bit      ig_now     = 1'b0;
@@ -349,6 +355,11 @@ module sweetgale_tb;
         taken    = 1'b1;
         ig_valid = 1'b0;
         ingress_transfers++;
+        if (!ig_ready) begin
+          fall_take_ns  = $realtime;
+          fall_frame    = ig_frame;
+          fall_position = ig_position;
+        end
         return;
       end
       if (ig_frame == abandon_frame) begin
@@ -390,6 +401,7 @@ module sweetgale_tb;
       ig_taken[frame] = index + 1;
       if (index == 0) ig_first_ns[frame] = $realtime;
       ig_last_ns[frame] = $realtime;
+      if (ig_pace > 0) ig_idle(ig_pace);
       if (frame == stall_frame && index == 0) begin
         ig_idle(0);
         ingress_stalled = 1'b1;
@@ -1837,6 +1849,113 @@ module sweetgale_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Ingress reset at the edge where ig_ready falls
+  // ---------------------------------------------------------------------------
+
+  realtime ready_rise_ns = 0.0;
+
+  always @(posedge ig_ready) ready_rise_ns = $realtime;
+
+  // One ingress reset as the host writes it. A hit is a byte taken at the
+  // last edge before the fall of ig_ready that holds for the reset.
+  task automatic edge_reset(output bit hit, output int frame, output int position);
+    realtime start;
+    start = $realtime;
+    spi_write(REG_CTRL, 16'h0001);
+    ig_quiet = 1'b1;
+    poll_status(0, 1'b1, 20000.0, "during the ingress reset");
+    hit      = fall_take_ns > start && fall_take_ns > ready_rise_ns;
+    frame    = fall_frame;
+    position = fall_position;
+    if (ig_taken[ig_frame] < 2) judged_as[ig_frame] = ABSENT;
+    abandon_frame  = ig_frame;
+    spi_quiet_ends = 1'b1;
+    spi_write(REG_CTRL, 16'h0000);
+    poll_status(0, 1'b0, 20000.0, "after the ingress reset");
+  endtask
+
+  task automatic run_ingress_edge();
+    int first_pair;
+    int step_hits;
+    int rounds;
+    int round_hits;
+    int seed;
+    int second_frames [$];
+    first_pair = 0;
+    while (first_pair < frame_count && !flag(first_pair, DRAIN)) first_pair++;
+    step_hits  = 0;
+    rounds     = 12;
+    round_hits = 0;
+    seed       = 31;
+    ready_mode = READY_HIGH;
+    ig_pace    = 1;
+
+    // Literal runs at half rate, so the byte queue is empty at every edge
+    // that takes a byte. The write moves 2 ns later in each step.
+    for (int step = 0; step < first_pair; step++) begin
+      bit hit;
+      int frame;
+      int position;
+      fork
+        send_frames(step, step);
+        begin
+          @(trigger_reached);
+          judged_as[step] = TAKEN;
+          #(2.0 * step);
+          edge_reset(hit, frame, position);
+        end
+      join
+      if (hit) step_hits++;
+      if (trace) $display("rst_ingress_edge: step %0d, %0d bytes taken%s", step, ig_taken[step],
+                          hit ? ", the last at the edge where ig_ready fell" : "");
+    end
+    wait_delivered(200000.0);
+
+    // two-byte frames, one first for each context
+    send_frames(first_pair, first_pair + 3);
+    wait_delivered(200000.0);
+
+    // The reset reaches ig_ready about 188 ig_clk cycles after the write
+    // starts, and a frame takes 13 cycles. Each write starts at a random
+    // point 20 to 24 cycles after a frame's first byte, in the cycle that
+    // the round number modulo 4 selects, so that about one round in four
+    // lands on a frame's second byte.
+    fork
+      send_frames(first_pair + 4, frame_count - 1);
+      for (int round = 0; round < rounds; round++) begin
+        bit      hit;
+        int      frame;
+        int      position;
+        int      fraction;
+        realtime delay;
+        @(trigger_reached);
+        fraction = $random(seed) & 16'hffff;
+        delay    = 2.0 * ingress_half * (20 + round % 4 + fraction / 65536.0);
+        #(delay);
+        edge_reset(hit, frame, position);
+        if (hit) round_hits++;
+        if (hit && position == 1) second_frames.push_back(frame);
+        if (trace) $display("rst_ingress_edge: round %0d, write %0.2f ns after the first byte, %s", round, delay,
+                            hit ? $sformatf("byte %0d of frame %0d taken at the edge where ig_ready fell", position, frame)
+                                : "no byte taken at the edge where ig_ready fell");
+      end
+    join
+    check_all_delivered(200000.0);
+    foreach (second_frames[index]) begin
+      if (!delivered[second_frames[index]])
+        fail($sformatf("frame %0d, its second byte taken at the edge where ig_ready fell, never left egress", second_frames[index]));
+    end
+    release_ns = 0.0;
+    check_counters("rst_ingress_edge");
+
+    $display("rst_ingress_edge: %0d of %0d sweep steps took a byte at the edge where ig_ready fell", step_hits, first_pair);
+    $display("rst_ingress_edge: %0d of %0d random resets took a byte at that edge, %0d of them a frame's second byte",
+             round_hits, rounds, second_frames.size());
+    if (step_hits == 0) fail("no sweep step took a byte at the edge where ig_ready fell");
+    if (second_frames.size() == 0) fail("no random reset took a frame's second byte at the edge where ig_ready fell");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Reorder buffer pages
   // ---------------------------------------------------------------------------
 
@@ -2014,6 +2133,7 @@ module sweetgale_tb;
     ig_position      = 0;
     ig_quiet         = 1'b0;
     eg_quiet         = 1'b0;
+    ig_pace          = 0;
     later_phase      = 1'b0;
     burst_check      = 1'b1;
     bus_idle_check   = 1'b0;
@@ -2081,6 +2201,7 @@ module sweetgale_tb;
       "rst_core_map":      run_core_map();
       "rst_egress_unsent": run_egress_unsent();
       "rst_ingress_taken": run_ingress_taken();
+      "rst_ingress_edge":  run_ingress_edge();
       "pages":             run_pages();
       "pages_reset":       run_pages_reset();
       "wake":              run_wake();

@@ -151,7 +151,7 @@ voltages, 5 um bins; worst 4.81 and 4.10 mV).
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
 | RTL, all units, chip top with 92 pads | frozen at fe4b3c6, five changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9, the five frame mends of 51caa05); bench and gating runs pass; release 1.3 is the layout of this RTL |
-| Chip bench (12 runs, seven with a second part, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.2% of lines, 98.4% of branches (release-1.3), copy unit 98.7%, 98.8% (release-1.3); both in CI |
+| Chip bench (12 runs, seven of them with further parts, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.2% of lines, 98.4% of branches (release-1.3), copy unit 98.7%, 98.8% (release-1.3); both in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
 | Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.3 on 6c09a16, the layout of copy-route-2 with Metal1 rails and TopMetal1 stripes); earlier copy units in release-1.2 and release-1.1 |
 | Chip clock tree, global and detailed route | done (run chip-route-3, 7a26bf2): no overflow after 29 rounds, 0 router violations; LVS passes (release-1.3) |
