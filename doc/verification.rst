@@ -1344,6 +1344,15 @@ The testbenches have the weaknesses listed below.
    * - four-state check
      - it checks the chip's outputs only. Decoded bytes and spilled slot
        words are not checked for unknown values.
+   * - scoreboard after a lost frame
+     - egress frames are matched in order, and a mismatch moves the
+       expected frame on, so one lost frame makes every later frame
+       mismatch. Only the first error names the cause, and the run stops
+       at 20 errors with the rest of its checks unreached.
+   * - cut frame messages
+     - the error for a frame cut by a reset gives the bytes received,
+       context byte and status included, beside the literals expected, so
+       a frame one literal short reads 101 bytes against 100 literals.
 
 10 What was run
 ===============
