@@ -48,14 +48,10 @@ proc guard_setup_paths {} {
   }
   set names [dict create]
   foreach name [split [string trim [read_file [setup_path_file]]] \n] {
-    set pins [get_pins -quiet $name]
-    if {[llength $pins] == 0} {
-      set pins [get_ports -quiet $name]
-    }
-    if {[llength $pins] == 0} {
+    if {[llength [get_pins -quiet $name]] == 0 && [[ord::get_db_block] findBTerm $name] eq "NULL"} {
       error "hold guard: $name of the path list is not in the design"
     }
-    foreach net [get_nets -quiet -of_objects $pins] {
+    foreach net [guard_nets $name] {
       set net_name [get_full_name $net]
       if {![dict exists $names $net_name]} {
         dict set names $net_name 1

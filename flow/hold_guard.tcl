@@ -31,6 +31,20 @@ proc write_setup_critical {} {
   puts "hold guard: [llength $paths] endpoints under $::HOLD_GUARD_SETUP ns of setup slack"
 }
 
+# Nets on a pin or a top-level port of the list. get_nets -of_objects
+# takes no port (STA-0100), so a port's net comes from its terminal.
+proc guard_nets {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] > 0} {
+    return [get_nets -quiet -of_objects $pins]
+  }
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    return {}
+  }
+  return [get_nets -quiet [[$bterm getNet] getName]]
+}
+
 proc guard_setup_critical {} {
   set guarded {}
   if {![file exists [setup_guard_file]]} {
@@ -38,11 +52,7 @@ proc guard_setup_critical {} {
     return $guarded
   }
   foreach name [split [string trim [read_file [setup_guard_file]]] \n] {
-    set pins [get_pins -quiet $name]
-    if {[llength $pins] == 0} {
-      set pins [get_ports -quiet $name]
-    }
-    foreach net [get_nets -quiet -of_objects $pins] {
+    foreach net [guard_nets $name] {
       lappend guarded $net
     }
   }
