@@ -354,12 +354,10 @@ cycles, in every run that reads history, which is 4 cycles from the copy
 unit's issue register to its input register against the 5 allowed. The
 largest read count comes from the workload run, 37,649 reads of which 13,183
 were timed, and the same figure holds with egress back-pressure. Over the
-sixteen runs of ``make bench-gating`` on commit bebaa06 the monitor saw
-133,658 reads, of which 44,397 were timed. Release 1.0 keeps the RTL and
-testbench of that commit unchanged, so the figures of this paragraph are
-release 1.0's. The gating build is not part of ``make signoff``, so it ran
-in neither run release-1.0 nor run release-1.3, and no gating run of
-release 1.3's RTL (51caa05) is recorded. A read that repeats the word
+sixteen runs of ``make bench-gating`` on commit b328d9c, whose RTL and
+testbench are those of release 1.4, the monitor saw 160,691 reads, of
+which 53,318 were timed, and every run passed. The gating build is not
+part of ``make signoff`` and ran apart from run release-1.4. A read that repeats the word
 already on hr_data cannot be timed. With one more register on the
 crossbar's read return the monitor reports 4 cycles and fails the run
 (``make bench-latency-bad``).

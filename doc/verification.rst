@@ -787,11 +787,11 @@ therefore show the same power, about 0.10 mW, in both windows.
 4.2 History read latency
 ------------------------
 
-``make bench-gating`` on commit bebaa06 gives the history read figures
-listed below, from the monitor of section 1.2. Every timed read of every
-run returned 3 core cycles after its request, which is 4 cycles from the
-copy unit's issue to its capture against the 5 that the requirements
-allow.
+``make bench-gating`` on commit b328d9c (the RTL and testbench of release
+1.4) gives the history read figures listed below, from the monitor of
+section 1.2. Every timed read of every run returned 3 core cycles after
+its request, which is 4 cycles from the copy unit's issue to its capture
+against the 5 that the requirements allow.
 
 .. list-table::
    :header-rows: 1
@@ -809,13 +809,17 @@ allow.
      - 37,649
      - 13,183
      - 3
-   * - ordering
-     - 15,234
-     - 5,291
+   * - rst_chip,pages_reset
+     - 24,228
+     - 7,956
      - 3
-   * - mix
-     - 13,485
-     - 3,581
+   * - mix,pages
+     - 18,200
+     - 5,239
+     - 3
+   * - ordering,fill_read
+     - 15,249
+     - 5,293
      - 3
    * - slots
      - 6,583
@@ -825,21 +829,17 @@ allow.
      - 6,215
      - 1,615
      - 3
-   * - rst_egress
-     - 3,368
-     - 1,178
+   * - rst_egress,rst_egress_unsent
+     - 3,986
+     - 1,345
      - 3
-   * - rst_ingress
-     - 3,301
-     - 1,079
+   * - rst_ingress,rst_ingress_taken,rst_ingress_edge
+     - 3,601
+     - 1,162
      - 3
-   * - rst_core
-     - 2,999
-     - 1,059
-     - 3
-   * - rst_chip
-     - 2,976
-     - 986
+   * - rst_core,rst_core_map
+     - 3,014
+     - 1,061
      - 3
    * - sleep
      - 2,558
@@ -849,13 +849,13 @@ allow.
      - 785
      - 276
      - 3
+   * - regs,wake
+     - 421
+     - 138
+     - 3
    * - sleep_status
      - 365
      - 123
-     - 3
-   * - regs
-     - 303
-     - 99
      - 3
    * - rate
      - 188
@@ -866,8 +866,8 @@ allow.
      - 0
      - 0
    * - all runs
-     - 133,658
-     - 44,397
+     - 160,691
+     - 53,318
      - 3
 
 sensor_start decodes no frame, so it reads no history and prints 0. The
