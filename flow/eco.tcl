@@ -16,6 +16,9 @@ if {![info exists ECO_SLEW_BUFFER]} {
 if {![info exists ECO_SCAN_HOLD_MODES]} {
   set ECO_SCAN_HOLD_MODES {}
 }
+if {![info exists ECO_CELL_SWAPS]} {
+  set ECO_CELL_SWAPS {}
+}
 set guard_paths [info exists ECO_GUARD_SETUP]
 
 set mode    $::env(MODE)
@@ -40,6 +43,40 @@ if {$::env(ECO_STEP) eq "extract"} {
 
 set_parasitic_estimates
 read_spef ${prefix}_$role.spef
+
+# An instance by name, with the brackets of split buses escaped or not
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+# Masters of ECO_CELL_SWAPS, in the first session and ahead of the SDC, so
+# that the port budgets' mean clock arrival and every repair see them. The
+# swapped cells count as edited below, so they are legalised and their nets
+# routed again.
+set swapped {}
+if {$::env(ECO_INDEX) == 1} {
+  foreach {name master_name} $ECO_CELL_SWAPS {
+    set inst   [find_inst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      flow_error "eco: cell swap $name to $master_name: instance or master not found"
+    }
+    set before [[$inst getMaster] getName]
+    if {$before ne $master_name} {
+      $inst swapMaster $master
+      lappend swapped [list $inst $before]
+      puts "eco: $name from $before to $master_name"
+    }
+  }
+}
+
 set ::clock_tree_built 1
 read_mode_sdc $mode
 
@@ -55,6 +92,10 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+foreach entry $swapped {
+  lassign $entry inst before
+  dict set masters [$inst getName] $before
+}
 
 set_global_routing_layers
 global_route -start_incremental
@@ -69,18 +110,6 @@ foreach net [$block getNets] {
   lappend unrouted $net
 }
 puts "eco: [llength $unrouted] nets without wires"
-# An instance by name, with the brackets of split buses escaped or not
-proc find_inst {name} {
-  set block [ord::get_db_block]
-  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-    set inst [$block findInst $candidate]
-    if {$inst ne "NULL"} {
-      return $inst
-    }
-  }
-  return "NULL"
-}
-
 # repair_design sizes a net it edits without wire parasitics (EST-0027),
 # so a weak gate on a long extracted route passes it and still breaks the
 # slew limit. Each such driver gets a buffer beside it that takes over the

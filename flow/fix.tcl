@@ -21,8 +21,7 @@
 #     over the loads near them: its wire is the cause (run chip-final-6: a
 #     250 um net routed over 2,940 um round a congested area), and a new
 #     global route of it took the same way.
-#   - each pin of FIX_DIODE_PINS gets an antenna diode beside it on its net,
-#     and each instance of FIX_CELL_SWAPS takes the master given beside it;
+#   - each pin of FIX_DIODE_PINS gets an antenna diode beside it on its net;
 #   - in the modes of FIX_SCAN_HOLD_MODES, a scan input that misses hold at
 #     the fast corner gets delay cells of its own (flow/eco_hold.tcl): a
 #     buffer of an earlier round speeds up the shift path to every scan
@@ -50,7 +49,6 @@ foreach {name value} {
   FIX_CLOCK_REACH    100
   FIX_SCAN_HOLD_MODES {}
   FIX_DIODE_PINS     {}
-  FIX_CELL_SWAPS     {}
 } {
   if {![info exists $name]} {
     set $name $value
@@ -303,22 +301,7 @@ foreach name $FIX_DIODE_PINS {
 }
 puts "fix: [llength $diode_pins] antenna diodes to add"
 
-# Masters of FIX_CELL_SWAPS, each swapped once
-set swaps {}
-foreach {name master_name} $FIX_CELL_SWAPS {
-  set inst   [find_inst $name]
-  set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    flow_error "fix: cell swap $name to $master_name: instance or master not found"
-  }
-  if {[[$inst getMaster] getName] ne $master_name} {
-    lappend swaps [list $inst $master]
-  }
-}
-puts "fix: [llength $swaps] cells to swap"
-
-if {[llength $buffered] == 0 && [llength $clock_nets] == 0 && [llength $unrouted] == 0 && [llength $diode_pins] == 0
-    && [llength $swaps] == 0} {
+if {[llength $buffered] == 0 && [llength $clock_nets] == 0 && [llength $unrouted] == 0 && [llength $diode_pins] == 0} {
   puts "fix: nothing to repair"
   exit
 }
@@ -384,14 +367,6 @@ foreach entry $diode_pins {
   $diode setPlacementStatus PLACED
   lappend edited $diode
   puts "fix: antenna diode fix_diode_$number at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-foreach entry $swaps {
-  lassign $entry inst master
-  set before [[$inst getMaster] getName]
-  $inst swapMaster $master
-  lappend edited $inst
-  puts "fix: [$inst getName] from $before to [$master getName]"
 }
 
 # ---- Clock nets ----------------------------------------------------------------

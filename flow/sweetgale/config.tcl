@@ -321,6 +321,22 @@ set ECO_GUARD_SETUP   0.7
 set ECO_SCAN_HOLD_MODES {shift}
 set ECO_SCAN_HOLD_CELLS {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 
+# Sign-off holds clk_bus's port registers within 0.521 ns of their mean
+# clock arrival at every corner. The port balance of the clock tree stage
+# works from placement estimates, and after routing the egress registers
+# came early at slow: u_core.eo_ready_reg and eg_valid_out_reg about 0.63 ns
+# ahead (an extraction of b328d9c's routed database, calibrated on the
+# sign-off of release 1.3), the egress data registers about 0.50 ns and
+# u_core.u_egress.skid_valid_reg 0.45 ns. Their balance cells take longer
+# delay cells in the eco stage, ahead of its repairs: the 0.66 ns cell on
+# the first leaf, and the 0.38 ns cell of the same size on the others.
+set ECO_CELL_SWAPS {
+  port_balance_clk_bus_2_0 sg13g2_dlygate4sd3_1
+  port_balance_clk_bus_0_0 sg13g2_dlygate4sd2_1
+  port_balance_clk_bus_1_0 sg13g2_dlygate4sd2_1
+  port_balance_clk_bus_3_0 sg13g2_dlygate4sd2_1
+}
+
 # The fix stage's buffers speed up shift paths, so its rounds check scan
 # hold at fast again in these modes (flow/fix.tcl).
 set FIX_SCAN_HOLD_MODES {shift}
@@ -330,13 +346,6 @@ set FIX_SCAN_HOLD_MODES {shift}
 # layout of 0319b17 (the limit is 200). The router joins their drivers
 # above Metal3. A diode beside each pin protects the input gate inside.
 set FIX_DIODE_PINS {u_core.u_reorder.g_bank[0].u_sram.u_macro/B_ADDR[5] u_core.u_reorder.g_bank[1].u_sram.u_macro/A_ADDR[6]}
-
-# Sign-off holds clk_bus's port registers within 0.521 ns of the clock's
-# mean arrival. u_core.eo_ready_reg and u_core.u_egress.skid_valid_reg,
-# behind the second delay cell of their port balance chain, came 0.569 ns
-# ahead of it at slow on the layout of 9490951 (mean 5.397 ns). The longer
-# delay cell of the same size takes them later.
-set FIX_CELL_SWAPS {port_balance_clk_bus_3_1 sg13g2_dlygate4sd2_1}
 
 set MAX_UTILIZATION   70
 
