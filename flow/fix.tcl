@@ -12,7 +12,8 @@
 # stage, which gave the same violators and slack as sign-off on that layout,
 # and edits only the nets that break a limit:
 #   - a signal net over a Liberty slew or load limit gets a buffer beside its
-#     driver, which takes over every load, so the driver sees a short wire;
+#     driver, which takes over every load, so the driver sees a short wire
+#     (run release-1.4: u_pad_ig_data4/p2c drove 528 fF against 512 fF);
 #     where the driver is a hardened block's pin, the buffer stands at the
 #     pin with an antenna diode beside its input, as every gate that a block
 #     drives has one;
@@ -275,13 +276,15 @@ foreach net $signal_nets {
     continue
   }
   set type [[[$driver getInst] getMaster] getType]
-  if {$type ni {CORE BLOCK}} {
+  if {$type ni {CORE BLOCK} && ![string match PAD* $type]} {
     lappend skipped [$net getName]
     continue
   }
   lappend buffered $net
 }
-# pad pins face the board and are held by their tables, not here
+# Nets on a port face the board and are held by the pads' tables, not here.
+# A net that an input pad drives into the core is buffered like any other,
+# the buffer legalised into the nearest row.
 puts "fix: [llength $buffered] signal nets to buffer, [llength $skipped] left: [lrange $skipped 0 19]"
 
 # Diodes of FIX_DIODE_PINS, each added once, in the first round that runs
