@@ -387,8 +387,9 @@ below.
      - The sensor notes give each discharge path (avdd to avss, avss to
        VSS) and ask the analog team to confirm a rail clamp inside the
        sensor and its rating. Until it is confirmed the item stays open in
-       the README and the integration notes. The full layout of release 1.3
-       adds no clamp: the kit's I/O library holds none, and none was drawn.
+       the README and the integration notes. The full layout of release 1.4
+       adds no clamp, because the kit's I/O library holds none and none was
+       drawn.
      - not covered by a test: `sensor integration notes <sensor.rst>`_
        section 3.2 and the open items of the README. Open.
    * - DR-30

@@ -15,7 +15,7 @@ diagram. The chip connects to one synchronous SRAM on the history bus, to
 the ingress and egress links, and to a host on SPI.
 
 Every output is timed into a board load of 9.5 pF. With their own input
-and wire, the 16 hs_data pads come to 9.89 pF in run release-1.3, so every
+and wire, the 16 hs_data pads come to 9.89 pF in run release-1.4, so every
 pad load lies inside the 10 pF of the pad's delay tables.
 
 2 Power-up and reset
@@ -152,7 +152,7 @@ The read data of the address sampled at one hs_clk edge is captured on the
 clk_bus edge that follows, so a read takes two bus cycles from address to
 data. The chip leaves an idle cycle between a write and a read in either
 order, so the SRAM needs no turnaround of its own. The slacks of these
-budgets in run release-1.3 are in the timing report, section 3.
+budgets in run release-1.4 are in the timing report, section 3.
 
 5 Ingress, egress and SPI
 =========================
@@ -190,7 +190,7 @@ The other port budgets are listed below. Every output drives 9.5 pF.
 
 rst_n and irq are asynchronous. The egress port carries one byte per
 eg_clk cycle, and the sustained workload keeps it 98.21% busy (run
-release-1.3, sign-off bench).
+release-1.4, sign-off bench).
 
 6 Test mode and scan
 ====================
@@ -222,11 +222,11 @@ and egress data pads. A test is run as listed below.
      - Lower rst_n before lowering test_mode. scan_en must never be high
        while test_mode is low.
 
-The chains of run release-1.3 are listed below, with the cycles that the
+The chains of run release-1.4 are listed below, with the cycles that the
 scan flush simulation needed to return a pattern. Chains 0 to 2 end in a
 copy unit's own chain of 812 flip-flops. A chain returns one cycle sooner
 than its length for each run of falling-edge flip-flops that follows a
-rising-edge one, so chains 3 and 7 return one cycle early.
+rising-edge one, so chains 4 and 7 return one cycle early.
 
 .. list-table::
    :header-rows: 1
@@ -265,15 +265,15 @@ rising-edge one, so chains 3 and 7 return one cycle early.
      - ig_data[3] (6)
      - eg_data[3] (32)
      - 1,142
-     - 16
-     - 1,141
+     - 0
+     - 1,142
    * - 4
      - clk_core
      - ig_data[4] (7)
      - eg_data[4] (33)
      - 1,142
-     - 0
-     - 1,142
+     - 16
+     - 1,141
    * - 5
      - clk_core
      - ig_data[5] (8)
@@ -307,44 +307,45 @@ by BIST.
 =============
 
 The requirements name four risks. The figures that close each one are
-given below. They come from run release-1.3 (layout and sign-off of commit
-bfc284c) and its sign-off bench on RTL, except where another run is named.
+given below. They come from run release-1.4 (the layout of the stage
+scripts of fa27233, signed off on commit e409494) and its sign-off bench on
+RTL, except where another run is named.
 
 7.1 Slot strips and routing over them
 -------------------------------------
 
 The eight slot SRAM strips block Metal1 to Metal4, so the crossbar and the
 copy units' buses must pass over them on Metal5 or around them. The
-global route of the release layout, made in the build of run chip-route-3
-that release-1.3 continues, ended its 29 rounds with no overflow on any
-layer, with Metal2 at 18.79%, Metal3 at 24.56% and Metal4 at 9.53% of
+global route of run release-1.4 ended its 32 rounds with no overflow on
+any layer, with Metal2 at 19.81%, Metal3 at 25.52% and Metal4 at 9.16% of
 their resources. After the repair on the global routes, the stage's last
 overflow report lists two horizontal edges in the channel below the copy
-units, near (1630, 700) um, each one track over (23 against 22). In run
-release-1.3 the detailed route has 0
-router violations, 0 opens and 0 shorts, and antenna rules pass. With the
-fill of e06bc16 the KLayout deck passes every rule, the density rules
-included (Metal2 at 36.85% against the 35% minimum). The column between
-the copy units and the slot columns stays congested, and a few nets detour
-around it. The fix stage buffers those that break a slew or load limit
-beside their drivers. The risk is closed.
+units, near (1665, 690) um, each one track over (23 against 22). The
+detailed route has 0 router violations, and sign-off finds 0 opens, 0
+shorts and no net over an antenna rule. With the fill of e06bc16 the
+KLayout deck passes every rule, the density rules included (Metal2 at
+36.83% against the 35% minimum). The corridors between the copy units and
+the slot columns stay congested (runs/release-1.4-congestion.png). The fix
+stage buffers every net that breaks a slew or load limit beside its
+driver, ten signal nets in this run. The risk is closed.
 
 7.2 Crossbar buses and the 5-cycle history latency
 --------------------------------------------------
 
 The history read pipeline uses 4 of the 5 cycles that the requirements
 allow (``HR_LATENCY`` = 3) and keeps the fifth for a wire stage. In run
-release-1.3 every path of the bus meets setup. The least slack is +1.581 ns
-at func, slow, from the crossbar's owner register
-(``u_core.u_xbar.owner[8]_reg``) into slot 2's write enable register
-(``u_core.g_slot[2].u_sram.b_write_reg``). The read data has at least
-+1.696 ns, from slot 7's SRAM into its crossbar read register
-(``u_core.u_xbar.g_slot[7].read_word[20]_reg``). Slot 3's read data, which
-was 0.062 ns late in run chip-final-4, now has +1.779 ns. In that run the
+release-1.4 every path of the bus meets setup. The least slack is +1.627 ns
+at func, slow, from slot 0's SRAM read data into its crossbar read
+register (``u_core.u_xbar.g_slot[0].read_word[19]_reg``). The write side
+has at least +2.179 ns, from the crossbar's owner register
+(``u_core.u_xbar.owner[0]_reg``) into slot 0's write data register
+(``u_core.g_slot[0].u_sram.b_wdata[26]_reg``). Slot 3's read data, which
+was 0.062 ns late in run chip-final-4, now has +1.914 ns. In that run the
 clock net repair had put four buffers into the SRAM's clock chain, so the
 SRAM was clocked 0.85 ns after the capturing registers. The flow takes such
-buffers out again (76cdc62), and in the release the SRAM is clocked at 3.66
-ns and its read register at 4.38 ns. The risk is closed.
+buffers out again (76cdc62). In the release the clock skew check places
+slot 3's SRAM clock at 3.77 ns and its read register's at 4.60 ns (slow,
+midway between early and late arrival). The risk is closed.
 
 The latency of every history read of a copy unit is asserted in the gating
 build of the chip testbench, which counts it at the copy unit's port as the
@@ -398,7 +399,7 @@ run of the sign-off bench printed the FIGURE lines listed below.
 These runs decode literal runs, so they show one byte per cycle through the
 unit's output path but do not exercise a short-offset copy at full rate. No
 run measures the rate of such a copy. In the copy unit's own sign-off of run
-release-1.3 the worst setup into the window registers is +3.092 ns at slow
+release-1.4 the worst setup into the window registers is +3.092 ns at slow
 (from ``ring_read[1]_reg`` to ``window[0][3]_reg``), and the unit's worst
 late slack is +0.175 ns, a recovery check from rst_n. The loop meets its
 single cycle with margin, and its rate is measured only for literals.
@@ -408,33 +409,33 @@ single cycle with margin, and its rate is measured only for literals.
 
 The idle limit needs clock gates near the root, whose enables share timing
 with the scheduler and the crossbar. The gating unit ``lzs_root``
-(81452e1) places these gates in the root region. In run release-1.3 every
+(81452e1) places these gates in the root region. In run release-1.4 every
 enable of the twelve gates near the root, the bus gate in
 ``u_core.u_clkrst`` and eleven gates in ``u_core.u_root``, meets setup and
 hold at every corner of func (timing report, section 5). The least setup
-slack is +5.084 ns (``u_core.u_root.u_gate_spill``, from
+slack is +5.807 ns (``u_core.u_root.u_gate_spill``, from
 ``u_core.u_root.spill_enable_reg``, slow), and the least hold slack is
-+0.211 ns (``u_core.u_root.u_gate_copy[0]``, fast). Idle standard-cell
-power is 2.168 mW, or 11.4% of the full load's 18.969 mW at typical,
++0.236 ns (``u_core.u_root.u_gate_copy[1]``, fast). Idle standard-cell
+power is 2.150 mW, or 11.4% of the full load's 18.936 mW at typical,
 against 15% (power report, section 2). The risk is closed.
 
 8 Open items
 ============
 
-Release 1.3 (run release-1.3, layout and sign-off of commit bfc284c) is
-signed off at the release bars: ``signoff run --release`` ended SIGNOFF
-PASS for the copy unit, the chip and the chip's ECO layout. The copy unit's
-run was made on 6c09a16, whose copy unit inputs are those of bfc284c. The
-layout was built stage by stage in one build folder, and ``make signoff``
-has not rebuilt it from an empty build folder. signoff/pending holds no
-row. The pending list, not this section, is the record of open sign-off
-items. Sections 1 to 7 quote run release-1.3, except where another run or
-commit is named. The power and drop figures count each copy unit at the
-power of its own bench (6.194 mW), so the chip reads 78.3 mW. The ECO
-layout reads 94.6 mW, of which about 16.3 mW is the default switching
-that sign-off gives the bond-pad nets of the two sensor supply pads, which
-do not switch. The full figures are in the timing report, the power
-report and runs/release-1.3.rst.
+Release 1.4 (run release-1.4) is signed off at the release bars:
+``signoff run --release`` on commit e409494 ended SIGNOFF PASS for the
+copy unit, the chip and the chip's ECO layout. Both levels were built
+from an empty build folder by ``make gds`` and ``make eco-layout``, which
+were resumed three times after script changes, so ``make signoff`` has not run
+as one sequence on this layout. signoff/pending holds no row. The pending
+list, not this section, is the record of open sign-off items. Sections 1
+to 7 quote run release-1.4, except where another run or commit is named.
+The power and drop figures count each copy unit at the power of its own
+bench (6.194 mW), so the chip reads 78.3 mW. The ECO layout reads 94.6 mW,
+of which about 16.3 mW is the default switching that sign-off gives the
+bond-pad nets of the two sensor supply pads, which do not switch. The full
+figures are in the timing report, the power report and
+runs/release-1.4.rst.
 
 Open outside the sign-off checks:
 
@@ -452,25 +453,29 @@ Open outside the sign-off checks:
        reaches the sensor almost unlimited (doc/sensor.rst, section 3.2).
        The analog team must confirm a rail clamp between avdd and avss
        inside the sensor, and its rating. Until then this stays open. The
-       full layout of release 1.3 places no clamp beside the pads, because
+       full layout of release 1.4 places no clamp beside the pads, because
        the kit's I/O library holds none for the 1.2 V pair and none has
        been drawn
    * - sensor supply current
      - the straps are sized for an assumed 5 mA per rail, which the sheet
        does not give and the analog team must confirm
    * - centre-column congestion
-     - clock nets that detour round the congested column between the copy
-       units and the slot columns are patched by the fix stage's clock
-       buffers at their sinks; the congestion itself waits for the next
-       full layout
+     - the full layout of release 1.4 keeps the congestion in the corridors
+       between the copy units and the slot columns (section 7.1). Its fix
+       stage again buffered two clock nets whose register clock pins broke
+       the 0.150 ns clock slew limit at typ (six pins, worst 0.244 ns).
+       Both are nets of port balance delay cells,
+       ``port_balance_clk_bus_3_0_net`` to ``u_core.egress_idle_reg`` and
+       ``u_core.u_egress.skid_valid_reg``, and
+       ``port_balance_ig_clk_2_2_net`` to four ig_clk registers. Neither
+       detours round the column. After the fix the wire of each (295 and
+       222 um) is within 3% of the half-perimeter of its pins, and before
+       it each net's extracted capacitance (45 and 47 fF at typ) was no
+       larger than after it. The congestion itself stays
    * - estimate-to-routed correlation
      - with the fitted wire RC the global route read -2.555 ns WNS against
        -1.598 ns routed and extracted on chip-final-4, against a target of
        0.15 ns (runs/rc-correlation.rst). The comparison was not made again
-       on release 1.3. In that run the global route stage's own estimate
-       after repair read +0.079 ns at slow, and the routed and extracted
-       layout -0.645 ns before the first eco session
-   * - root gate mutants
-     - four mutants that hold a root gate open survive the sign-off bench;
-       a gate stuck open changes power, not function. The gate monitor of
-       ``make bench-gating`` catches all four
+       on release 1.4. In that run the global route stage's own estimate
+       after repair read -0.272 ns at slow, and the routed and extracted
+       layout -0.256 ns before the first eco session

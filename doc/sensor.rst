@@ -10,7 +10,7 @@ box in the southeast corner of the core, instance ``u_core.u_sensor``,
 placed R0 with its digital pins facing west and its analog pins facing south
 to their pads. The floorplan places it one ring width (30 um) inside the
 core's east edge and a whole number of rows above its south edge, rounded to
-the 0.48 um site grid and the 3.78 um row. In run release-1.3 its lower left
+the 0.48 um site grid and the 3.78 um row. In run release-1.4 its lower left
 corner is at (2849.28, 393.12) um in die coordinates, 30.40 um from the
 core's east edge and 30.24 um from its south edge. The die is 3560 x 2600 um
 and the core runs from (360.00, 362.88) to (3199.68, 2237.76) um.
@@ -39,7 +39,7 @@ The analog team's layout replaces that cell by name at the same origin.
 ======
 
 The sensor's pins are listed below with their layer and their place, both
-in the macro's own frame and in die coordinates for run release-1.3. The
+in the macro's own frame and in die coordinates for run release-1.4. The
 digital pins are 0.26 um high and reach 1 um into the macro from its west
 edge, at x 0 to 1 um (die x 2849.28 to 2850.28 um). The analog pins are
 2 um deep on the south edge, at y 0 to 2 um (die y 393.12 to 395.12 um).
@@ -111,7 +111,7 @@ the east end of the south side and directly below the sensor. From west to
 east they are sens_avss, sens_aout and sens_avdd. Since release 1.2 each
 supply is joined to the pad pin of its pad through the pin's core-side
 port, which has no series resistor, and aout stays on padres. The
-connections in run release-1.3 are listed below.
+connections in run release-1.4 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -225,15 +225,15 @@ referred to VSS, see the difference.
 The analog team must confirm that the sensor holds a rail clamp between
 avdd and avss, and protection between avss and the digital ground, and
 state their ratings. Until it is confirmed this is an open item of the
-hand-off. The full layout of release 1.3 places no clamp beside the pads:
-the kit's I/O library holds no clamp cell for the 1.2 V pair, and none has
+hand-off. The full layout of release 1.4 places no clamp beside the pads.
+The kit's I/O library holds no clamp cell for the 1.2 V pair, and none has
 been drawn from the kit's devices. A drawn clamp, with its own LVS and ESD
 review, is the remedy if the sensor holds none.
 
 4 Keep-out
 ==========
 
-A 30 um ring surrounds the sensor. In run release-1.3 the sensor and its ring
+A 30 um ring surrounds the sensor. In run release-1.4 the sensor and its ring
 cover (2819.28, 363.12) to (3199.28, 683.12) um, which reaches the core's
 south and east edges. The ring has no rows and a placement blockage, so it
 holds no cells and no supply rails follow rows into it.
@@ -280,7 +280,7 @@ clk_sens, half a period (277.76 ns) away from the sensor's rising edge. The
 enable has 277.76 - 20 = 257.76 ns of margin against its setup, and the
 result 277.76 - 150 = 127.76 ns after its output delay, before the 5% late
 derate of the sign-off constraints takes 7.5 ns of it. The chip's slack on
-each arc in run release-1.3 is listed below, in ns. Each figure is the worst
+each arc in run release-1.4 is listed below, in ns. Each figure is the worst
 path through the sensor pin, with result[9:0] the worst of its ten bits.
 
 .. list-table::
@@ -294,34 +294,34 @@ path through the sensor pin, with result[9:0] the worst of its ten bits.
      - func fast
    * - en
      - setup
-     - 256.418
-     - 256.809
-     - 256.999
+     - 255.801
+     - 256.455
+     - 256.804
    * - en
      - hold
-     - 277.817
-     - 277.603
-     - 277.517
+     - 278.341
+     - 277.886
+     - 277.678
    * - done
      - setup
-     - 117.155
-     - 160.307
-     - 271.230
+     - 117.709
+     - 160.674
+     - 271.490
    * - done
      - hold
-     - 421.147
-     - 382.766
-     - 282.752
+     - 420.567
+     - 382.384
+     - 282.493
    * - result[9:0]
      - setup
-     - 118.301
-     - 160.983
-     - 271.645
+     - 118.972
+     - 161.397
+     - 271.906
    * - result[9:0]
      - hold
-     - 421.149
-     - 382.771
-     - 282.757
+     - 420.589
+     - 382.393
+     - 282.496
    * - clk
      - min period
      - 0.520
@@ -329,7 +329,7 @@ path through the sensor pin, with result[9:0] the worst of its ten bits.
      - 0.520
    * - clk
      - pulse width high
-     - 77.580
+     - 77.590
      - 77.630
      - 77.700
    * - clk
@@ -339,7 +339,7 @@ path through the sensor pin, with result[9:0] the worst of its ten bits.
      - 77.810
 
 The worst setup of done ends at a result capture register
-(``u_core.sensor_result[2]_reg``), because done enables the capture. In shift
+(``u_core.sensor_result[3]_reg``), because done enables the capture. In shift
 mode no path through the sensor is timed at any corner. The period slack is
 small because the SDC's clk_core period of 8.68 ns makes clk_sens 0.04 ns
 shorter than the sheet's 1.8 MHz, and the view allows 555.0 ns. Clock jitter
@@ -450,7 +450,7 @@ The supply items replace the single join of each supply of release 1.1,
 whose layout must fail every one of them (``make sensor-base-bad``). The
 bad cases also narrow the avdd strap to 1 um in the corridor (3.5 ohm) and
 wire both straps to padres, and CI runs them on the ECO of the placed chip.
-All three checks passed on run release-1.3. ``make sensor-bad`` was not run
+All three checks passed on run release-1.4. ``make sensor-bad`` was not run
 on that build, and on run release-1.0 the bad cases failed as required. The
 sign-off timing reports list the en arc and, where it is the worst path to
 an endpoint, done, but not the result bits, so the figures in section 5
