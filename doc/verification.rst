@@ -1149,7 +1149,10 @@ sweetgale_eco1, whose RTL and bench are release 1.1's. The release bars of
 run release-1.3 (commit bfc284c), on the RTL of 51caa05 with the parts
 wake and pages_reset, caught 27 of 30 (90%) and 20 of 20 in control logic
 at both configurations. The survivors are ``lzs_regs.sv:153``,
-``lzs_ibread.sv:87`` and ``lzs_sram_2p.sv:38``.
+``lzs_ibread.sv:87`` and ``lzs_sram_2p.sv:38``. The release bars of run
+release-1.4 (commit e409494), on the RTL of 122e908 with the part
+rst_ingress_edge, caught the same 27 of 30 and 20 of 20 at both
+configurations, with the same three survivors.
 
 6.2 Copy unit
 -------------
