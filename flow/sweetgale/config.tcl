@@ -341,11 +341,16 @@ set ECO_CELL_SWAPS {
 # hold at fast again in these modes (flow/fix.tcl).
 set FIX_SCAN_HOLD_MODES {shift}
 
-# make antenna-strict found these two reorder SRAM address inputs at
-# ratios of 267 and 236 from Metal3 up, without diode credit, on the
-# layout of 0319b17 (the limit is 200). The router joins their drivers
+# make antenna-strict found input gates of these reorder SRAM address pins
+# over the limit of 200 from Metal3 up, without diode credit: the first two
+# at 267 and 236 on the layout of 0319b17, the third at 236.6 on that of
+# fa27233, each gate 2.5 um beside its pin. The router joins their drivers
 # above Metal3. A diode beside each pin protects the input gate inside.
-set FIX_DIODE_PINS {u_core.u_reorder.g_bank[0].u_sram.u_macro/B_ADDR[5] u_core.u_reorder.g_bank[1].u_sram.u_macro/A_ADDR[6]}
+set FIX_DIODE_PINS {
+  u_core.u_reorder.g_bank[0].u_sram.u_macro/B_ADDR[5]
+  u_core.u_reorder.g_bank[1].u_sram.u_macro/A_ADDR[6]
+  u_core.u_reorder.g_bank[1].u_sram.u_macro/B_ADDR[5]
+}
 
 set MAX_UTILIZATION   70
 
