@@ -307,9 +307,10 @@ by BIST.
 =============
 
 The requirements name four risks. The figures that close each one are
-given below. They come from run release-1.4 (the layout of the stage
-scripts of fa27233, signed off on commit e409494) and its sign-off bench on
-RTL, except where another run is named.
+given below. They come from run release-1.4, from the sign-off of e409494
+on the layout of fa27233 and its sign-off bench on RTL, except where
+another run is named. The final layout of 6f52608 adds one antenna diode
+to it, and its sign-off gives the same worst slacks, drop and power.
 
 7.1 Slot strips and routing over them
 -------------------------------------
@@ -423,7 +424,7 @@ against 15% (power report, section 2). The risk is closed.
 ============
 
 Release 1.4 (run release-1.4) is signed off at the release bars:
-``signoff run --release`` on commit e409494 ended SIGNOFF PASS for the
+``signoff run --release`` on commit 6f52608 ended SIGNOFF PASS for the
 copy unit, the chip and the chip's ECO layout. Both levels were built
 from an empty build folder by ``make gds`` and ``make eco-layout``, which
 were resumed three times after script changes, so ``make signoff`` has not run

@@ -1150,7 +1150,7 @@ run release-1.3 (commit bfc284c), on the RTL of 51caa05 with the parts
 wake and pages_reset, caught 27 of 30 (90%) and 20 of 20 in control logic
 at both configurations. The survivors are ``lzs_regs.sv:153``,
 ``lzs_ibread.sv:87`` and ``lzs_sram_2p.sv:38``. The release bars of run
-release-1.4 (commit e409494), on the RTL of 122e908 with the part
+release-1.4 (commit 6f52608), on the RTL of 122e908 with the part
 rst_ingress_edge, caught the same 27 of 30 and 20 of 20 at both
 configurations, with the same three survivors.
 
@@ -1356,7 +1356,7 @@ The testbenches have the weaknesses listed below.
 10 What was run
 ===============
 
-For release 1.4 (commit e409494) the release-bar sign-off of the chip ran
+For release 1.4 (commit 6f52608) the release-bar sign-off of the chip ran
 the twelve runs on the RTL, on the synthesis netlist and on the final
 netlist, each netlist from three random starts and from all ones, with
 coverage and the mutant check, and every run passed with the figures of

@@ -255,6 +255,16 @@ record of its own in this folder.
      - 0
      - 0
      - 53.0% (own check)
+   * - release-1.4
+     - both
+     - 6f52608 (stage scripts and ``signoff run --release`` of all three configurations)
+     - every stage of both levels from an empty build folder on the RTL of 122e908; clock cell swaps in the eco stage for the port skew; pad net buffer and three SRAM pin diodes in the fix stage; sensor supply ECO (sweetgale_eco1); lzs_copy, sweetgale and sweetgale_eco1 SIGNOFF PASS at the release bars
+     - +0.329
+     - 0.000
+     - +0.029
+     - 0
+     - 0
+     - 52.9% (own check)
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

@@ -8,21 +8,19 @@ with a context number, are decoded by three hardened copy units against a
 Eight histories are resident in on-chip slots, and the images of all 256
 contexts live in an external synchronous SRAM on the history bus. The core
 runs at 115.2 MHz. The chip holds twelve 512x32 two-port SRAMs, the copy
-units, about 36,100 standard cells at synthesis (21,417 at the top level and
+units, about 36,100 standard cells at synthesis (21,399 at the top level and
 4,907 in each copy unit) and a temperature and supply sensor in the
 southeast corner. The specification is doc/spec.rst, the ports
 and registers are in doc/interface.rst.
 
-![Routed chip (run release-1.3)](runs/release-1.3.png)
+![Routed chip (run release-1.4)](runs/release-1.4.png)
 
-The picture shows the final chip of run release-1.3 (runs/release-1.3.rst),
+The picture shows the final chip of run release-1.4 (runs/release-1.4.rst),
 drawn by `make picture LEVEL=sweetgale` from its base layout: 3,560 x
 2,600 um, the two slot columns west and east, the ingress buffer in the
 northwest, the three copy units in the centre column above the 105 um
 reorder channel, the reorder SRAMs along the south and the sensor in the
-southeast corner. The routed copy unit is in runs/copy-route-2.png. The
-drop maps of release 1.3 are named under Status; the congestion map in
-runs/ is of release 1.0's layout.
+southeast corner. The routed copy unit is in runs/copy-route-2.png.
 
 ![Sensor corner before and after the supply ECO (run release-1.2)](runs/release-1.2-corner.png)
 
@@ -30,139 +28,114 @@ The sensor corner of release 1.1's GDS (left) and release 1.2's (right),
 drawn by `make corner-picture` in run release-1.2: the sensor's 0.5 um
 supply wires from the pads' padres pins give way to Metal2 straps from the
 pad pin's core-side port, the band above the pads in the upper row and the
-whole corner below. The ECO of release 1.3 draws the same straps at the
-same coordinates (runs/release-1.3.rst section 3).
+whole corner below. The ECO of release 1.4 draws the same straps at the
+same coordinates.
 
 ## Status
 
-Release 1.3 is commit bfc284c (run release-1.3, runs/release-1.3.rst), the
-first layout of the RTL of 51caa05. That commit mends five faults that lost
-or corrupted frames at the pins, each with a bench part that fails on the
-RTL before it and passes after it:
+Release 1.4 is commit 6f52608 (run release-1.4, runs/release-1.4.rst), the
+layout of the RTL of 122e908 with the copy unit of run copy-route-2. That
+RTL stores a byte that is taken at the ig_clk edge at which an ingress
+reset reaches the frame logic, which was lost before; the bench part
+rst_ingress_edge fails on the RTL before it and passes on it. Both levels
+were built from an empty build folder. The release is signed off at the
+release bars at all three configurations:
 
-- the read data cycle after the last read of a fill (hs_oe_n fell a bus
-  cycle early, so the last image word was never driven),
-- an egress reset that dropped a frame whose context byte had not reached
-  the pins (the frame is now sent whole after the reset),
-- a core reset that cleared the context-written map,
-- an ingress reset that lost bytes already taken into the port's byte
-  queue,
-- reorder buffer pages released before their link was read, or twice,
-  which mixed frames and could hang egress. The part pages_reset (4ff72c9)
-  adds rst_n pulses in paged traffic.
+| Configuration | `signoff run --release` | Commit |
+|---|---|---|
+| lzs_copy | SIGNOFF PASS, 28 passed | 6f52608 |
+| sweetgale (base layout) | SIGNOFF PASS, 31 passed | 6f52608 |
+| sweetgale_eco1 (sensor supply ECO, frozen) | SIGNOFF PASS, 32 passed | 6f52608 |
 
-The copy units keep to Metal1 rails and TopMetal1 stripes (1f9eb19, run
-copy-route-2). The chip layout is new from the floorplan on: the reorder
-channel under the copy column is 105 um wide (7a26bf2), global routing
-ended its 29 rounds without overflow and detailed routing with 0
-violations (run chip-route-3). The eco and fix stages changed on the way:
+DRC, LVS, IR drop, the gate simulations, rtl, mutants and the record
+check are among the passed checks. Setup is +0.329 ns (func) and
++0.615 ns (shift) at slow, hold +0.029 ns (func) and +0.050 ns (shift)
+at fast; static drop is 0.412% on VDD (4.94 mV) and 0.371% on VSS
+(4.45 mV), and chip power 78.29 mW on the workload.
 
-- The eco stage's fast sessions keep hold cells off every net of the worst
-  path into an endpoint with less than 0.7 ns of setup slack at slow, and
-  scan inputs that miss hold get delay cells of their own (5db64cd). Setup
-  before the last setup session went from -0.972 ns to +0.018 ns.
-- The fix stage checks scan hold at fast after each round's buffers
-  (0319b17), puts antenna diodes at two reorder SRAM address inputs that
-  the strict antenna check found at ratios of 267 and 236 (9490951), and
-  gives the egress port registers' clock a longer delay cell, which the
-  port skew item of the clocks check asked for (bfc284c).
+The own checks on the ECO layout all pass, each with its bad case failing
+as it must: floorplan, scan flush of all 8 chains, the four-state reset
+check, flat timing (setup +0.329 ns, hold +0.029 ns), utilization
+(52.9%), gate workload, idle power (11.4% of full load), clock skew,
+the sensor check (0.684 and 0.567 ohm from port to pin), the views
+check and the strict antenna check (40 items accepted at ratios of 200.7 to
+210.0, none over 220). `.ci/run` passed on a clean
+clone of 6f52608 with an empty HOME, in 34 minutes at the lowest priority
+beside the sign-off runs (21 minutes 53 seconds on 7dff723 beside the
+strict antenna check); the later commits change documents and records
+only.
 
-Release 1.3 is signed off at the release bars at all three configurations:
+The sensor supply ECO (flow/sensor_eco.tcl) runs after the GDS stage,
+since the floorplan script draws the pads' padres connection (DR-30). No
+ECO script of an earlier release is left without use.
 
-- `signoff run --release`: lzs_copy SIGNOFF PASS (28 passed, on 6c09a16,
-  whose copy unit inputs are this release's), sweetgale SIGNOFF PASS (31
-  passed, the base layout) and sweetgale_eco1 SIGNOFF PASS (32 passed, the
-  sensor supply ECO of the base layout, frozen with no cell added, removed,
-  moved or resized). DRC, LVS, IR drop, the gate simulations, rtl,
-  mutants and the record check are among the passed checks.
-- Setup +0.218 ns (func) and +0.903 ns (shift) at slow, hold +0.039 ns
-  (func) and +0.051 ns (shift) at fast; 0.401% of static drop; chip power
-  78.30 mW on the workload.
+Closed since release 1.3: the ingress reset byte (above); the stage
+hashes of config values that span lines (scripts/flow_stamp.py, edb8caf);
+the history read latency figures of the release RTL (`make bench-gating`
+on b328d9c, doc/verification.rst section 4.2); and the congestion map of
+the release layout.
 
-The own checks on the ECO layout: floorplan, scan flush of all 8 chains,
-the four-state reset check, flat timing (setup +0.218 ns, hold +0.027 ns),
-utilization (53.0%), gate workload, idle power (11.4% of full load), clock
-skew, the sensor check (0.684 and 0.567 ohm from port to pin), the views
-check and the strict antenna check (no ratio over 1.1 times the limit)
-all pass, each with its bad case failing as it must. The figures of this
-section come from the runs on bfc284c (lzs_copy on 6c09a16). `.ci/run`
-passed on a clean clone of bfc284c with an empty HOME in 17 minutes 42
-seconds; the later commits change documents only.
-
-The sensor supply ECO (flow/sensor_eco.tcl) still runs after the GDS
-stage, since the floorplan script draws the old supply connection (DR-30);
-no ECO script of an earlier release is left without use.
-
-Open after release 1.3:
+Open after release 1.4:
 
 - DR-29: with about 1 ohm in place of two 586.9 ohm resistors, an ESD
   discharge between sens_avdd and sens_avss, or sens_avss and VSS, reaches
   the sensor almost unlimited. The analog team must confirm a rail clamp
-  inside the sensor and its rating. Release 1.3 adds no clamp beside the
-  pads: the kit's I/O library has no clamp cell, and no clamp was drawn
-  from the kit's devices (doc/sensor.rst section 3.2).
+  inside the sensor and its rating. No clamp is placed beside the pads:
+  the kit's I/O library has no clamp cell, and none was drawn from the
+  kit's devices (doc/sensor.rst section 3.2).
 - The 5 mA per rail that the straps are sized for is an assumption for the
   analog team to confirm.
-- No `make signoff` from a clean checkout has been run for release 1.3.
-  Its layout was built stage by stage in one build folder. A rebuild of
-  both levels and the ECO layout (`make gds LEVEL=sweetgale THREADS=14`,
-  `make eco-layout`) from an empty build folder of fa8ddbe, whose stage
-  scripts are bfc284c's, gave every database, netlist, DEF and SPEF equal
-  to the release build, and the three GDS files equal with their dates
-  left out (runs/release-1.3.rst section 8). The rebuild was not signed
-  off.
+- `make signoff` has not been run as one sequence for release 1.4. Its
+  layout was built by `make gds` and `make eco-layout` from an empty build
+  folder, resumed three times after a script change (runs/release-1.4.rst
+  section 1), and each configuration was signed off by its own `signoff
+  run --release`.
 - The ECO run's chip power, 94.63 mW, holds about 16.3 mW of default
   switching on the two supply pads' bond-pad nets, which do not switch;
-  the chip draws the base run's 78.30 mW.
-- The strict antenna check accepts 54 items on 12 gate shapes in four
-  places between the kit's limit of 200 and 1.1 times it (200.1 to
-  209.7), as the sign-off command's notes on the deck allow
-  (runs/release-1.3.rst section 6). They carry no diode.
-- The estimate-to-routed correlation (global route -2.555 ns with the
-  fitted RC against -1.598 ns routed on chip-final-4, target 0.15 ns,
-  runs/rc-correlation.rst) was not measured again. On this layout the
-  global route stage read +0.079 ns of setup after its repair, and the
-  routed, extracted layout -0.645 ns before the eco stage.
-- scripts/flow_stamp.py reads a config value that spans several lines as
-  several variables, so such a value counts in every stage's hash and
-  `--print` returns it empty. No stage reads such a value by `--print`;
-  the hashes were left as they are, since changing them would redo every
-  stage.
+  the chip draws the base run's 78.29 mW.
+- The strict antenna check accepts 40 items on 10 gate shapes in three
+  places between the kit's limit of 200 and 1.1 times it (200.7 to
+  210.0), as the sign-off command's notes on the deck allow
+  (runs/release-1.4.rst section 7). They carry no diode.
+- The estimate-to-routed correlation (runs/rc-correlation.rst, target
+  0.15 ns) was not measured again. On this layout the global route stage
+  read -0.272 ns of setup after its repair, and the routed, extracted
+  layout -0.256 ns before the eco stage.
 
 signoff/pending holds no row.
 
-Release 1.2 (commit 41a30f4, runs/release-1.2.rst) was a metal-only ECO of
-release 1.1's layout that moved the sensor supplies onto the pad pin's
-core-side port; its layout carries the five faults above and the copy
-unit's Metal4 stripes. Release 1.1 (4fa0277) and release 1.0 are recorded
-in runs/.
+The hand-off is doc/handoff_manifest.rst (`make handoff RUN=release-1.4`)
+from the ECO layout with its netlist with supply pins. The pad list and
+bonding diagram (doc/pads.rst, doc/bonding.png) and the timing and power
+reports (doc/timing_report.rst, doc/power_report.rst) come from the same
+build and its release-bar sign-off. The static drop maps of VDD and VSS on
+the ECO layout are runs/release-1.4-ir-vdd.png and runs/release-1.4-ir-vss.png
+(scripts/ir_map.py on that sign-off's node voltages, 5 um bins; worst
+4.94 and 4.45 mV), and the global router's congestion map is
+runs/release-1.4-congestion.png.
 
-The hand-off of release 1.3 is doc/handoff_manifest.rst (`make handoff
-RUN=release-1.3`) from the ECO layout with its netlist with supply pins.
-The pad list and bonding diagram (doc/pads.rst, doc/bonding.png) and the
-timing and power reports (doc/timing_report.rst, doc/power_report.rst)
-come from the same build and its release-bar sign-off. The static drop
-maps of VDD and VSS on the ECO layout are runs/release-1.3-ir-vdd.png and
-runs/release-1.3-ir-vss.png (scripts/ir_map.py on that sign-off's node
-voltages, 5 um bins; worst 4.81 and 4.10 mV).
+Earlier releases are recorded in runs/: release 1.3 (bfc284c), the first
+layout of the frame mends of 51caa05; release 1.2 (41a30f4), a metal-only
+ECO of release 1.1's layout that moved the sensor supplies onto the pad
+pin's core-side port; release 1.1 (4fa0277) and release 1.0.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
-| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, five changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9, the five frame mends of 51caa05); bench and gating runs pass; release 1.3 is the layout of this RTL |
-| Chip bench (12 runs, seven of them with further parts, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.2% of lines, 98.4% of branches (release-1.3), copy unit 98.7%, 98.8% (release-1.3); both in CI |
+| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, six changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9, the five frame mends of 51caa05, the ingress reset mend of 122e908); bench and gating runs pass; release 1.4 is the layout of this RTL |
+| Chip bench (12 runs, seven of them with further parts, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.2% of lines, 98.4% of branches (release-1.4), copy unit 98.7%, 98.8% (release-1.4); both in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
-| Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.3 on 6c09a16, the layout of copy-route-2 with Metal1 rails and TopMetal1 stripes); earlier copy units in release-1.2 and release-1.1 |
-| Chip clock tree, global and detailed route | done (run chip-route-3, 7a26bf2): no overflow after 29 rounds, 0 router violations; LVS passes (release-1.3) |
-| Chip eco and fix stages on the routed database | done in release-1.3: five eco sessions with the hold guard over whole paths and scan hold cells, then three fix rounds (6 signal nets and 3 clock nets buffered, 2 SRAM pin diodes, 1 clock delay cell swapped, 2 scan hold cells); setup and hold met in both modes at every corner |
-| Chip fill, GDS with seal ring | done; DRC passes on release-1.3, density rules included |
-| Sensor supply ECO (sweetgale_eco1) | done in release-1.3 as in release-1.2: straps from the pad pin's core-side port, 0.684 and 0.567 ohm against 1 ohm; SIGNOFF PASS at the release bars with frozen and no cell change |
-| Chip sign-off | SIGNOFF PASS at the release bars for the base layout and the ECO layout (release-1.3, bfc284c); earlier releases 1.2 (41a30f4), 1.1 (4fa0277) and 1.0 |
-| Scan shift through every chain | passes on the final netlists of release-1.3 (ECO layout; all 8 chains, chains 0 to 4 of 1,142 flops), bad cases fail |
-| Utilization | 53.0% on release-1.3 by the own check (target 53%) |
-| Flat timing, idle power, clock skew | release-1.3 (ECO layout): all pass (flat setup +0.218 ns, hold +0.027 ns; idle 11.4% of full load, limit 15%); each bad case fails as it must |
-| Strict antenna check | release-1.3 (ECO layout GDS): pass, 54 items in four places accepted at ratios of 200.1 to 209.7, none over 220; its bad case fails and its near case passes |
+| Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.4), the layout of copy-route-2 with Metal1 rails and TopMetal1 stripes |
+| Chip floorplan, clock tree, global and detailed route | done in release-1.4 from an empty build folder: no overflow, 0 router violations; LVS passes |
+| Chip eco and fix stages on the routed database | done in release-1.4: four clock delay cells swapped for the port skew ahead of five eco sessions with the hold guard over whole paths and scan hold cells, then two fix rounds (10 signal nets, one of them an input pad's core-side net, and 2 clock nets buffered, 3 SRAM pin diodes); setup and hold met in both modes at every corner |
+| Chip fill, GDS with seal ring | done; DRC passes on release-1.4, density rules included |
+| Sensor supply ECO (sweetgale_eco1) | done in release-1.4: straps from the pad pin's core-side port, 0.684 and 0.567 ohm against 1 ohm; SIGNOFF PASS at the release bars with frozen and no cell change |
+| Chip sign-off | SIGNOFF PASS at the release bars for the base layout and the ECO layout (release-1.4, 6f52608) |
+| Scan shift through every chain | passes on the final netlists of release-1.4 (ECO layout; all 8 chains), bad cases fail |
+| Utilization | 52.9% on release-1.4 by the own check (target 53%) |
+| Flat timing, idle power, clock skew | release-1.4 (ECO layout): all pass (flat setup +0.329 ns, hold +0.029 ns; idle 11.4% of full load, limit 15%); each bad case fails as it must |
+| Strict antenna check | release-1.4 (ECO layout GDS): pass, 40 items in three places accepted at ratios of 200.7 to 210.0, none over 220; its bad case fails and its near case passes |
 
 ## Targets and results
 
@@ -171,21 +144,21 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.175 ns; chip +0.218 ns (func), +0.903 ns (shift); both signed off at the release bars | release-1.3, bfc284c (base and ECO layout; lzs_copy on 6c09a16) |
-| Hold at every corner, 50 ps uncertainty | lzs_copy +0.050 ns; chip +0.039 ns by sign-off (func, fast), +0.027 ns flat (own check), +0.051 ns (shift, fast) | release-1.3, bfc284c (ECO layout) |
-| Egress at least 90% busy on the sustained workload | 98.21% | bench workload, 529c4f7 and 51caa05 |
-| One miss in four | 25.00% | bench workload, 529c4f7 and 51caa05 |
-| At least 4,096 core cycles of history bus per miss | 4,096 | bench workload, 529c4f7 and 51caa05 |
-| About 31,000 cells, COPY_UNITS 3 to 5 | 32,839 cells over all levels by sign-off (19,180 top-level logic cells, 4,553 in each copy unit); COPY_UNITS = 3 | sign-off of release-1.3 |
-| Twelve SRAMs | 12 | release-1.3 |
-| Sensor supplies at most 1 ohm per rail, port to pin, slow corner; 5 mA within the DC current density | avdd 0.684 ohm, avss 0.567 ohm (3.4 and 2.8 mV at 5 mA); 0.5 mA/um against 2 mA/um; the pad adds 3.346 ohm from bond pad to port | release-1.3, sensor check on the ECO layout |
-| 53% core utilization, rectangular die | 53.0% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); 56.4% with the copy units' footprint | release-1.3 |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | met: no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2. The copy units' grid is Metal1 rails and TopMetal1 stripes only (1f9eb19); release 1.2's copy units added Metal4 stripes, a grid miss of that release | release-1.3; copy-route-2 |
-| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.062%; chip 0.401% on VDD (4.81 mV) and 0.342% on VSS (4.10 mV) with each copy unit at its own sign-off's 6.194 mW, equal on the ECO layout | release-1.3 at the release bars |
-| Idle power at most 15% of full load | 11.4%: 2.168 mW idle against 18.969 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.3 (ECO layout) |
-| Total power on the workload | chip 78.30 mW (9.5 pF board load) with each copy unit at the 6.194 mW of its own sign-off, an upper bound. The ECO run reads 94.63 mW, 16.3 mW of it default switching on the two supply pads' bond-pad nets, which do not switch | release-1.3 at the release bars |
-| Coverage 90% of lines and branches | chip 99.2%, 98.4%; copy unit 98.7%, 98.8% (own bench alone) | release-1.3 sign-off (chip on bfc284c, copy unit on 6c09a16) |
-| Mutants: 26 of 30, 14 of 20 in control | chip 27 of 30 by the twelve runs, 20 of 20; copy unit 30 of 30, 20 of 20 | release-1.3 sign-off |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.175 ns; chip +0.329 ns (func), +0.615 ns (shift, at the output spi_miso); signed off at the release bars | release-1.4, 6f52608 (base and ECO layout) |
+| Hold at every corner, 50 ps uncertainty | lzs_copy +0.050 ns; chip +0.029 ns by sign-off and flat (func, fast), +0.050 ns (shift, fast) | release-1.4, 6f52608 (base and ECO layout) |
+| Egress at least 90% busy on the sustained workload | 98.21% | release-1.4 sign-off bench, 6f52608 |
+| One miss in four | 25.00% | release-1.4 sign-off bench, 6f52608 |
+| At least 4,096 core cycles of history bus per miss | 4,096 | release-1.4 sign-off bench, 6f52608 |
+| About 31,000 cells, COPY_UNITS 3 to 5 | 32,812 cells over all levels by sign-off (19,153 top-level logic cells, 4,553 in each copy unit); COPY_UNITS = 3 | release-1.4 sign-off |
+| Twelve SRAMs | 12 | release-1.4 |
+| Sensor supplies at most 1 ohm per rail, port to pin, slow corner; 5 mA within the DC current density | avdd 0.684 ohm, avss 0.567 ohm; 0.5 mA/um against 2 mA/um (3.4 and 2.8 mV at 5 mA); the pad adds 3.346 ohm from bond pad to port | release-1.4, sensor check on the ECO layout |
+| 53% core utilization, rectangular die | 52.9% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); 56.3% with the copy units' footprint | release-1.4 |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | met: no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2. The copy units' grid is Metal1 rails and TopMetal1 stripes | release-1.4 |
+| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.062%; chip 0.412% on VDD (4.94 mV) and 0.371% on VSS (4.45 mV) with each copy unit at its own sign-off's 6.194 mW, equal on the ECO layout | release-1.4 at the release bars |
+| Idle power at most 15% of full load | 11.4%: 2.150 mW idle against 18.936 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.4 (ECO layout) |
+| Total power on the workload | chip 78.29 mW (9.5 pF board load) with each copy unit at the 6.194 mW of its own sign-off, an upper bound. The ECO run reads 94.63 mW, 16.3 mW of it default switching on the two supply pads' bond-pad nets, which do not switch | release-1.4 at the release bars |
+| Coverage 90% of lines and branches | chip 99.2%, 98.4%; copy unit 98.7%, 98.8% (own bench alone) | release-1.4 sign-off |
+| Mutants: 26 of 30, 14 of 20 in control | chip 27 of 30 by the twelve runs, 20 of 20; copy unit 30 of 30, 20 of 20 | release-1.4 sign-off |
 
 ## Building and testing
 
@@ -201,7 +174,7 @@ sign-off and the floorplan check. Other targets:
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` with `LEVEL=lzs_copy` or `LEVEL=sweetgale` | flow stages, each with a checkpoint in build/LEVEL/ |
-| `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with setup and hold repair on the routed database that keeps hold cells off setup-critical paths and gives scan inputs delay cells of their own (eco), the last slew, load and clock slew violations buffered net by net, scan hold checked again, and the listed antenna diodes and cell swaps (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views, each corner's written in an OpenROAD session that loads only that corner (flow/views.tcl), so the fast view carries fast delays |
+| `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with the listed clock delay cell swaps ahead of setup and hold repair on the routed database that keeps hold cells off setup-critical paths and gives scan inputs delay cells of their own (eco), the last slew, load and clock slew violations buffered net by net, pad-driven core nets included, scan hold checked again, and the listed antenna diodes (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views, each corner's written in an OpenROAD session that loads only that corner (flow/views.tcl), so the fast view carries fast delays |
 | `make signoff` | one after the other: the copy unit to GDS and `signoff run` on signoff/lzs_copy.toml; the chip to GDS and `signoff run` on signoff/sweetgale.toml; the ECO layout and `signoff run` on signoff/sweetgale_eco1.toml; then the own checks below on the ECO layout, the sensor check (which reads the ECO layout's sign-off), the views check and the strict antenna check; build/signoff/steps.txt lists each step |
 | `make eco-layout`, `make signoff-sweetgale_eco1` | the chip to GDS, then the sensor supply ECO (flow/sensor_eco.tcl) on its final database and the flow's finish and GDS stages in build/sweetgale_eco1/, with the netlist with supply pins; then its sign-off |
 | `make signoff-lzs_copy`, `make signoff-sweetgale` | one level to GDS, then its sign-off |
@@ -236,19 +209,21 @@ levels, the counts of release 1.0's run. The placer, the detailed router
 and the repairs give results that depend on the thread count, so only these
 counts repeat the release layout; `FLOW_THREADS=N` runs every stage at N
 and gives another layout. `THREADS` sets sign-off, the benches and the own
-checks. To rebuild release 1.3 from a clean checkout:
+checks. To rebuild release 1.4 from a clean checkout:
 
     git clone <repository> sweetgale-lzs && cd sweetgale-lzs
-    git checkout bfc284c
+    git checkout 6f52608
     make signoff THREADS=14
 
 The sequence builds both levels to GDS, the ECO layout, runs `signoff run`
 on each configuration one after the other, then the own checks, the sensor
 check, the views check and the strict antenna check; build/signoff/steps.txt
 lists each step. It took 5 hours 30 minutes on 15 cores for release 1.1 and
-needs about 5 GB of disk in build/. It has not been run for release 1.3,
-whose layout was built stage by stage in one build folder (runs/release-1.3.rst
-section 1). Release 1.2 rebuilds from ae20df5 the same way.
+needs about 5 GB of disk in build/. It has not been run for release 1.4.
+The layout alone (`make gds LEVEL=sweetgale THREADS=14`, `make
+eco-layout THREADS=14`) takes about 1 hour 50 minutes from an empty build
+folder (runs/release-1.3.rst section 8). Release 1.3 rebuilds from bfc284c
+and release 1.2 from ae20df5 the same way.
 
 ## Tools
 
