@@ -427,7 +427,7 @@ Release 1.4 (run release-1.4) is signed off at the release bars:
 ``signoff run --release`` on commit 6f52608 ended SIGNOFF PASS for the
 copy unit, the chip and the chip's ECO layout. Both levels were built
 from an empty build folder by ``make gds`` and ``make eco-layout``, which
-were resumed three times after script changes, so ``make signoff`` has not run
+were resumed four times after script changes, so ``make signoff`` has not run
 as one sequence on this layout. signoff/pending holds no row. The pending
 list, not this section, is the record of open sign-off items. Sections 1
 to 7 quote run release-1.4, except where another run or commit is named.

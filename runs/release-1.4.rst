@@ -391,7 +391,7 @@ case (51 um2, ratio 210.3) passes with its items listed.
 
 * ``make signoff`` as one sequence was not run. The layout was built by
   ``make gds`` and ``make eco-layout`` from an empty build folder, resumed
-  three times after a script change, and each configuration was signed off
+  four times after a script change, and each configuration was signed off
   by its own run.
 * The estimate-to-routed correlation of runs/rc-correlation.rst was not
   measured again.

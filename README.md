@@ -87,7 +87,7 @@ Open after release 1.4:
   analog team to confirm.
 - `make signoff` has not been run as one sequence for release 1.4. Its
   layout was built by `make gds` and `make eco-layout` from an empty build
-  folder, resumed three times after a script change (runs/release-1.4.rst
+  folder, resumed four times after a script change (runs/release-1.4.rst
   section 1), and each configuration was signed off by its own `signoff
   run --release`.
 - The ECO run's chip power, 94.63 mW, holds about 16.3 mW of default
