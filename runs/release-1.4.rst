@@ -402,7 +402,7 @@ case (51 um2, ratio 210.3) passes with its items listed.
   slot protocol that they model.
 * ``make bench-gating`` ran on b328d9c, before the flow changes of
   eaafa7b and fa27233, which change no RTL or testbench.
-* ``.ci/run`` passed on a clean clone of 6f52608 with an empty HOME (34
-  minutes 39 seconds at the lowest priority beside the sign-off runs), and
-  on 7dff723 (21 minutes 53 seconds beside the strict antenna check).
+* ``.ci/run`` passed on a clean clone of e30c412, whose design and
+  scripts are 6f52608's, with an empty HOME in 21 minutes 25 seconds on an
+  otherwise idle machine.
 

@@ -60,10 +60,8 @@ check, flat timing (setup +0.329 ns, hold +0.029 ns), utilization
 the sensor check (0.684 and 0.567 ohm from port to pin), the views
 check and the strict antenna check (40 items accepted at ratios of 200.7 to
 210.0, none over 220). `.ci/run` passed on a clean
-clone of 6f52608 with an empty HOME, in 34 minutes at the lowest priority
-beside the sign-off runs (21 minutes 53 seconds on 7dff723 beside the
-strict antenna check); the later commits change documents and records
-only.
+clone of e30c412 with an empty HOME in 21 minutes 25 seconds; the later
+commits change documents only.
 
 The sensor supply ECO (flow/sensor_eco.tcl) runs after the GDS stage,
 since the floorplan script draws the pads' padres connection (DR-30). No
