@@ -127,10 +127,14 @@ def obstructions(lefs, layer_map, row_cells):
 # Fill stays inside the seal ring (or the die), out of no-fill and slit
 # marks, and away from pad openings. On the device layers it keeps off
 # every placed cell, since the decks allow no device shape of the fill over
-# a cell. On a metal layer it keeps its margin to that layer's shapes, and
-# off the box of every macro or pad whose LEF has pins or obstructions on
-# the layer, so that no fill enters an SRAM, a hardened block, a pad or an
-# abstract where the router could not go either.
+# a cell. On a metal layer it keeps its margin to that layer's shapes, fill
+# that a placed cell brings included, and off the box of every macro or pad
+# whose LEF has pins or obstructions on the layer, so that no fill enters an
+# SRAM, a hardened block, a pad or an abstract where the router could not go
+# either. That box grows to the cell's drawn shapes and its own fill on the
+# layer: a hardened block's fill reaches past its LEF's obstructions, and
+# fill of the chip that touched it would merge with it into shapes wider
+# or narrower than the filler rules allow (MnFil.a1, MnFil.a2).
 def fill_area(layout, top, name, blockages):
     margin = micron(layout, PATTERNS[name][1])
     number = LAYER[name]
@@ -159,13 +163,13 @@ def fill_area(layout, top, name, blockages):
             box = blockages.get(cell.name, {}).get(number)
             if box is not None:
                 box = pya.Box.from_s(box)
-                for datatype in (0, 2):
+                for datatype in (0, 2, FILLER):
                     index = layout.find_layer(number, datatype)
                     if index is not None:
                         box += cell.bbox_per_layer(index)
                 blocked.insert(box.transformed(instance.trans))
                 macros.add(instance.cell_index)
-        for layer in [(number, 0), (number, 2)]:
+        for layer in [(number, 0), (number, 2), (number, FILLER)]:
             blocked += flat(layout, top, layer, macros)
         blocked = blocked.merged().sized(margin)
 

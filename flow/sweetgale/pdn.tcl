@@ -9,14 +9,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # A ring on TopMetal1 and TopMetal2 in the 40 um between the core and the
 # pads takes the supply from every pad of the ring; the mesh above the
-# rows joins it on both layers. The sensor's routing blockages cut the
+# rows joins it on both layers. Its two 10 um lines run the length of the
+# core side by side, so they are 5 um apart, the space that the kit's rule
+# TM2.bR asks beside a TopMetal2 line wider than 5 um over a run of more
+# than 50 um; they end 31 um out from the core. The sensor's routing blockages cut the
 # mesh back around its ring. TopMetal1 pairs at a 30 um pitch reach the
 # rails of every pocket 32 um wide or more, such as the one between the
 # reorder row and the sensor ring.
 define_pdn_grid -name core_grid -voltage_domains CORE
 
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} \
-  -widths {10.0 10.0} -spacings {4.0 4.0} -core_offsets {6.0 6.0} \
+  -widths {10.0 10.0} -spacings {5.0 5.0} -core_offsets {6.0 6.0} \
   -connect_to_pads -connect_to_pad_layers {TopMetal1 TopMetal2}
 
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
