@@ -34,9 +34,11 @@ ci-xcheck:
 	$(MAKE) -j1 xcheck
 	$(MAKE) -j1 xcheck-bad
 
-# ---- Pad list, sensor views, pad solver and view order, with bad inputs ----
+# ---- Pad list, sensor views, pad solver, view order and the extra deck ----
+# ---- check, with bad inputs -------------------------------------------------
 
 ci-docs:
+	$(MAKE) -j1 drc-extra-bad
 	$(MAKE) -j1 pads-check
 	$(MAKE) -j1 pads-list-bad
 	$(MAKE) -j1 sensor-views

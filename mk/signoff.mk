@@ -49,6 +49,7 @@ signoff:
 	$(call signoff_step,idle_power_bad,$(MAKE) --no-print-directory own-power-bad)
 	$(call signoff_step,clock_skew,$(MAKE) --no-print-directory own-skew own-skew-bad)
 	$(call signoff_step,antenna_strict,$(MAKE) --no-print-directory antenna-strict antenna-strict-bad)
+	$(call signoff_step,drc_extra,$(MAKE) --no-print-directory drc-extra drc-extra-bad)
 	@echo "==== summary"
 	@cat $(SIGNOFF_STEPS)
 	@! grep -q "^FAIL" $(SIGNOFF_STEPS)

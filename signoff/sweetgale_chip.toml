@@ -169,3 +169,7 @@ reason = "History bus read data is launched by the external SRAM on the forwarde
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# TopMetal2 space beside wide lines (rule TM2.bR), measured without shielding
+[decks]
+own = ["signoff/decks/wide_space.drc"]

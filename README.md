@@ -173,12 +173,13 @@ sign-off and the floorplan check. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place` with `LEVEL=lzs_copy` or `LEVEL=sweetgale` | flow stages, each with a checkpoint in build/LEVEL/ |
 | `make cts`, `grt`, `route`, `eco`, `fix`, `finish`, `gds` with either level, `views` with `LEVEL=lzs_copy` | back end, with the listed clock delay cell swaps ahead of setup and hold repair on the routed database that keeps hold cells off setup-critical paths and gives scan inputs delay cells of their own (eco), the last slew, load and clock slew violations buffered net by net, pad-driven core nets included, scan hold checked again, and the listed antenna diodes (fix), the GDS (at the chip with seal ring, fill and the sensor's abstract) and the copy unit's timing views, each corner's written in an OpenROAD session that loads only that corner (flow/views.tcl), so the fast view carries fast delays |
-| `make signoff` | one after the other: the copy unit to GDS and `signoff run` on signoff/lzs_copy.toml; the chip to GDS and `signoff run` on signoff/sweetgale.toml; the ECO layout and `signoff run` on signoff/sweetgale_eco1.toml; then the own checks below on the ECO layout, the sensor check (which reads the ECO layout's sign-off), the views check and the strict antenna check; build/signoff/steps.txt lists each step |
+| `make signoff` | one after the other: the copy unit to GDS and `signoff run` on signoff/lzs_copy.toml; the chip to GDS and `signoff run` on signoff/sweetgale.toml; the ECO layout and `signoff run` on signoff/sweetgale_eco1.toml; then the own checks below on the ECO layout, the sensor check (which reads the ECO layout's sign-off), the views check, the strict antenna check and the extra deck check; build/signoff/steps.txt lists each step |
 | `make eco-layout`, `make signoff-sweetgale_eco1` | the chip to GDS, then the sensor supply ECO (flow/sensor_eco.tcl) on its final database and the flow's finish and GDS stages in build/sweetgale_eco1/, with the netlist with supply pins; then its sign-off |
 | `make signoff-lzs_copy`, `make signoff-sweetgale` | one level to GDS, then its sign-off |
 | `make scan-flush`, `scan-flush-bad` | shift of a pattern through all 8 chains of the final netlists in Icarus, and two broken netlists that must fail |
 | `make own-flat`, `own-utilization`, `own-power`, `own-skew` and each `-bad` | flat timing in sta across both levels' netlists and SPEF (each mode and corner alone), core utilization against 53%, idle against full-load standard-cell power, clock arrivals at SRAMs and copy units |
 | `make antenna-strict`, `antenna-strict-bad` | the chip GDS against a copy of the kit's antenna deck, written at run time, that gives no net credit for a diode (scripts/antenna_strict.py): metal ratios up to 1.1 times the kit's 200 are listed as accepted, anything more fails; an inverter input with 108 um2 of Metal1 must fail and one with 51 um2 must pass with its ratio listed |
+| `make drc-extra`, `drc-extra-bad` | the chip GDS against the kit's main deck in its default mode (every table, the recommended rules and the rules outside the pre-check set), the kit's extra rules (sg13g2_maximal.drc) on a copy of the GDS with the back-end layers only, and signoff/decks/wide_space.drc (scripts/drc_extra.py); every marker fails. Front-end extra rules are not run by it. The bad case (tests/cases/drc_extra_bad.py) must fail with M4Fil.a2, M4Fil.a1 and TM2.bR |
 | `make gate-workload` | the workload bench on the final netlists in Verilator, with VCDs of the load and idle windows |
 | `make handoff RUN=name`, `handoff-bad` | the hand-off in build/handoff/ from both levels' final files (chip GDS with seal ring and fill, netlists with and without supply pins, SPEF per corner, SDC per mode, the copy unit's and the sensor's views), checked against the RTL ports and the LEF pins, and its manifest doc/handoff_manifest.rst; the bad case must fail |
 | `make reports RUN=name REPORTS_COMMIT=commit [REPORTS_FROM=folder]`, `reports-bad` | timing and power reports (doc/timing_report.rst, doc/power_report.rst) from a run's sign-off and own-check outputs, with clock sessions at three corners on the run's commit; the bad case must fail |
