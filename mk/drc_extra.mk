@@ -7,7 +7,8 @@
 # make drc-extra runs scripts/drc_extra.py on the chip layout that
 # CHIP_LAYOUT names; it takes about an hour. drc-extra-bad runs it on the
 # shapes of tests/cases/drc_extra_bad.py, which must fail with markers of
-# M4Fil.a2 (main deck), M4Fil.a1 (extra rules) and TM2.bR (own deck).
+# M4Fil.a2 (main deck), M4Fil.a1 (extra rules) and TM2.bR (own deck), and
+# list the marker inside a cell named as a kit pad filler as not counted.
 
 DRC_EXTRA_DIR     ?= $(BUILD)/drc_extra
 DRC_EXTRA_THREADS ?= 4
@@ -30,3 +31,4 @@ drc-extra-bad:
 	@grep -q '^FAIL  main M4Fil.a2: 1 ' $(DRC_EXTRA_DIR)/bad/result.txt
 	@grep -q '^FAIL  extra M4Fil.a1: 1 ' $(DRC_EXTRA_DIR)/bad/result.txt
 	@grep -q '^FAIL  own TM2.bR: ' $(DRC_EXTRA_DIR)/bad/result.txt
+	@grep -q "^NOTED  extra M4Fil.a1: 1 in the kit's cell sg13g2_Filler200, not counted" $(DRC_EXTRA_DIR)/bad/result.txt

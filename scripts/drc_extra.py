@@ -22,11 +22,23 @@
 #   own    signoff/decks/wide_space.drc (TM2.bR measured without
 #          shielding; the sign-off command also runs it as an own deck)
 #
-# Every marker of either run fails. A missing deck or report, a KLayout
-# failure or time-out, or a report with no rules fails too.
+# Every marker fails, except one inside the kit's own cells that the sign-off
+# command takes as black boxes (the SRAM, the I/O pads, their fillers and
+# corners, and the bond pad): such markers are listed by rule and cell and
+# not counted, as the sign-off command does with the bond pad against its
+# I/O cell (Pad.fR). A marker in the top cell counts unless its box lies
+# inside such a cell's box. A missing deck or report, a KLayout failure or
+# time-out, or a report with no rules fails too.
+#
+# Each run writes DIR/NAME.input with the MD5 of its GDS and deck; a later
+# call with the same GDS and deck judges that run's report again without
+# running the deck (the line says 'reused').
 
 import argparse
+import fnmatch
+import hashlib
 import os
+import re
 import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -46,6 +58,47 @@ BEOL_LAYERS = {
 }
 
 
+# the kit's cells that the sign-off command checks as black boxes
+KIT_BLACK_BOXES = ["RM_IHPSG13_*", "bondpad_*", "sg13g2_Corner", "sg13g2_Filler*", "sg13g2_IOPad*"]
+
+
+def md5(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def black_boxes(layout, top):
+    """Names of the cells inside the kit's black boxes, and the boxes (um)
+    of the black boxes placed in the top cell."""
+    def boxed(name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in KIT_BLACK_BOXES)
+    open_cells = set()
+    todo = [top.cell_index()]
+    while todo:
+        index = todo.pop()
+        if index in open_cells:
+            continue
+        open_cells.add(index)
+        for child in layout.cell(index).each_child_cell():
+            if not boxed(layout.cell(child).name):
+                todo.append(child)
+    inside = {cell.name for cell in layout.each_cell() if cell.cell_index() not in open_cells}
+    boxes = [instance.dbbox() for instance in top.each_inst()
+             if boxed(layout.cell(instance.cell_index).name)]
+    return inside, boxes
+
+
+def marker_box(text):
+    numbers = [float(value) for value in re.findall(r"-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?", text)]
+    if len(numbers) < 2 or len(numbers) % 2:
+        return None
+    xs, ys = numbers[0::2], numbers[1::2]
+    return db.DBox(min(xs), min(ys), max(xs), max(ys))
+
+
 def kit_decks():
     root = os.environ.get("PDK_ROOT")
     if not root:
@@ -61,11 +114,7 @@ def kit_decks():
     return decks
 
 
-def back_end_copy(source, top, target):
-    layout = db.Layout()
-    layout.read(source)
-    if layout.cell(top) is None:
-        sys.exit(f"FAIL  no top cell {top} in {source}")
+def back_end_copy(layout, target):
     dropped = 0
     for index in list(layout.layer_indexes()):
         if layout.get_info(index).layer not in BEOL_LAYERS:
@@ -85,7 +134,7 @@ def run_deck(name, command, log):
         sys.exit(f"FAIL  {name}: klayout exit code {result.returncode} ({log})")
 
 
-def markers(name, report):
+def markers(name, report, top, inside, boxes):
     try:
         root = ElementTree.parse(report).getroot()
     except (OSError, ElementTree.ParseError) as error:
@@ -96,17 +145,25 @@ def markers(name, report):
     items = root.find("items")
     if items is None:
         sys.exit(f"FAIL  {name}: report {report} has no items section")
-    found = {}
+    found, noted = {}, {}
     for item in items.findall("item"):
         rule = (item.findtext("category") or "").strip("'")
+        cell = (item.findtext("cell") or "").strip()
         where = ""
         for value in item.iter("value"):
             text = (value.text or "").strip()
             if text:
                 where = text.split(":", 1)[-1].strip()
                 break
-        found.setdefault(rule, []).append(where)
-    return len(rules), found
+        if cell in inside:
+            noted.setdefault((rule, f"in the kit's cell {cell}"), []).append(where)
+            continue
+        box = marker_box(where) if cell == top else None
+        if box is not None and any(outer.contains(box.p1) and outer.contains(box.p2) for outer in boxes):
+            noted.setdefault((rule, "in the top cell inside a kit cell's box"), []).append(where)
+            continue
+        found.setdefault(rule, []).append(f"{where} in {cell}" if cell != top else where)
+    return len(rules), found, noted
 
 
 def main():
@@ -124,12 +181,16 @@ def main():
     gds = os.path.abspath(args.gds)
     beol = os.path.abspath(os.path.join(args.out, "beol.gds"))
     reports = {name: os.path.abspath(os.path.join(args.out, f"{name}.lyrdb")) for name in decks}
-    for path in list(reports.values()) + [beol]:
-        if os.path.exists(path):
-            os.remove(path)
+    gds_md5 = md5(gds)
+    inputs = {name: f"gds {gds_md5}\ndeck {decks[name]} {md5(decks[name])}\n" for name in decks}
 
-    dropped = back_end_copy(gds, args.top, beol)
-    print(f"extra run input: {beol}, {dropped} front-end layers dropped")
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.cell(args.top)
+    if top is None:
+        sys.exit(f"FAIL  no top cell {args.top} in {gds}")
+    inside, boxes = black_boxes(layout, top)
+    print(f"{gds} (MD5 {gds_md5}): {len(inside)} cells inside {len(boxes)} placed kit black boxes")
 
     common = ["-rd", f"topcell={args.top}", "-rd", f"threads={args.threads}"]
     runs = {
@@ -144,10 +205,28 @@ def main():
     failed = 0
     for name, command in runs.items():
         log = os.path.join(args.out, f"{name}.log")
-        run_deck(name, command, log)
-        count, found = markers(name, reports[name])
+        stamp = os.path.join(args.out, f"{name}.input")
+        reused = False
+        if os.path.isfile(stamp) and os.path.isfile(reports[name]):
+            with open(stamp) as handle:
+                reused = handle.read() == inputs[name]
+        if not reused:
+            for path in (stamp, reports[name]):
+                if os.path.exists(path):
+                    os.remove(path)
+            if name == "extra":
+                dropped = back_end_copy(layout, beol)
+                print(f"extra run input: {beol}, {dropped} front-end layers dropped")
+            run_deck(name, command, log)
+            with open(stamp, "w") as handle:
+                handle.write(inputs[name])
+        count, found, noted = markers(name, reports[name], args.top, inside, boxes)
         total = sum(len(places) for places in found.values())
-        print(f"{name}: {os.path.basename(command[3])}, {count} rules, {total} markers ({reports[name]})")
+        print(f"{name}: {os.path.basename(command[3])}, {count} rules, {total} markers"
+              f"{' (reused: the report of an earlier run on the same GDS and deck)' if reused else ''}"
+              f" ({reports[name]})")
+        for (rule, place), places in sorted(noted.items()):
+            print(f"NOTED  {name} {rule}: {len(places)} {place}, not counted")
         for rule in sorted(found):
             places = found[rule]
             shown = "; ".join(places[:3]) + (" ..." if len(places) > 3 else "")

@@ -6,6 +6,9 @@
 #   TopMetal2  two lines 10 um wide and 100 um long, 4 um apart   TM2.bR
 #   Metal4     filler boxes of 4 x 4 um that touch into 4 x 7 um   M4Fil.a2
 #   Metal4     a filler box 0.8 um wide                           M4Fil.a1
+# and a cell named as one of the kit's pad fillers (drawn here, not the
+# kit's) that holds another such box, placed twice: its markers must be
+# listed as inside a kit cell and not counted.
 # -----------------------------------------------------------------------------
 # usage: drc_extra_bad.py OUT_GDS
 
@@ -25,6 +28,10 @@ def main():
     top.shapes(filler).insert(db.DBox(0.0, 40.0, 4.0, 44.0))
     top.shapes(filler).insert(db.DBox(0.0, 43.0, 4.0, 47.0))
     top.shapes(filler).insert(db.DBox(10.0, 40.0, 10.8, 43.0))
+    boxed = layout.create_cell("sg13g2_Filler200")
+    boxed.shapes(filler).insert(db.DBox(1.0, 1.0, 1.8, 4.0))
+    for x in (40.0, 60.0):
+        top.insert(db.DCellInstArray(boxed.cell_index(), db.DTrans(x, 40.0)))
     layout.write(sys.argv[1])
 
 
