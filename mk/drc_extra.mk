@@ -12,6 +12,8 @@
 
 DRC_EXTRA_DIR     ?= $(BUILD)/drc_extra
 DRC_EXTRA_THREADS ?= 4
+# DRC_EXTRA_TILES=1 runs the main deck in its tiling mode on the threads
+DRC_EXTRA_TILES   ?=
 
 .PHONY: drc-extra drc-extra-bad
 
@@ -19,7 +21,7 @@ drc-extra:
 	@mkdir -p $(DRC_EXTRA_DIR)/chip
 	$(PYTHON) scripts/drc_extra.py --gds $(CHIP_BUILD)/6_final.gds \
 	  --top $$($(PYTHON) scripts/flow_stamp.py --level sweetgale --build $(CHIP_BUILD) --print TOP) \
-	  --out $(DRC_EXTRA_DIR)/chip --threads $(DRC_EXTRA_THREADS) | tee $(DRC_EXTRA_DIR)/chip/result.txt; \
+	  --out $(DRC_EXTRA_DIR)/chip --threads $(DRC_EXTRA_THREADS) $(if $(DRC_EXTRA_TILES),--tiles) | tee $(DRC_EXTRA_DIR)/chip/result.txt; \
 	  exit $${PIPESTATUS[0]}
 
 drc-extra-bad:

@@ -12,7 +12,10 @@
 # reported by it either. This check runs the kit's own decks unchanged:
 #
 #   main   ihp-sg13g2.drc in its default mode (every table, the recommended
-#          rules and the rules outside the pre-check set), on the whole GDS
+#          rules and the rules outside the pre-check set), on the whole GDS;
+#          with --tiles in the deck's tiling mode (500 um tiles with 30 um
+#          borders, run on the threads), where a marker on a tile's edge
+#          may be counted twice
 #   extra  sg13g2_maximal.drc (the main and the extra rules, with the filler
 #          and recommended rules), on a copy of the GDS that holds only the
 #          back-end layers of BEOL_LAYERS below. Front-end rules of this
@@ -172,6 +175,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--tiles", action="store_true",
+                        help="run the main deck in its tiling mode (500 um tiles, 30 um borders)")
     args = parser.parse_args()
 
     decks = kit_decks()
@@ -183,6 +188,8 @@ def main():
     reports = {name: os.path.abspath(os.path.join(args.out, f"{name}.lyrdb")) for name in decks}
     gds_md5 = md5(gds)
     inputs = {name: f"gds {gds_md5}\ndeck {decks[name]} {md5(decks[name])}\n" for name in decks}
+    if args.tiles:
+        inputs["main"] += "run_mode tiling\n"
 
     layout = db.Layout()
     layout.read(gds)
@@ -195,7 +202,8 @@ def main():
     common = ["-rd", f"topcell={args.top}", "-rd", f"threads={args.threads}"]
     runs = {
         "main": ["klayout", "-b", "-r", decks["main"], "-rd", f"input={gds}",
-                 "-rd", f"report={reports['main']}"] + common,
+                 "-rd", f"report={reports['main']}"] + common
+                + (["-rd", "run_mode=tiling"] if args.tiles else []),
         "extra": ["klayout", "-b", "-r", decks["extra"], "-rd", f"input={beol}",
                   "-rd", f"report={reports['extra']}",
                   "-rd", f"log={os.path.abspath(os.path.join(args.out, 'extra_deck.log'))}"] + common,
