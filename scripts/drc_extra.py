@@ -30,7 +30,7 @@
 # corners, and the bond pad): such markers are listed by rule and cell and
 # not counted, as the sign-off command does with the bond pad against its
 # I/O cell (Pad.fR). A marker in the top cell counts unless its box lies
-# inside such a cell's box. A missing deck or report, a KLayout failure or
+# within the boxes of such cells placed there. A missing deck or report, a KLayout failure or
 # time-out, or a report with no rules fails too.
 #
 # Each run writes DIR/NAME.input with the MD5 of its GDS and deck; a later
@@ -74,8 +74,8 @@ def md5(path):
 
 
 def black_boxes(layout, top):
-    """Names of the cells inside the kit's black boxes, and the boxes (um)
-    of the black boxes placed in the top cell."""
+    """Names of the cells inside the kit's black boxes, the merged boxes of
+    those placed in the top cell, and the database unit."""
     def boxed(name):
         return any(fnmatch.fnmatchcase(name, pattern) for pattern in KIT_BLACK_BOXES)
     open_cells = set()
@@ -89,9 +89,9 @@ def black_boxes(layout, top):
             if not boxed(layout.cell(child).name):
                 todo.append(child)
     inside = {cell.name for cell in layout.each_cell() if cell.cell_index() not in open_cells}
-    boxes = [instance.dbbox() for instance in top.each_inst()
-             if boxed(layout.cell(instance.cell_index).name)]
-    return inside, boxes
+    boxes = db.Region([instance.bbox() for instance in top.each_inst()
+                       if boxed(layout.cell(instance.cell_index).name)]).merged()
+    return inside, boxes, layout.dbu
 
 
 def marker_box(text):
@@ -137,7 +137,7 @@ def run_deck(name, command, log):
         sys.exit(f"FAIL  {name}: klayout exit code {result.returncode} ({log})")
 
 
-def markers(name, report, top, inside, boxes):
+def markers(name, report, top, inside, boxes, dbu):
     try:
         root = ElementTree.parse(report).getroot()
     except (OSError, ElementTree.ParseError) as error:
@@ -151,7 +151,8 @@ def markers(name, report, top, inside, boxes):
     found, noted = {}, {}
     for item in items.findall("item"):
         rule = (item.findtext("category") or "").strip("'")
-        cell = (item.findtext("cell") or "").strip()
+        # a cell may carry a variant after a colon (sg13g2_Clamp_N15N15D:r90)
+        cell = (item.findtext("cell") or "").strip().split(":")[0]
         where = ""
         for value in item.iter("value"):
             text = (value.text or "").strip()
@@ -162,8 +163,8 @@ def markers(name, report, top, inside, boxes):
             noted.setdefault((rule, f"in the kit's cell {cell}"), []).append(where)
             continue
         box = marker_box(where) if cell == top else None
-        if box is not None and any(outer.contains(box.p1) and outer.contains(box.p2) for outer in boxes):
-            noted.setdefault((rule, "in the top cell inside a kit cell's box"), []).append(where)
+        if box is not None and (db.Region(box.to_itype(dbu)) - boxes).is_empty():
+            noted.setdefault((rule, "in the top cell within the kit cells' boxes"), []).append(where)
             continue
         found.setdefault(rule, []).append(f"{where} in {cell}" if cell != top else where)
     return len(rules), found, noted
@@ -196,8 +197,8 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"FAIL  no top cell {args.top} in {gds}")
-    inside, boxes = black_boxes(layout, top)
-    print(f"{gds} (MD5 {gds_md5}): {len(inside)} cells inside {len(boxes)} placed kit black boxes")
+    inside, boxes, dbu = black_boxes(layout, top)
+    print(f"{gds} (MD5 {gds_md5}): {len(inside)} cells inside the kit's black boxes placed in {top.name}")
 
     common = ["-rd", f"topcell={args.top}", "-rd", f"threads={args.threads}"]
     runs = {
@@ -228,7 +229,7 @@ def main():
             run_deck(name, command, log)
             with open(stamp, "w") as handle:
                 handle.write(inputs[name])
-        count, found, noted = markers(name, reports[name], args.top, inside, boxes)
+        count, found, noted = markers(name, reports[name], args.top, inside, boxes, dbu)
         total = sum(len(places) for places in found.values())
         print(f"{name}: {os.path.basename(command[3])}, {count} rules, {total} markers"
               f"{' (reused: the report of an earlier run on the same GDS and deck)' if reused else ''}"
