@@ -317,18 +317,27 @@ to it, and its sign-off gives the same worst slacks, drop and power.
 
 The eight slot SRAM strips block Metal1 to Metal4, so the crossbar and the
 copy units' buses must pass over them on Metal5 or around them. The
-global route of run release-1.4 ended its 32 rounds with no overflow on
-any layer, with Metal2 at 19.81%, Metal3 at 25.52% and Metal4 at 9.16% of
-their resources. After the repair on the global routes, the stage's last
-overflow report lists two horizontal edges in the channel below the copy
-units, near (1665, 690) um, each one track over (23 against 22). The
+global route of run release-1.5 ended with no overflow on any layer,
+with Metal2 at 19.93%, Metal3 at 25.81% and Metal4 at 9.06% of their
+resources. Its overflow report (grt_overflow.rpt) lists three horizontal
+edges each one track over (23 against 22), beside the east edge of the
+copy unit column: two near (1915, 698) um in the channel below the units
+and one near (1926, 1652) um. The
 detailed route has 0 router violations, and sign-off finds 0 opens, 0
-shorts and no net over an antenna rule. With the fill of e06bc16 the
-KLayout deck passes every rule, the density rules included (Metal2 at
-36.83% against the 35% minimum). The corridors between the copy units and
-the slot columns stay congested (runs/release-1.4-congestion.png). The fix
-stage buffers every net that breaks a slew or load limit beside its
-driver, ten signal nets in this run. The risk is closed.
+shorts and no net over an antenna rule. Sign-off's KLayout deck passes
+every rule, the density rules included. Release 1.4's GDS broke three
+rules that sign-off did not report: TM2.bR beside the core ring, whose
+two 10 um lines were 4 um apart (now 5 um), and M4Fil.a1 and M4Fil.a2
+where the chip's Metal4 fill touched the copy units' own fill (now kept
+apart). ``make drc-extra`` runs the kit's main deck in its default mode,
+its extra rules on the back-end layers and an own TM2.bR deck on the chip
+GDS (runs/release-1.5.rst section 3). The corridors between the copy
+units and the slot columns stay congested (runs/release-1.5-congestion.png).
+One net from the crossbar east of the column to slot 0's write register
+was taken round the column by the incremental route after the stage's
+repair, which left -1.196 ns at that endpoint; the eco stage mended it.
+The fix stage buffers every net that breaks a slew or load limit beside
+its driver, thirteen signal nets in two rounds of this run. The risk is closed.
 
 7.2 Crossbar buses and the 5-cycle history latency
 --------------------------------------------------
@@ -423,20 +432,21 @@ against 15% (power report, section 2). The risk is closed.
 8 Open items
 ============
 
-Release 1.4 (run release-1.4) is signed off at the release bars:
-``signoff run --release`` on commit 6f52608 ended SIGNOFF PASS for the
-copy unit, the chip and the chip's ECO layout. Both levels were built
-from an empty build folder by ``make gds`` and ``make eco-layout``, which
-were resumed four times after script changes, so ``make signoff`` has not run
-as one sequence on this layout. signoff/pending holds no row. The pending
-list, not this section, is the record of open sign-off items. Sections 1
-to 7 quote run release-1.4, except where another run or commit is named.
-The power and drop figures count each copy unit at the power of its own
-bench (6.194 mW), so the chip reads 78.3 mW. The ECO layout reads 94.6 mW,
-of which about 16.3 mW is the default switching that sign-off gives the
-bond-pad nets of the two sensor supply pads, which do not switch. The full
-figures are in the timing report, the power report and
-runs/release-1.4.rst.
+Release 1.5 (run release-1.5) is signed off at the release bars:
+``signoff run --release`` ended SIGNOFF PASS for the copy unit (0950097)
+and for the chip and the chip's ECO layout (876c574). Both levels were
+built from an empty build folder by ``make eco-layout`` in one pass, so
+``make signoff`` has not run as one sequence on this layout.
+signoff/pending holds no row. The pending list, not this section, is the
+record of open sign-off items. Sections 1 to 7 quote run release-1.4,
+except where another run or commit is named; release 1.5 is a new layout
+of the same RTL with the core ring 5 um apart and the chip's fill kept off
+the copy units' fill. The power and drop figures count each copy unit at
+the power of its own bench (6.194 mW), so the chip reads 78.3 mW. The ECO
+layout reads 94.6 mW, of which about 16.3 mW is the default switching
+that sign-off gives the bond-pad nets of the two sensor supply pads, which
+do not switch. The full figures are in the timing report, the power
+report and runs/release-1.5.rst.
 
 Open outside the sign-off checks:
 
@@ -454,29 +464,29 @@ Open outside the sign-off checks:
        reaches the sensor almost unlimited (doc/sensor.rst, section 3.2).
        The analog team must confirm a rail clamp between avdd and avss
        inside the sensor, and its rating. Until then this stays open. The
-       full layout of release 1.4 places no clamp beside the pads, because
+       full layout of release 1.5 places no clamp beside the pads, because
        the kit's I/O library holds none for the 1.2 V pair and none has
        been drawn
    * - sensor supply current
      - the straps are sized for an assumed 5 mA per rail, which the sheet
        does not give and the analog team must confirm
    * - centre-column congestion
-     - the full layout of release 1.4 keeps the congestion in the corridors
+     - the full layout of release 1.5 keeps the congestion in the corridors
        between the copy units and the slot columns (section 7.1). Its fix
-       stage again buffered two clock nets whose register clock pins broke
-       the 0.150 ns clock slew limit at typ (six pins, worst 0.244 ns).
-       Both are nets of port balance delay cells,
-       ``port_balance_clk_bus_3_0_net`` to ``u_core.egress_idle_reg`` and
-       ``u_core.u_egress.skid_valid_reg``, and
-       ``port_balance_ig_clk_2_2_net`` to four ig_clk registers. Neither
-       detours round the column. After the fix the wire of each (295 and
-       222 um) is within 3% of the half-perimeter of its pins, and before
-       it each net's extracted capacitance (45 and 47 fF at typ) was no
-       larger than after it. The congestion itself stays
+       stage buffered three clock nets whose register clock pins broke
+       the 0.150 ns clock slew limit at typ (11 pins, worst 0.245 ns), all
+       nets of port balance delay cells (``port_balance_clk_bus_3_0_net``,
+       ``port_balance_ig_clk_2_2_net`` and ``port_balance_ig_clk_8_2_net``).
+       Their wire lengths were not read for this release. One crossbar net
+       was routed round the column at global route (section 7.1); the eco
+       stage brought its endpoint within setup. Release 1.4's fix stage
+       buffered two such clock nets, whose wires were within 3% of the
+       half-perimeter of their pins. The congestion itself stays
    * - estimate-to-routed correlation
      - with the fitted wire RC the global route read -2.555 ns WNS against
        -1.598 ns routed and extracted on chip-final-4, against a target of
        0.15 ns (runs/rc-correlation.rst). The comparison was not made again
-       on release 1.4. In that run the global route stage's own estimate
-       after repair read -0.272 ns at slow, and the routed and extracted
-       layout -0.256 ns before the first eco session
+       on release 1.5. In that run the global route stage's own estimate
+       after repair read -1.196 ns at slow, on one endpoint whose net the
+       incremental route took round the copy unit column, and the routed
+       and extracted layout -0.606 ns before the first eco session

@@ -265,6 +265,16 @@ record of its own in this folder.
      - 0
      - 0
      - 52.9% (own check)
+   * - release-1.5
+     - both
+     - 876c574 (stage scripts and chip ``signoff run --release``), 0950097 (lzs_copy ``signoff run --release``)
+     - every stage of both levels from an empty build folder on the RTL of 122e908, with the core ring 5 um apart (TM2.bR) and the chip's fill kept off the copy units' fill (M4Fil.a1, M4Fil.a2); sensor supply ECO (sweetgale_eco1); lzs_copy, sweetgale and sweetgale_eco1 SIGNOFF PASS at the release bars; extra deck check
+     - +0.239
+     - 0.000
+     - +0.037
+     - 0
+     - 0
+     - 52.5% (own check)
 
 The tree is the commit whose RTL and scripts the run used; runs made before
 their scripts were committed name the commit that first holds them.

@@ -13,9 +13,9 @@ units, about 36,100 standard cells at synthesis (21,399 at the top level and
 southeast corner. The specification is doc/spec.rst, the ports
 and registers are in doc/interface.rst.
 
-![Routed chip (run release-1.4)](runs/release-1.4.png)
+![Routed chip (run release-1.5)](runs/release-1.5.png)
 
-The picture shows the final chip of run release-1.4 (runs/release-1.4.rst),
+The picture shows the final chip of run release-1.5 (runs/release-1.5.rst),
 drawn by `make picture LEVEL=sweetgale` from its base layout: 3,560 x
 2,600 um, the two slot columns west and east, the ingress buffer in the
 northwest, the three copy units in the centre column above the 105 um
@@ -28,52 +28,72 @@ The sensor corner of release 1.1's GDS (left) and release 1.2's (right),
 drawn by `make corner-picture` in run release-1.2: the sensor's 0.5 um
 supply wires from the pads' padres pins give way to Metal2 straps from the
 pad pin's core-side port, the band above the pads in the upper row and the
-whole corner below. The ECO of release 1.4 draws the same straps at the
+whole corner below. The ECO of release 1.5 draws the same straps at the
 same coordinates.
 
 ## Status
 
-Release 1.4 is commit 6f52608 (run release-1.4, runs/release-1.4.rst), the
-layout of the RTL of 122e908 with the copy unit of run copy-route-2. That
-RTL stores a byte that is taken at the ig_clk edge at which an ingress
-reset reaches the frame logic, which was lost before; the bench part
-rst_ingress_edge fails on the RTL before it and passes on it. Both levels
-were built from an empty build folder. The release is signed off at the
-release bars at all three configurations:
+Release 1.5 is commit 876c574 (run release-1.5, runs/release-1.5.rst), a
+new layout of the RTL of release 1.4 (122e908) with the copy unit of run
+copy-route-2, built from an empty build folder. It mends two faults of the
+kit's rules in release 1.4's GDS that its sign-off did not report:
+
+- TM2.bR: the two 10 um lines of the core ring were 4 um apart over each
+  side of the core, against 5 um beside a TopMetal2 line wider than 5 um.
+  The ring is now 5 um apart (flow/sweetgale/pdn.tcl, d9967da).
+- M4Fil.a1 and M4Fil.a2: the chip's Metal4 fill touched the copy units'
+  own fill in a strip along each unit's east edge, where the unit's LEF
+  has no Metal4 obstruction, and the merged shapes broke the filler width
+  rules. Fill now keeps its margin to a placed cell's own fill
+  (scripts/gds_fill.py, d9967da).
+
+`make drc-extra` runs the kit's main deck in its default mode, the kit's
+extra rules on the back-end layers and signoff/decks/wide_space.drc
+(TM2.bR without KLayout's shielding, under which the kit's deck reports no
+pair of wide lines side by side) on the chip GDS; the chip's sign-off runs
+the own deck as well. On the base layout's GDS the check passes: no marker outside the kit's cells, and none of TM2.bR, M4Fil.a1 or M4Fil.a2 (runs/release-1.5.rst section 3).
+
+The release is signed off at the release bars at all three configurations:
 
 | Configuration | `signoff run --release` | Commit |
 |---|---|---|
-| lzs_copy | SIGNOFF PASS, 28 passed | 6f52608 |
-| sweetgale (base layout) | SIGNOFF PASS, 31 passed | 6f52608 |
-| sweetgale_eco1 (sensor supply ECO, frozen) | SIGNOFF PASS, 32 passed | 6f52608 |
+| lzs_copy | SIGNOFF PASS, 28 passed | 0950097 (its files are 876c574's) |
+| sweetgale (base layout) | SIGNOFF PASS, 31 passed | 876c574 |
+| sweetgale_eco1 (sensor supply ECO, frozen) | SIGNOFF PASS, 32 passed | 876c574 |
 
-DRC, LVS, IR drop, the gate simulations, rtl, mutants and the record
-check are among the passed checks. Setup is +0.329 ns (func) and
-+0.615 ns (shift) at slow, hold +0.029 ns (func) and +0.050 ns (shift)
-at fast; static drop is 0.412% on VDD (4.94 mV) and 0.371% on VSS
-(4.45 mV), and chip power 78.29 mW on the workload.
+The first two pairs of chip release runs, at 3 jobs each beside other
+work, failed only their rtl check: its comparison did not finish in its
+time and its second reading then failed. The third pair, side by side at
+6 jobs each, passed every check; these are the runs of record
+(runs/release-1.5.rst section 5).
+
+DRC (with the own deck and the density rules), LVS, IR drop, the gate
+simulations, rtl, mutants and the record check are among the passed
+checks. Setup is +0.239 ns in both modes at slow (at the output spi_miso), hold
++0.037 ns (func) and +0.050 ns (shift) at fast; static drop is 0.418% on
+VDD (5.02 mV) and 0.360% on VSS (4.32 mV), and chip power 78.30 mW on
+the workload.
 
 The own checks on the ECO layout all pass, each with its bad case failing
 as it must: floorplan, scan flush of all 8 chains, the four-state reset
-check, flat timing (setup +0.329 ns, hold +0.029 ns), utilization
-(52.9%), gate workload, idle power (11.4% of full load), clock skew,
-the sensor check (0.684 and 0.567 ohm from port to pin), the views
-check and the strict antenna check (40 items accepted at ratios of 200.7 to
-210.0, none over 220). `.ci/run` passed on a clean
-clone of e30c412 with an empty HOME in 21 minutes 25 seconds; the later
-commits change documents only.
+check, flat timing (setup +0.239 ns at spi_miso, hold +0.009 ns in mode
+func and +0.050 ns in mode shift at fast), utilization (52.5%), gate
+workload, idle power (11.4% of full load), clock skew, the sensor check
+(0.684 and 0.567 ohm from port to pin), the views check and the strict
+antenna check (62 items accepted at ratios of 200.4 to 210.5, none over
+220). `.ci/run` passed on a clean clone of 61de46d with an empty HOME
+in 27 minutes 54 seconds, run at the lowest priority beside the chip's
+two release runs; the later commits change documents only.
 
 The sensor supply ECO (flow/sensor_eco.tcl) runs after the GDS stage,
 since the floorplan script draws the pads' padres connection (DR-30). No
 ECO script of an earlier release is left without use.
 
-Closed since release 1.3: the ingress reset byte (above); the stage
-hashes of config values that span lines (scripts/flow_stamp.py, edb8caf);
-the history read latency figures of the release RTL (`make bench-gating`
-on b328d9c, doc/verification.rst section 4.2); and the congestion map of
-the release layout.
+Closed since release 1.4: the core ring's spacing (TM2.bR) and the Metal4
+fill beside the copy units (M4Fil.a1, M4Fil.a2), above, and the extra
+deck check that runs what the release's sign-off leaves out.
 
-Open after release 1.4:
+Open after release 1.5:
 
 - DR-29: with about 1 ohm in place of two 586.9 ohm resistors, an ESD
   discharge between sens_avdd and sens_avss, or sens_avss and VSS, reaches
@@ -83,57 +103,64 @@ Open after release 1.4:
   kit's devices (doc/sensor.rst section 3.2).
 - The 5 mA per rail that the straps are sized for is an assumption for the
   analog team to confirm.
-- `make signoff` has not been run as one sequence for release 1.4. Its
-  layout was built by `make gds` and `make eco-layout` from an empty build
-  folder, resumed four times after a script change (runs/release-1.4.rst
-  section 1), and each configuration was signed off by its own `signoff
-  run --release`.
-- The ECO run's chip power, 94.63 mW, holds about 16.3 mW of default
+- `make signoff` has not been run as one sequence for release 1.5. Its
+  layout was built by `make eco-layout` from an empty build folder in one
+  pass, and each configuration was signed off by its own `signoff run
+  --release`.
+- The extra deck check judges the kit's extra rules on the back-end layers
+  only; their front-end rules (latch-up among them) were not run on the
+  chip. On the ECO layout's GDS the check was started beside the last
+  release runs and had not ended when this was written: its result is
+  not recorded. Sign-off's drc of the ECO layout ran the own TM2.bR deck
+  with no marker.
+- The ECO run's chip power, 94.64 mW, holds about 16.3 mW of default
   switching on the two supply pads' bond-pad nets, which do not switch;
-  the chip draws the base run's 78.29 mW.
-- The strict antenna check accepts 40 items on 10 gate shapes in three
-  places between the kit's limit of 200 and 1.1 times it (200.7 to
-  210.0), as the sign-off command's notes on the deck allow
-  (runs/release-1.4.rst section 7). They carry no diode.
+  the chip draws the base run's 78.30 mW.
+- The strict antenna check accepts 62 items on 14 gate shapes in three
+  places between the kit's limit of 200 and 1.1 times it (200.4 to
+  210.5), as the sign-off command's notes on the deck allow
+  (runs/release-1.5.rst section 7). They carry no diode.
 - The estimate-to-routed correlation (runs/rc-correlation.rst, target
   0.15 ns) was not measured again. On this layout the global route stage
-  read -0.272 ns of setup after its repair, and the routed, extracted
-  layout -0.256 ns before the eco stage.
+  read -1.196 ns of setup after its repair, on one endpoint whose net the
+  incremental route took round the copy unit column, and the routed,
+  extracted layout -0.606 ns before the eco stage.
 
 signoff/pending holds no row.
 
-The hand-off is doc/handoff_manifest.rst (`make handoff RUN=release-1.4`)
+The hand-off is doc/handoff_manifest.rst (`make handoff RUN=release-1.5`)
 from the ECO layout with its netlist with supply pins. The pad list and
 bonding diagram (doc/pads.rst, doc/bonding.png) and the timing and power
 reports (doc/timing_report.rst, doc/power_report.rst) come from the same
 build and its release-bar sign-off. The static drop maps of VDD and VSS on
-the ECO layout are runs/release-1.4-ir-vdd.png and runs/release-1.4-ir-vss.png
-(scripts/ir_map.py on that sign-off's node voltages, 5 um bins; worst
-4.94 and 4.45 mV), and the global router's congestion map is
-runs/release-1.4-congestion.png.
+the ECO layout are runs/release-1.5-ir-vdd.png and runs/release-1.5-ir-vss.png
+(scripts/ir_map.py on that sign-off's node voltages, 5 um bins), and the
+global router's congestion map is runs/release-1.5-congestion.png.
 
-Earlier releases are recorded in runs/: release 1.3 (bfc284c), the first
-layout of the frame mends of 51caa05; release 1.2 (41a30f4), a metal-only
-ECO of release 1.1's layout that moved the sensor supplies onto the pad
-pin's core-side port; release 1.1 (4fa0277) and release 1.0.
+Earlier releases are recorded in runs/: release 1.4 (6f52608), the first
+layout of the ingress reset mend, whose GDS breaks TM2.bR, M4Fil.a1 and
+M4Fil.a2; release 1.3 (bfc284c), the first layout of the frame mends of
+51caa05; release 1.2 (41a30f4), a metal-only ECO of release 1.1's layout
+that moved the sensor supplies onto the pad pin's core-side port; release
+1.1 (4fa0277) and release 1.0.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model, LZS compressor, Murphi models | written; `make model` passes all 14 model runs |
-| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, six changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9, the five frame mends of 51caa05, the ingress reset mend of 122e908); bench and gating runs pass; release 1.4 is the layout of this RTL |
-| Chip bench (12 runs, seven of them with further parts, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.2% of lines, 98.4% of branches (release-1.4), copy unit 98.7%, 98.8% (release-1.4); both in CI |
+| RTL, all units, chip top with 92 pads | frozen at fe4b3c6, six changes since (b7d4547, b94df34, the gating unit of 81452e1, the sensor controller of 5f448d9, the five frame mends of 51caa05, the ingress reset mend of 122e908); bench and gating runs pass; releases 1.4 and 1.5 are layouts of this RTL |
+| Chip bench (12 runs, seven of them with further parts, and the misses run as a second bench) and copy unit bench (12 runs, the unit's sign-off bench) | pass; chip coverage 99.2% of lines, 98.4% of branches (release-1.5), copy unit 98.7%, 98.8% (release-1.5); both in CI |
 | Four-state reset simulation | passes (`make xcheck`, in CI with its bad case) |
-| Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.4), the layout of copy-route-2 with Metal1 rails and TopMetal1 stripes |
-| Chip floorplan, clock tree, global and detailed route | done in release-1.4 from an empty build folder: no overflow, 0 router violations; LVS passes |
-| Chip eco and fix stages on the routed database | done in release-1.4: four clock delay cells swapped for the port skew ahead of five eco sessions with the hold guard over whole paths and scan hold cells, then two fix rounds (10 signal nets, one of them an input pad's core-side net, and 2 clock nets buffered, 3 SRAM pin diodes); setup and hold met in both modes at every corner |
-| Chip fill, GDS with seal ring | done; DRC passes on release-1.4, density rules included |
-| Sensor supply ECO (sweetgale_eco1) | done in release-1.4: straps from the pad pin's core-side port, 0.684 and 0.567 ohm against 1 ohm; SIGNOFF PASS at the release bars with frozen and no cell change |
-| Chip sign-off | SIGNOFF PASS at the release bars for the base layout and the ECO layout (release-1.4, 6f52608) |
-| Scan shift through every chain | passes on the final netlists of release-1.4 (ECO layout; all 8 chains), bad cases fail |
-| Utilization | 52.9% on release-1.4 by the own check (target 53%) |
-| Flat timing, idle power, clock skew | release-1.4 (ECO layout): all pass (flat setup +0.329 ns, hold +0.029 ns; idle 11.4% of full load, limit 15%); each bad case fails as it must |
-| Strict antenna check | release-1.4 (ECO layout GDS): pass, 40 items in three places accepted at ratios of 200.7 to 210.0, none over 220; its bad case fails and its near case passes |
+| Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.5), the layout of copy-route-2 with Metal1 rails and TopMetal1 stripes |
+| Chip floorplan, clock tree, global and detailed route | done in release-1.5 from an empty build folder, with the core ring 5 um apart: no overflow, 0 router violations; LVS passes |
+| Chip eco and fix stages on the routed database | done in release-1.5: four clock delay cells swapped for the port skew ahead of five eco sessions with the hold guard over whole paths and scan hold cells, then three fix rounds (13 signal nets and 3 clock nets buffered, 3 SRAM pin diodes); setup and hold met in both modes at every corner |
+| Chip fill, GDS with seal ring | done, with the chip's fill kept off the copy units' own fill; sign-off's DRC passes on release-1.5, density rules and the own TM2.bR deck included; extra deck check passes on the base layout, not yet recorded on the ECO layout |
+| Sensor supply ECO (sweetgale_eco1) | done in release-1.5: straps from the pad pin's core-side port, 0.684 and 0.567 ohm against 1 ohm; SIGNOFF PASS at the release bars with frozen and no cell change |
+| Chip sign-off | SIGNOFF PASS at the release bars for the base layout and the ECO layout (release-1.5, 876c574) |
+| Scan shift through every chain | passes on the final netlists of release-1.5 (ECO layout; all 8 chains), bad cases fail |
+| Utilization | 52.5% on release-1.5 by the own check (target 53%) |
+| Flat timing, idle power, clock skew | release-1.5 (ECO layout): all pass (flat setup +0.239 ns, hold +0.009 ns; idle 11.4% of full load, limit 15%); each bad case fails as it must |
+| Strict antenna check | release-1.5 (ECO layout GDS): pass, 62 items in three places accepted at ratios of 200.4 to 210.5, none over 220; its bad case fails and its near case passes |
 
 ## Targets and results
 
@@ -142,21 +169,21 @@ lists every run, and runs/signoff.csv holds the sign-off figures.
 
 | Target (specification) | Result | Run, commit |
 |---|---|---|
-| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.175 ns; chip +0.329 ns (func), +0.615 ns (shift, at the output spi_miso); signed off at the release bars | release-1.4, 6f52608 (base and ECO layout) |
-| Hold at every corner, 50 ps uncertainty | lzs_copy +0.050 ns; chip +0.029 ns by sign-off and flat (func, fast), +0.050 ns (shift, fast) | release-1.4, 6f52608 (base and ECO layout) |
-| Egress at least 90% busy on the sustained workload | 98.21% | release-1.4 sign-off bench, 6f52608 |
-| One miss in four | 25.00% | release-1.4 sign-off bench, 6f52608 |
-| At least 4,096 core cycles of history bus per miss | 4,096 | release-1.4 sign-off bench, 6f52608 |
-| About 31,000 cells, COPY_UNITS 3 to 5 | 32,812 cells over all levels by sign-off (19,153 top-level logic cells, 4,553 in each copy unit); COPY_UNITS = 3 | release-1.4 sign-off |
-| Twelve SRAMs | 12 | release-1.4 |
-| Sensor supplies at most 1 ohm per rail, port to pin, slow corner; 5 mA within the DC current density | avdd 0.684 ohm, avss 0.567 ohm; 0.5 mA/um against 2 mA/um (3.4 and 2.8 mV at 5 mA); the pad adds 3.346 ohm from bond pad to port | release-1.4, sensor check on the ECO layout |
-| 53% core utilization, rectangular die | 52.9% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); 56.3% with the copy units' footprint | release-1.4 |
-| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | met: no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2. The copy units' grid is Metal1 rails and TopMetal1 stripes | release-1.4 |
-| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.062%; chip 0.412% on VDD (4.94 mV) and 0.371% on VSS (4.45 mV) with each copy unit at its own sign-off's 6.194 mW, equal on the ECO layout | release-1.4 at the release bars |
-| Idle power at most 15% of full load | 11.4%: 2.150 mW idle against 18.936 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.4 (ECO layout) |
-| Total power on the workload | chip 78.29 mW (9.5 pF board load) with each copy unit at the 6.194 mW of its own sign-off, an upper bound. The ECO run reads 94.63 mW, 16.3 mW of it default switching on the two supply pads' bond-pad nets, which do not switch | release-1.4 at the release bars |
-| Coverage 90% of lines and branches | chip 99.2%, 98.4%; copy unit 98.7%, 98.8% (own bench alone) | release-1.4 sign-off |
-| Mutants: 26 of 30, 14 of 20 in control | chip 27 of 30 by the twelve runs, 20 of 20; copy unit 30 of 30, 20 of 20 | release-1.4 sign-off |
+| 115.2 MHz, setup at slow 1.08 V 125 C with 5% OCV, 260 ps uncertainty | lzs_copy +0.175 ns; chip +0.239 ns (func and shift, at the output spi_miso); signed off at the release bars | release-1.5, 876c574 (base and ECO layout) |
+| Hold at every corner, 50 ps uncertainty | lzs_copy +0.050 ns; chip +0.037 ns by sign-off and +0.009 ns flat (func, fast), +0.050 ns (shift, fast) | release-1.5, 876c574 (base and ECO layout) |
+| Egress at least 90% busy on the sustained workload | 98.21% | release-1.5 sign-off bench, 876c574 |
+| One miss in four | 25.00% | release-1.5 sign-off bench, 876c574 |
+| At least 4,096 core cycles of history bus per miss | 4,096 | release-1.5 sign-off bench, 876c574 |
+| About 31,000 cells, COPY_UNITS 3 to 5 | 32,812 cells over all levels by sign-off (19,153 top-level logic cells, 4,553 in each copy unit); COPY_UNITS = 3 | release-1.5 sign-off |
+| Twelve SRAMs | 12 | release-1.5 |
+| Sensor supplies at most 1 ohm per rail, port to pin, slow corner; 5 mA within the DC current density | avdd 0.684 ohm, avss 0.567 ohm; 0.5 mA/um against 2 mA/um (3.4 and 2.8 mV at 5 mA); the pad adds 3.346 ohm from bond pad to port | release-1.5, sensor check on the ECO layout |
+| 53% core utilization, rectangular die | 52.5% of the 5.324 mm2 core on a 3,560 x 2,600 um die (own check); 56.4% with the copy units' footprint | release-1.5 |
+| Signals on Metal1 to Metal5, grid on Metal5, TopMetal1, TopMetal2 | met: no signal wire above Metal5 (own floorplan check, signal_layers); sign-off's routing check passes with the locked top layer TopMetal2. The copy units' grid is Metal1 rails and TopMetal1 stripes | release-1.5 |
+| Static IR drop within 3% (2.5% chip, 0.5% copy unit) | copy unit 0.062%; chip 0.418% on VDD (5.02 mV) and 0.360% on VSS (4.32 mV, from the ECO run's node voltages) with each copy unit at its own sign-off's 6.194 mW, equal on the ECO layout | release-1.5 at the release bars |
+| Idle power at most 15% of full load | 11.4%: 2.165 mW idle against 18.943 mW of standard-cell power on the workload at typ, met | own check on the final netlists of release-1.5 (ECO layout) |
+| Total power on the workload | chip 78.30 mW (9.5 pF board load) with each copy unit at the 6.194 mW of its own sign-off, an upper bound. The ECO run reads 94.64 mW, 16.3 mW of it default switching on the two supply pads' bond-pad nets, which do not switch | release-1.5 record runs of 876c574's layout |
+| Coverage 90% of lines and branches | chip 99.2%, 98.4%; copy unit 98.7%, 98.8% (own bench alone) | release-1.5 sign-off |
+| Mutants: 26 of 30, 14 of 20 in control | chip 27 of 30 by the twelve runs, 20 of 20; copy unit 30 of 30, 20 of 20 | release-1.5 sign-off |
 
 ## Building and testing
 
@@ -208,21 +235,24 @@ levels, the counts of release 1.0's run. The placer, the detailed router
 and the repairs give results that depend on the thread count, so only these
 counts repeat the release layout; `FLOW_THREADS=N` runs every stage at N
 and gives another layout. `THREADS` sets sign-off, the benches and the own
-checks. To rebuild release 1.4 from a clean checkout:
+checks. To rebuild release 1.5 from a clean checkout:
 
     git clone <repository> sweetgale-lzs && cd sweetgale-lzs
-    git checkout 6f52608
+    git checkout 876c574
     make signoff THREADS=14
 
 The sequence builds both levels to GDS, the ECO layout, runs `signoff run`
 on each configuration one after the other, then the own checks, the sensor
-check, the views check and the strict antenna check; build/signoff/steps.txt
-lists each step. It took 5 hours 30 minutes on 15 cores for release 1.1 and
-needs about 5 GB of disk in build/. It has not been run for release 1.4.
-The layout alone (`make gds LEVEL=sweetgale THREADS=14`, `make
-eco-layout THREADS=14`) takes about 1 hour 50 minutes from an empty build
-folder (runs/release-1.3.rst section 8). Release 1.3 rebuilds from bfc284c
-and release 1.2 from ae20df5 the same way.
+check, the views check, the strict antenna check and the extra deck check;
+build/signoff/steps.txt lists each step. The extra deck check of 876c574
+counts the markers inside the kit's cells and so fails on the chip: run
+`make drc-extra` from 61de46d or later on that build. It took 5 hours 30
+minutes on 15 cores for release 1.1 and needs about 5 GB of disk in
+build/. It has not been run for release 1.5. The layout alone (`make
+eco-layout THREADS=8`, at the stages' pinned thread counts) took 3 hours 6
+minutes from an empty build folder for release 1.5, on a machine that ran
+other work beside it. Release 1.4 rebuilds from 6f52608, release 1.3 from
+bfc284c and release 1.2 from ae20df5 the same way.
 
 ## Tools
 
