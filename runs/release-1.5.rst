@@ -133,7 +133,17 @@ sign-off's drc ran it on both chip layouts (own/wide_space items).
 On the ECO layout's GDS, ``make drc-extra DRC_EXTRA_TILES=1
 DRC_EXTRA_THREADS=6`` (61de46d) was started at 17:24 beside the last
 release runs and had not ended when this record was written, so its
-result is not recorded here. The ECO layout differs from the base layout
+result is not recorded here. The kit's main deck run alone on that GDS
+with only its tables metalnfiller, topmetal1filler, topmetal2filler and
+topmetal2 (the other groups off, 2 minutes at 4 threads) gave no item:
+M1Fil to M5Fil a2 and c, TM1Fil and TM2Fil, TM2.a, TM2.b and TM2.bR.
+The kit's sg13g2_maximal.drc, run alone on the check's back-end copy of
+the same GDS (written by the first version of the script at 15:04 from
+the ECO GDS of 14:57, 4 threads, 11 minutes), gave 1,092 markers, all
+inside the kit's SRAM and bond-pad cells as on the base layout (read by
+the check's judging code of 61de46d), and none of M4Fil.a1, M4Fil.b or
+M4Fil.d. The own deck's part on this GDS is sign-off's own/wide_space
+item, which passed. The ECO layout differs from the base layout
 by the sensor's supply straps in the southeast corner; its fill was drawn
 again by the same GDS stage. Sign-off's drc of the ECO layout ran the own
 deck with no marker.

@@ -109,10 +109,17 @@ Open after release 1.5:
   --release`.
 - The extra deck check judges the kit's extra rules on the back-end layers
   only; their front-end rules (latch-up among them) were not run on the
-  chip. On the ECO layout's GDS the check was started beside the last
-  release runs and had not ended when this was written: its result is
-  not recorded. Sign-off's drc of the ECO layout ran the own TM2.bR deck
-  with no marker.
+  chip. On the ECO layout's GDS `make drc-extra` was started beside the
+  last release runs and had not ended when this was written. Its parts
+  were run there on their own: the kit's main deck with its filler and
+  TopMetal2 tables only, the kit's extra rules on the back-end copy, and
+  sign-off's own TM2.bR deck; none gave a marker outside the kit's cells
+  (runs/release-1.5.rst section 3). The main deck's other tables in
+  default mode were not run on the ECO GDS.
+- The clocks check's port skew figure reads 0.768 ns on this layout; the
+  check passed its 28 items, and the registers behind the figure were not
+  read (release 1.4's 0.466 ns was clk_bus at slow, which may be another
+  reading).
 - The ECO run's chip power, 94.64 mW, holds about 16.3 mW of default
   switching on the two supply pads' bond-pad nets, which do not switch;
   the chip draws the base run's 78.30 mW.
@@ -154,7 +161,7 @@ that moved the sensor supplies onto the pad pin's core-side port; release
 | Copy unit to GDS and sign-off | SIGNOFF PASS at the release bars (release-1.5), the layout of copy-route-2 with Metal1 rails and TopMetal1 stripes |
 | Chip floorplan, clock tree, global and detailed route | done in release-1.5 from an empty build folder, with the core ring 5 um apart: no overflow, 0 router violations; LVS passes |
 | Chip eco and fix stages on the routed database | done in release-1.5: four clock delay cells swapped for the port skew ahead of five eco sessions with the hold guard over whole paths and scan hold cells, then three fix rounds (13 signal nets and 3 clock nets buffered, 3 SRAM pin diodes); setup and hold met in both modes at every corner |
-| Chip fill, GDS with seal ring | done, with the chip's fill kept off the copy units' own fill; sign-off's DRC passes on release-1.5, density rules and the own TM2.bR deck included; extra deck check passes on the base layout, not yet recorded on the ECO layout |
+| Chip fill, GDS with seal ring | done, with the chip's fill kept off the copy units' own fill; sign-off's DRC passes on release-1.5, density rules and the own TM2.bR deck included; extra deck check passes on the base layout; on the ECO layout its filler, TopMetal2 and back-end extra rules were run alone with no marker outside the kit's cells |
 | Sensor supply ECO (sweetgale_eco1) | done in release-1.5: straps from the pad pin's core-side port, 0.684 and 0.567 ohm against 1 ohm; SIGNOFF PASS at the release bars with frozen and no cell change |
 | Chip sign-off | SIGNOFF PASS at the release bars for the base layout and the ECO layout (release-1.5, 876c574) |
 | Scan shift through every chain | passes on the final netlists of release-1.5 (ECO layout; all 8 chains), bad cases fail |
